@@ -30,8 +30,8 @@ export GRADE_LIB_DIR  := $(abspath $(GRADE_DIR)/lib)
 export FLOW_BUILD_DIR := $(abspath $(FLOW_DIR))
 export SDC_PATH       := $(abspath $(SDC))
 
-.PHONY: all grade synth floorplan global-place place function early check-floorplan ci clean FORCE
-all: place
+.PHONY: all grade synth floorplan global-place place ports tree stitch cts global-route route finish gds signoff function early check-floorplan ci clean FORCE
+all: gds
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -128,6 +128,55 @@ $(FLOW_DIR)/3_place.odb: $(call sha,$(FLOW_DIR)/2_floorplan.odb $(SDC) flow/load
 # here leaves the placed database in place
 $(FLOW_DIR)/reports/3_trial_route.txt: $(call sha,$(FLOW_DIR)/3_place.odb flow/load.tcl flow/trial_route.tcl)
 	$(call run_stage,3_trial_route,$(openroad) flow/trial_route.tcl)
+
+# ---------------------------------------------------------------------------
+# Scan stitching, clock trees, routing and final views
+# ---------------------------------------------------------------------------
+ports: $(FLOW_DIR)/4_1_ports.odb
+tree: $(FLOW_DIR)/4_2_tree.odb
+stitch: $(FLOW_DIR)/4_3_stitch.odb
+cts: $(FLOW_DIR)/4_cts.odb
+global-route: $(FLOW_DIR)/5_2_repaired.odb
+route: $(FLOW_DIR)/5_route.odb
+finish: $(RESULTS)/final.odb
+gds: $(RESULTS)/final.gds
+
+$(FLOW_DIR)/4_1_ports.odb: $(call sha,$(FLOW_DIR)/3_place.odb $(SDC) flow/load.tcl flow/port_buffers.tcl)
+	$(call run_stage,4_1_ports,$(openroad) flow/port_buffers.tcl)
+
+$(FLOW_DIR)/4_2_tree.odb: $(call sha,$(FLOW_DIR)/4_1_ports.odb $(SDC) flow/load.tcl flow/cts.tcl flow/clock_gates.tcl)
+	$(call run_stage,4_2_tree,$(openroad) flow/cts.tcl)
+
+$(FLOW_DIR)/4_3_stitch.odb: $(call sha,$(FLOW_DIR)/4_2_tree.odb $(SDC) flow/load.tcl flow/scan_stitch.tcl)
+	$(call run_stage,4_3_stitch,$(openroad) flow/scan_stitch.tcl)
+
+$(FLOW_DIR)/4_cts.odb: $(call sha,$(FLOW_DIR)/4_3_stitch.odb $(SDC) flow/load.tcl flow/cts_repair.tcl)
+	$(call run_stage,4_4_cts_repair,$(openroad) flow/cts_repair.tcl)
+
+$(FLOW_DIR)/5_2_repaired.odb: $(call sha,$(FLOW_DIR)/4_cts.odb $(SDC) flow/load.tcl flow/global_route.tcl)
+	$(call run_stage,5_1_global_route,$(openroad) flow/global_route.tcl)
+
+$(FLOW_DIR)/5_route.odb: $(call sha,$(FLOW_DIR)/5_2_repaired.odb $(SDC) flow/load.tcl flow/detail_route.tcl)
+	$(call run_stage,5_2_detail_route,$(openroad) flow/detail_route.tcl)
+
+$(RESULTS)/final.odb: $(call sha,$(FLOW_DIR)/5_route.odb $(SDC) flow/load.tcl flow/finish.tcl flow/picture.py)
+	$(call run_stage,6_finish,$(openroad) flow/finish.tcl)
+	$(call run_stage,6_picture,$(KLAYOUT_PYTHON) flow/picture.py $(RESULTS)/final.def $(FLOW_DIR)/final.png)
+
+# GDS by the flow's own stream-out, with the LEF paths made absolute so that
+# the vias survive wherever the DEF lies. The SRAM abstracts have no layout.
+GDS_FILES := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+LYT_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_64x64 fakeregfile_128x64 fakeram7_2048x39 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(RESULTS)/final.gds: $(call sha,$(RESULTS)/final.odb)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_DIR)/objects/klayout.lyt --lef-files $(LYT_LEFS) --reference-dir $(abspath $(RESULTS))
+	$(call run_stage,6_gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=xlat_slice \
+	  -rd in_def=$(RESULTS)/final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/objects/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py)
 
 # ---------------------------------------------------------------------------
 # Quick global placement for the landing checks

@@ -214,8 +214,16 @@ foreach level $chain {
 # Each lane pairs its window and FIFO slice, pins facing across a shared
 # channel, since both are written with the same 64 bits. The gaps between
 # pairs leave room for the south pins.
-set pair_channel 10.0
-set pair_gap     8.0
+set pair_channel 12.0
+set window_width [um [[[lindex $windows 0] getMaster] getWidth]]
+set fifo_width   [um [[[lindex $fifos 0] getMaster] getWidth]]
+set pair_width   [expr {$window_width + $pair_channel + $fifo_width}]
+
+# The pairs spread over the west two thirds of the south edge, so that their
+# 512 read-data bits turn east through several channels rather than one
+# band (run 6 overflowed M4 and M6 east of a packed row).
+set row_span [expr {0.65 * ($core_right - $core_left) - $edge_gap}]
+set pair_gap [expr {max(8.0, min(24.0, ($row_span - 4 * $pair_width) / 3))}]
 
 set x [expr {$core_left + $edge_gap}]
 foreach window $windows fifo $fifos {

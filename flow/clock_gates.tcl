@@ -1,0 +1,116 @@
+# ===========================================================================
+# clock_gates.tcl : clock gates cloned by placement before the tree
+# ===========================================================================
+
+# The tree builder gives every gated net a subtree of two levels or more, and
+# then pads every other branch to match, which took the aged insertion past
+# 350 ps (run 7). Each gate is cloned here so that one clone drives at most
+# gate_fanout sinks straight, and the gated nets are left out of the tree.
+set gate_fanout 16
+set gate_master ICGx3_ASAP7_75t_SL
+
+proc clock_gate_sinks {gate} {
+  set sinks {}
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+      if {[$iterm getInst] ne $gate} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc by_x {a b} {
+  return [expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}]
+}
+
+proc by_y {a b} {
+  return [expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}]
+}
+
+# Sinks in groups of at most size, by columns and then rows
+proc sink_groups {sinks size} {
+  set count  [llength $sinks]
+  set groups [expr {($count + $size - 1) / $size}]
+  set columns [expr {max(1, int(round(sqrt($groups))))}]
+  set per_column [expr {($count + $columns - 1) / $columns}]
+  set result {}
+  set sorted [lsort -command by_x $sinks]
+  for {set column 0} {$column < $columns} {incr column} {
+    set part [lrange $sorted [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
+    set part [lsort -command by_y $part]
+    for {set start 0} {$start < [llength $part]} {incr start $size} {
+      lappend result [lrange $part $start [expr {$start + $size - 1}]]
+    }
+  }
+  return $result
+}
+
+proc clone_clock_gates {} {
+  global gate_fanout gate_master
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $gate_master]
+  if {$master eq "NULL"} {
+    error "clock_gates.tcl: no $gate_master"
+  }
+
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+
+  set clones 0
+  foreach gate $gates {
+    set sinks [clock_gate_sinks $gate]
+    set name [$gate getName]
+    set inputs {}
+    foreach pin {CLK ENA SE} {
+      dict set inputs $pin [[$gate findITerm $pin] getNet]
+    }
+    set output [[$gate findITerm GCLK] getNet]
+
+    set groups [sink_groups $sinks $gate_fanout]
+    set index 0
+    foreach group $groups {
+      if {$index == 0} {
+        set clone $gate
+        $clone swapMaster $master
+        set net $output
+      } else {
+        set clone [odb::dbInst_create $block $master ${name}_clone$index]
+        dict for {pin input} $inputs {
+          [$clone findITerm $pin] connect $input
+        }
+        set net [odb::dbNet_create $block [$output getName]_clone$index]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        incr clones
+      }
+
+      # The clone stands at its group's centre, legalized later.
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+        if {$index > 0} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      set count [llength $group]
+      $clone setLocation [expr {$x / $count}] [expr {$y / $count}]
+      $clone setPlacementStatus PLACED
+      incr index
+    }
+  }
+  puts "clock_gates: [llength $gates] clock gates, $clones clones added"
+}

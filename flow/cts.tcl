@@ -1,0 +1,116 @@
+# ===========================================================================
+# cts.tcl : clock gates, clock trees and SRAM clock hookup
+# ===========================================================================
+
+source flow/load.tcl
+
+define_corners ss ff
+read_libraries SS ss
+read_libraries FF ff
+load_design $build_dir/4_1_ports.odb
+
+set block   [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# ---------------------------------------------------------------------------
+# Wire model
+# ---------------------------------------------------------------------------
+# The platform's clock wire is 51 ohm/um, about M2. The trunk is routed on
+# M5 to M7, so the tree is built with M5's resistance.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins off the tree builder
+# ---------------------------------------------------------------------------
+# The tree builder puts macros on a tree of their own, clocked well before
+# the registers. Their clock pins are taken off here and hung on the
+# register tree's leaves afterwards.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" &&
+        [[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend macro_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_clock_pins] SRAM clock pins held off the tree builder"
+
+# ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+source flow/clock_gates.tcl
+clone_clock_gates
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+# Only the two root nets get a tree. Each clock gate is then one sink, and
+# its clone's own few registers hang on it unbuffered. SLVT buffers keep the
+# aged insertion near 280 ps and the clock slew under 45 ps.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis \
+  -clk_nets {clk pclk} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 50 \
+  -apply_ndr root_only \
+  -repair_clock_nets
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ---------------------------------------------------------------------------
+# Each pin joins the leaf net whose buffer stands nearest to it, so that the
+# SRAM is clocked with the registers around it.
+proc leaf_nets {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]] ||
+                [string match DFF* [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$driver eq "" || $registers == 0} continue
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    lappend leaves [list $net $driver]
+  }
+  return $leaves
+}
+
+set leaves [leaf_nets]
+if {[llength $leaves] == 0} {
+  error "cts.tcl: no leaf clock nets found"
+}
+foreach iterm $macro_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  $iterm connect $best
+}
+
+write_db $build_dir/4_2_tree.odb

@@ -1,0 +1,28 @@
+# ===========================================================================
+# detail_route.tcl : detailed routing
+# ===========================================================================
+
+source flow/load.tcl
+
+read_libraries SS
+load_design $build_dir/5_2_repaired.odb
+
+set reports $build_dir/reports
+
+if {![grt::have_routes]} {
+  error "detail_route.tcl: the database holds no global route"
+}
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc $reports/5_route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+check_antennas -report_file $reports/5_route_antennas.rpt
+
+write_db $build_dir/5_route.odb

@@ -1,0 +1,262 @@
+# ===========================================================================
+# scan_stitch.tcl : scan chains stitched by clock leaf and placement
+# ===========================================================================
+
+source flow/load.tcl
+
+read_libraries SS
+load_design $build_dir/4_2_tree.odb
+
+set block [ord::get_db_block]
+
+set clk_chains 7
+set chain_count [expr {$clk_chains + 1}]
+set port_buffer BUFx2_ASAP7_75t_L
+
+# ---------------------------------------------------------------------------
+# Scan flops by clock domain and clock leaf
+# ---------------------------------------------------------------------------
+# The clock pin is traced back through clock buffers and gates to its port.
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[string match BUF* $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      error "scan_stitch.tcl: clock of [[$iterm getInst] getName] passes $master"
+    }
+  }
+  return ""
+}
+
+set flops {clk {} pclk {}}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set root [clock_root [$inst findITerm CLK]]
+  if {![dict exists $flops $root]} {
+    error "scan_stitch.tcl: scan flop [$inst getName] has no clock from clk or pclk"
+  }
+  dict lappend flops $root $inst
+}
+
+# ---------------------------------------------------------------------------
+# Synchronizer pairs
+# ---------------------------------------------------------------------------
+# The second stage follows its first stage in the chain, so that the first
+# stage's output feeds nothing but its own second stage and never a chain end.
+proc follower_of {inst} {
+  set net [[$inst findITerm QN] getNet]
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* [[$load getMaster] getName]] && $pin eq "D"} {
+      return $load
+    }
+    if {[string match INV* [[$load getMaster] getName]] && $pin eq "A"} {
+      foreach next [[[$load findITerm Y] getNet] getITerms] {
+        set next_inst [$next getInst]
+        if {[string match SDFH* [[$next_inst getMaster] getName]] && [[$next getMTerm] getName] eq "D"} {
+          return $next_inst
+        }
+      }
+    }
+  }
+  error "scan_stitch.tcl: no second stage found after [$inst getName]"
+}
+
+set second_stage {}
+set held_back {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![regexp {_sync\.stage1} [$inst getName]]} continue
+  set second [follower_of $inst]
+  dict set second_stage [$inst getName] $second
+  lappend held_back [$second getName]
+}
+puts "scan_stitch: [dict size $second_stage] synchronizer pairs kept together"
+
+# ---------------------------------------------------------------------------
+# Chain order
+# ---------------------------------------------------------------------------
+# Each chain takes a vertical stripe of the core. Flops on one clock leaf
+# follow each other, so that most shift paths see no clock skew and need no
+# hold buffer. The leaves climb the stripe's west half and come back down its
+# east half, so both ends lie near the south edge and its scan ports.
+proc centre {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+proc by_location {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  if {$ay != $by} {
+    return [expr {$ay < $by ? -1 : 1}]
+  }
+  return [expr {$ax - $bx}]
+}
+
+proc order_stripe {insts} {
+  set leaves {}
+  foreach inst $insts {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set xs {}
+  dict for {leaf members} $leaves {
+    lappend xs [lindex [centre $members] 0]
+  }
+  set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set up {}
+  set down {}
+  dict for {leaf members} $leaves {
+    lassign [centre $members] x y
+    if {$x < $middle} {
+      lappend up [list $y $members]
+    } else {
+      lappend down [list $y $members]
+    }
+  }
+  set order {}
+  foreach entry [concat [lsort -real -increasing -index 0 $up] [lsort -real -decreasing -index 0 $down]] {
+    lappend order {*}[lsort -command by_location [lindex $entry 1]]
+  }
+  return $order
+}
+
+proc insert_second_stages {order} {
+  global second_stage held_back
+  set result {}
+  foreach inst $order {
+    if {[$inst getName] in $held_back} continue
+    lappend result $inst
+    if {[dict exists $second_stage [$inst getName]]} {
+      lappend result [dict get $second_stage [$inst getName]]
+    }
+  }
+  return $result
+}
+
+set chains {}
+set clk_flops [lsort -command {apply {{a b} {
+  expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+}}} [dict get $flops clk]]
+set per_chain [expr {([llength $clk_flops] + $clk_chains - 1) / $clk_chains}]
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  set stripe [lrange $clk_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  lappend chains [insert_second_stages [order_stripe $stripe]]
+}
+lappend chains [insert_second_stages [order_stripe [dict get $flops pclk]]]
+
+# ---------------------------------------------------------------------------
+# Stitching
+# ---------------------------------------------------------------------------
+# Each scan port gets its own buffer beside the pin.
+proc port_buffer_for {bterm name} {
+  global block port_buffer
+  set master [[ord::get_db] findMaster $port_buffer]
+  set inst [odb::dbInst_create $block $master $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+  if {[llength $members] < 2} {
+    error "scan_stitch.tcl: chain $chain has [llength $members] flops"
+  }
+
+  set in_port  [$block findBTerm "scan_in\[$chain\]"]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  if {$in_port eq "NULL" || $out_port eq "NULL"} {
+    error "scan_stitch.tcl: no scan ports for chain $chain"
+  }
+  if {[$out_port getNet] ne "NULL" && [llength [[$out_port getNet] getITerms]] > 0} {
+    error "scan_stitch.tcl: scan_out\[$chain\] is already driven"
+  }
+
+  # scan_in -> buffer -> first flop
+  set in_net [$in_port getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $in_port connect $in_net
+  }
+  set in_buffer [port_buffer_for $in_port "scan_in_buffer_$chain"]
+  [$in_buffer findITerm A] connect $in_net
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$in_buffer findITerm Y] connect $previous
+
+  foreach inst $members {
+    set si [$inst findITerm SI]
+    set old [$si getNet]
+    $si disconnect
+    if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # last flop -> buffer -> scan_out
+  set out_net [$out_port getNet]
+  if {$out_net eq "NULL"} {
+    set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+    $out_port connect $out_net
+  }
+  set out_buffer [port_buffer_for $out_port "scan_out_buffer_$chain"]
+  [$out_buffer findITerm A] connect $previous
+  [$out_buffer findITerm Y] connect $out_net
+
+  puts [format "scan_stitch: chain %d  %-5s %5d flops  first %s  last %s" $chain \
+    [expr {$chain < $clk_chains ? "clk" : "pclk"}] [llength $members] \
+    [[lindex $members 0] getName] [[lindex $members end] getName]]
+}
+
+# Every scan flop is on exactly one chain.
+set stitched 0
+foreach members $chains {
+  incr stitched [llength $members]
+}
+set total [expr {[llength [dict get $flops clk]] + [llength [dict get $flops pclk]]}]
+if {$stitched != $total} {
+  error "scan_stitch.tcl: $stitched flops stitched of $total"
+}
+
+# ---------------------------------------------------------------------------
+# Legalization
+# ---------------------------------------------------------------------------
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  write_db $build_dir/4_3_stitch_failed.odb
+  error $message
+}
+global_connect
+
+write_db $build_dir/4_3_stitch.odb
