@@ -97,8 +97,11 @@ planned 50,000 cells.
 The number of prefix table entries, ``PREFIX_ENTRIES``, moves the size
 most, because the matcher compares both addresses against each entry. It
 is planned at 16 and may be set from 8 to 20 after the first synthesis, to
-bring the placed cell count nearest 50,000. Throughput does not depend on
-it.
+bring the placed cell count nearest 50,000. It is set to 13. The generated
+test cases configure entries 0 to 12, and a lower count would need new
+cases. At 13 entries the slice places about 129,000 cells (run 8), so the
+excess lies in other units as well. Throughput does not depend on the
+entry count.
 
 SRAMs, clock gates and synchronizers are instantiated only through the
 wrappers ``sram_1r1w_64x64``, ``sram_1r1w_128x64``, ``sram_1rw_2048x39``,
@@ -332,8 +335,16 @@ The slice has the two modes listed below.
 
 The slice uses full scan with eight chains, seven in ``clk`` and one in
 ``pclk``, so that no chain crosses a domain. After synthesis a script swaps
-every flip-flop for ``SDFHx1``, and the chains are stitched in placement
-order. No chain ends on the first stage of a synchronizer. The five flops
+every flip-flop for ``SDFHx1``. The chains are stitched after the clock
+tree is built. The ``clk`` flops are split into seven vertical stripes of
+equal count, one chain each. Within a stripe, the flops of one clock leaf
+follow each other, so that most shift paths see no clock skew and need no
+hold buffer, and the leaves climb the stripe's west half and return down its
+east half, so that both ends lie near the scan pins on the south edge. The
+second stage of each synchronizer follows its first stage, so that the first
+stage feeds nothing but its own second stage and no chain ends on it. Each
+scan port has its own buffer beside the pin. ``SDFHx1`` has only an inverted
+output, so a chain inverts at every stage. The five flops
 with an asynchronous clear (``s_axis_tready``, ``m_axis_tvalid``,
 ``apb_pready`` and the two crossing handshake flops) have no scan twin in
 ASAP7 and are kept off the chains. Until stitching, the scan ports stand in
@@ -389,9 +400,13 @@ address. Levels 1 to 5 stand in a row under the root's east half in chain
 order, each within about 40 um of the pins of the level before it, with
 the trie logic in the channels between them.
 
-The header window and payload FIFO macros stand in a row along the south
-edge, west of centre, with their pins facing the logic. Gaps between them
-leave the south pins reachable. Each macro is flush with the core edge or
+The header window and payload FIFO macros stand along the south edge in
+four pairs, one for each 64-bit lane. The two macros of a pair face each
+other across a 12 um channel that holds their pins. The pairs are spread
+over the west two thirds of the edge, so that their 512 read-data bits turn
+east through four channels rather than one band, which overflowed M4 and M6
+east of a packed row. Gaps between the pairs leave the south pins
+reachable. Each macro is flush with the core edge or
 at least 14 um from it, so that no short row is left without a tap cell.
 A trial route of the root's pins is made at the first placement.
 
@@ -449,7 +464,15 @@ M5 to M7, under a double-width, double-spacing rule, to leaf buffers spread
 over the core. Below the leaf buffers, nets use M1 to M4. The SRAM clock
 pins are hung on the register tree rather than on a separate macro tree,
 so that the macros and the registers that talk to them arrive close
-together. The insertion delay target is 280 ps at SS with aging, measured
+together.
+
+The tree builder gives every gated net a subtree of two levels or more and
+then pads the other branches to match. With 128 clock gates this took the
+aged insertion to 402 ps. Each clock gate is therefore cloned by placement
+before the tree is built, so that one clone (``ICGx3``) drives at most 16
+registers directly, and only the two root nets are given a tree. A clone is
+then one sink of the tree. On the same placement this brought the insertion
+to 344 ps at most and 284 ps on average (run 7). The insertion delay target is 280 ps at SS with aging, measured
 to every sink including the macros, against the specified limit of 350 ps.
 The 70 ps between the two is kept for the growth of the tree between its
 first build and routing. Clock nets are held to 45 ps of transition at all

@@ -188,11 +188,13 @@ module admission_ctrl
         2'd0: begin
           // The flags of a one-beat packet are not known yet and still
           // belong to the packet before, so a one-beat packet never starts
-          // the hold. It cannot carry a whole ICMP error.
+          // the hold. It cannot carry a whole ICMP error. The counts are
+          // taken in every idle cycle, so that only the stage waits for the
+          // error flag.
+          error_beats   <= beat_count + 12'd1;
+          error_elapsed <= elapsed + 12'd1;
           if (last_take && error_packet && !first_take) begin
-            error_stage   <= 2'd1;
-            error_beats   <= beat_count + 12'd1;
-            error_elapsed <= elapsed + 12'd1;
+            error_stage <= 2'd1;
           end
         end
         2'd1: begin
@@ -221,6 +223,14 @@ module admission_ctrl
   logic [4:0] slots_in_use;
   logic [3:0] records_in_use;
   logic [7:0] fifo_used;
+  logic [4:0] slots_after_release;
+  logic [3:0] records_after_release;
+  logic [7:0] fifo_after_release;
+
+  // The transfer on the pins only selects each count
+  assign slots_after_release   = slots_in_use - 5'(slot_free);
+  assign records_after_release = records_in_use - 4'(descriptor_free);
+  assign fifo_after_release    = fifo_used - (fifo_release ? fifo_release_beats : 8'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -228,9 +238,9 @@ module admission_ctrl
       records_in_use <= 4'd0;
       fifo_used      <= 8'd0;
     end else begin
-      slots_in_use   <= slots_in_use + 5'(first_take) - 5'(slot_free);
-      records_in_use <= records_in_use + 4'(first_take) - 4'(descriptor_free);
-      fifo_used      <= fifo_used + 8'(take) - (fifo_release ? fifo_release_beats : 8'd0);
+      slots_in_use   <= first_take ? slots_after_release + 5'd1 : slots_after_release;
+      records_in_use <= first_take ? records_after_release + 4'd1 : records_after_release;
+      fifo_used      <= take ? fifo_after_release + 8'd1 : fifo_after_release;
     end
   end
 
@@ -238,18 +248,34 @@ module admission_ctrl
 
   // Room left after this cycle's releases. Each limit is compared with
   // and without the release, and the release only selects, because it
-  // comes from builder registers at the far side of the block.
-  logic [7:0] fifo_released;
-  logic       slot_room;
-  logic       record_room;
-  logic       fifo_room_packet_taken;
-  logic       fifo_room_packet_idle;
-  logic       room_packet_taken;
-  logic       room_packet_idle;
-  logic       room_beat_taken;
-  logic       room_beat_idle;
+  // comes from builder registers at the far side of the block. The FIFO
+  // holds at most FIFO_BEATS beats, so a release of five beats or more
+  // leaves room under every limit, and a smaller one selects a compare of
+  // fifo_used with a constant. This keeps the subtraction off the ready
+  // register.
+  function automatic logic fifo_room(input logic [7:0] used, input logic release_now, input logic [7:0] beats,
+                                     input logic [7:0] limit);
+    logic [4:0] under;
+    for (int d = 0; d < 5; d++) begin
+      under[d] = used <= limit + 8'(d);
+    end
+    if (!release_now) begin
+      return under[0];
+    end else if (beats >= 8'd5) begin
+      return 1'b1;
+    end else begin
+      return under[beats[2:0]];
+    end
+  endfunction
 
-  assign fifo_released = fifo_used - fifo_release_beats;
+  logic slot_room;
+  logic record_room;
+  logic fifo_room_packet_taken;
+  logic fifo_room_packet_idle;
+  logic room_packet_taken;
+  logic room_packet_idle;
+  logic room_beat_taken;
+  logic room_beat_idle;
 
   assign slot_room   = slot_free ? ((slots_in_use != 5'd0) & (slots_in_use <= 5'(WINDOW_SLOTS)))
                                  : (slots_in_use < 5'(WINDOW_SLOTS));
@@ -258,12 +284,12 @@ module admission_ctrl
 
   // A first beat needs room for four header beats. The _taken forms count
   // the beat taken in this cycle, which fifo_used does not hold yet.
-  assign fifo_room_packet_taken = fifo_release ? (fifo_released <= 8'(FIFO_BEATS - 5)) : (fifo_used <= 8'(FIFO_BEATS - 5));
-  assign fifo_room_packet_idle  = fifo_release ? (fifo_released <= 8'(FIFO_BEATS - 4)) : (fifo_used <= 8'(FIFO_BEATS - 4));
+  assign fifo_room_packet_taken = fifo_room(fifo_used, fifo_release, fifo_release_beats, 8'(FIFO_BEATS - 5));
+  assign fifo_room_packet_idle  = fifo_room(fifo_used, fifo_release, fifo_release_beats, 8'(FIFO_BEATS - 4));
   assign room_packet_taken      = slot_room & record_room & fifo_room_packet_taken;
   assign room_packet_idle       = slot_room & record_room & fifo_room_packet_idle;
-  assign room_beat_taken        = fifo_release ? (fifo_released <= 8'(FIFO_BEATS - 2)) : (fifo_used <= 8'(FIFO_BEATS - 2));
-  assign room_beat_idle         = fifo_release ? (fifo_released <= 8'(FIFO_BEATS - 1)) : (fifo_used <= 8'(FIFO_BEATS - 1));
+  assign room_beat_taken        = fifo_room(fifo_used, fifo_release, fifo_release_beats, 8'(FIFO_BEATS - 2));
+  assign room_beat_idle         = fifo_room(fifo_used, fifo_release, fifo_release_beats, 8'(FIFO_BEATS - 1));
 
   // -------------------------------------------------------------------------
   // Pool trie access kept waiting

@@ -167,6 +167,7 @@ module header_builder
   // copied bytes reads its low beat from the header window and its high
   // beat from the payload FIFO, and every later beat one FIFO beat.
   logic [11:0] beat;
+  logic        beat_header;
   logic [11:0] released;
   logic        packet_first;
   logic [12:0] high_next;
@@ -184,7 +185,9 @@ module header_builder
   logic        advance;
 
   assign advance        = egress_ready;
-  assign generated_only = beat < 12'(info.first_copy_beat);
+  // beat_header is beat < 4, kept beside beat so that the memory read
+  // enables see no wide compare
+  assign generated_only = beat_header & (beat[1:0] < info.first_copy_beat);
   assign high_beat      = packet_first ? info.high_start : high_next;
   assign high_address   = packet_first ? info.fifo_start : fifo_next;
 
@@ -194,7 +197,7 @@ module header_builder
   assign data_ready = info.end_valid | (generated_only ? (info.written >= 12'd5) : ({1'b0, info.written} >= high_limit));
   assign issue      = advance & info.ready & data_ready;
   assign last       = info.end_valid & (beat == info.last_beat);
-  assign first_copy = beat == 12'(info.first_copy_beat);
+  assign first_copy = beat_header & (beat[1:0] == info.first_copy_beat);
   assign read_high  = ~generated_only & ~(info.end_valid & (high_beat >= {1'b0, info.beats}));
 
   // The next packet's information is loaded as the last beat issues, so
@@ -215,6 +218,7 @@ module header_builder
       descriptor      <= 3'd0;
       descriptor_next <= 3'd1;
       beat            <= 12'd0;
+      beat_header     <= 1'b1;
       released        <= 12'd0;
       packet_first    <= 1'b1;
       high_next       <= 13'd0;
@@ -227,10 +231,12 @@ module header_builder
           descriptor      <= descriptor_next;
           descriptor_next <= (descriptor_next == 3'(DESCRIPTORS - 1)) ? 3'd0 : descriptor_next + 3'd1;
           beat          <= 12'd0;
+          beat_header   <= 1'b1;
           released      <= 12'd0;
           packet_first  <= 1'b1;
         end else begin
           beat            <= beat + 12'd1;
+          beat_header     <= beat < 12'd3;
           released        <= released + (packet_first ? 12'(info.low_beat) + 12'd1 : 12'd0) + 12'(read_high);
           packet_first    <= 1'b0;
           high_next       <= high_beat + 13'd1;
@@ -315,7 +321,7 @@ module header_builder
         2'd2:    generated_beat[8*b +: 8] = generated_all[8*(64+b) +: 8];
         default: generated_beat[8*b +: 8] = last_group;
       endcase
-      generated_mask[b] = (beat < 12'd4) & ({beat[1:0], 5'(b)} < info.generated_length);
+      generated_mask[b] = beat_header & ({beat[1:0], 5'(b)} < info.generated_length);
     end
   end
 

@@ -35,7 +35,6 @@ module header_walker
 
   // ICMPv6 error found: its inner header and inner walk
   output logic          inner_found_now,
-  output logic          inner_found_next,
   output logic [319:0]  inner_header,
   output logic [4:0]    inner_upper_unit,
   output logic [7:0]    inner_extension_bytes,
@@ -44,8 +43,7 @@ module header_walker
   output logic          inner_truncated,
   output logic          inner_fragment,
   output logic [63:0]   inner_fragment_header,
-  output logic [31:0]   inner_old_sum,
-  output logic          walk_done
+  output logic [31:0]   inner_old_sum
 );
 
   // -------------------------------------------------------------------------
@@ -208,12 +206,6 @@ module header_walker
                          & readable_units[upper_unit[3:0] + 4'd5];
   assign inner_found_now = (phase == PHASE_OUTER_END) & inner_start_now;
 
-  // The same test one cycle ahead, on the step that ends the outer walk
-  assign inner_found_next = (phase == PHASE_OUTER) & second_step.finished
-                          & ~second_step.chain_fail & ~second_step.truncated
-                          & (second_step.next_header == 8'd58) & (second_step.position <= 5'd10)
-                          & unit_flags[3*second_step.position[3:0] + 1]
-                          & readable_units[second_step.position[3:0] + 4'd5];
   assign inner_header    = inner_data;
 
   always_comb begin
@@ -271,7 +263,7 @@ module header_walker
       phase              <= PHASE_IDLE;
       walk               <= '0;
     end else if (start) begin
-      phase                <= second_step.finished ? PHASE_OUTER_END : PHASE_OUTER;
+      phase                <= phase_t'(second_step.finished ? PHASE_OUTER_END : PHASE_OUTER);
       walk                 <= second_step;
       readable_units       <= readable;
     end else begin
@@ -279,7 +271,7 @@ module header_walker
         PHASE_OUTER, PHASE_INNER: begin
           walk <= second_step;
           if (second_step.finished) begin
-            phase <= (phase == PHASE_OUTER) ? PHASE_OUTER_END : PHASE_INNER_END;
+            phase <= phase_t'((phase == PHASE_OUTER) ? PHASE_OUTER_END : PHASE_INNER_END);
           end
         end
 
@@ -322,7 +314,5 @@ module header_walker
       endcase
     end
   end
-
-  assign walk_done = (phase == PHASE_DONE);
 
 endmodule

@@ -55,7 +55,7 @@ module ingress_ctrl
   output logic          launch_ipv6,
   output logic          launch_reset,
   output logic          launch_early_error,
-  output logic          launch_error_found,
+  output logic [3:0]    launch_error_unit,
 
   // Slot table read by the builder
   input  logic [3:0]    read_slot,
@@ -330,33 +330,12 @@ module ingress_ctrl
     end
   end
 
+  // Beat 0 is held in the launch view, which covers every use of its bytes
+  // at the launch, so each buffer keeps only the unit sums of beat 0
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     for (genvar k = 0; k < 4; k++) begin : g_beat
-      logic beat_clock;
-      logic beat_enable;
-
-      assign beat_enable = accepted & (slot[0] == 1'(b)) & (beat_index == 12'(k));
-
-      clock_gate u_gate (
-        .clk       (clk),
-        .enable    (beat_enable),
-        .scan_en   (scan_en),
-        .gated_clk (beat_clock)
-      );
-
-      logic [255:0] data;
-      logic [7:0]   classes;
-      logic [19:0]  nexts;
-      logic [11:0]  flags;
-      logic [63:0]  sums;
-      logic         sum_clock;
-
-      always_ff @(posedge beat_clock) begin
-        data    <= in_data;
-        classes <= beat_class;
-        nexts   <= beat_next;
-        flags   <= beat_flags;
-      end
+      logic [63:0] sums;
+      logic        sum_clock;
 
       clock_gate u_sum_gate (
         .clk       (clk),
@@ -369,11 +348,39 @@ module ingress_ctrl
         sums <= beat_unit_sum;
       end
 
-      assign buffer_data[b][256*k +: 256]   = data;
-      assign buffer_class[b][8*k +: 8]      = classes;
-      assign buffer_next[b][20*k +: 20]     = nexts;
-      assign buffer_flags[b][12*k +: 12]    = flags;
       assign buffer_unit_sum[b][64*k +: 64] = sums;
+
+      if (k == 0) begin : g_view
+        assign buffer_data[b][255:0] = '0;
+        assign buffer_class[b][7:0]  = '0;
+        assign buffer_next[b][19:0]  = '0;
+        assign buffer_flags[b][11:0] = '0;
+      end else begin : g_held
+        logic         beat_clock;
+        logic [255:0] data;
+        logic [7:0]   classes;
+        logic [19:0]  nexts;
+        logic [11:0]  flags;
+
+        clock_gate u_gate (
+          .clk       (clk),
+          .enable    (accepted & (slot[0] == 1'(b)) & (beat_index == 12'(k))),
+          .scan_en   (scan_en),
+          .gated_clk (beat_clock)
+        );
+
+        always_ff @(posedge beat_clock) begin
+          data    <= in_data;
+          classes <= beat_class;
+          nexts   <= beat_next;
+          flags   <= beat_flags;
+        end
+
+        assign buffer_data[b][256*k +: 256] = data;
+        assign buffer_class[b][8*k +: 8]    = classes;
+        assign buffer_next[b][20*k +: 20]   = nexts;
+        assign buffer_flags[b][12*k +: 12]  = flags;
+      end
     end
   end
 
@@ -424,9 +431,11 @@ module ingress_ctrl
   end
 
   // An IPv6 ICMP error is found by walking its extension headers as the
-  // beats arrive, three headers a cycle, from per-unit tables so that each
-  // step is a select. Three are needed so that a chain of 8-byte headers
-  // ends before the tlast beat is taken, in time to hold the next admission.
+  // beats arrive. Every beat is walked whole in the cycle that it spends in
+  // the ingress register, up to four headers, so the walk never returns to
+  // a stored beat, and an error inside the window is known at the launch.
+  // The position within the beat is carried one-hot, so a step is an
+  // AND-OR over the beat's units.
   typedef struct packed {
     logic       active;
     logic       error;
@@ -436,96 +445,154 @@ module ingress_ctrl
     logic [3:0] count;
   } find_t;
 
-  // Unit tables of the header so far: the stored beats with the beat in
-  // the ingress register laid over them, built once for both steps
-  logic [31:0] merged_class;
-  logic [79:0] merged_next;
-  logic [47:0] merged_flags;
-  logic [15:0] merged_ready;
-  logic        find_buffer;
+  logic       walk_here;
+  logic [1:0] walk_beat;
 
-  for (genvar u = 0; u < 16; u++) begin : g_merged
-    logic here;
+  assign walk_here = accepted & in_packet & (beat_number < 12'd4);
+  assign walk_beat = beat_number[1:0];
 
-    assign here = accepted & in_packet & (beat_number == 12'(u / 4));
+  // Unit flags of the beat in the register
+  logic [3:0] unit_icmp;
+  logic [3:0] unit_type;
+  logic [3:0] unit_skip;
+  logic [3:0] unit_fragment;
+  logic [3:0] unit_offset;
+  logic [3:0] to_unit [4];
+  logic [4:0] skip_next [4];
+  logic [4:0] fragment_next [4];
 
-    assign merged_class[2*u +: 2] = here ? beat_class[2*(u%4) +: 2] : buffer_class[find_buffer][2*u +: 2];
-    assign merged_next[5*u +: 5]  = here ? beat_next[5*(u%4) +: 5]  : buffer_next[find_buffer][5*u +: 5];
-    assign merged_flags[3*u +: 3] = here ? beat_flags[3*(u%4) +: 3] : buffer_flags[find_buffer][3*u +: 3];
-    assign merged_ready[u]        = here | (beat_number > 12'(u / 4));
-  end
+  for (genvar u = 0; u < 4; u++) begin : g_unit_flag
+    logic [7:0] length;
 
-  function automatic find_t find_step(input find_t now, input logic [31:0] classes, input logic [79:0] nexts,
-                                      input logic [47:0] flags, input logic [15:0] unit_ready);
-    find_t      after;
-    logic [1:0] unit_class;
-    logic [4:0] unit_next;
-    logic [2:0] unit_flags;
-    after      = now;
-    unit_class = classes[2*now.position[3:0] +: 2];
-    unit_next  = nexts[5*now.position[3:0] +: 5];
-    unit_flags = flags[3*now.position[3:0] +: 3];
-    if (now.active) begin
-      if (now.position >= 5'd16 || now.count == 4'd11) begin
-        after.active = 1'b0;
-      end else if (unit_ready[now.position[3:0]]) begin
-        if (now.class_now == CLASS_OTHER) begin
-          after.active = 1'b0;
-          after.error  = now.icmp & unit_flags[1];
-        end else if (now.class_now == CLASS_FRAGMENT && unit_flags[2]) begin
-          after.active = 1'b0;
-        end else begin
-          after.position  = (now.class_now == CLASS_FRAGMENT) ? now.position + 5'd1 : unit_next;
-          after.class_now = unit_class;
-          after.icmp      = unit_flags[0];
-          after.count     = now.count + 4'd1;
-        end
+    assign length           = in_data[64*u + 8 +: 8];
+    assign unit_icmp[u]     = beat_flags[3*u];
+    assign unit_type[u]     = beat_flags[3*u+1];
+    assign unit_offset[u]   = beat_flags[3*u+2];
+    assign unit_skip[u]     = beat_class[2*u +: 2] == CLASS_SKIP;
+    assign unit_fragment[u] = beat_class[2*u +: 2] == CLASS_FRAGMENT;
+    assign skip_next[u]     = beat_next[5*u +: 5];
+    assign fragment_next[u] = {1'b0, walk_beat, 2'(u)} + 5'd1;
+
+    // Unit of this beat reached after a skipped header at u
+    for (genvar t = 0; t < 4; t++) begin : g_to
+      if (t > u) begin : g_after
+        assign to_unit[u][t] = length == 8'(t - u - 1);
+      end else begin : g_before
+        assign to_unit[u][t] = 1'b0;
       end
     end
-    return after;
-  endfunction
+  end
 
-  find_t find;
-  find_t find_first;
-  find_t find_second;
-  find_t find_third;
-  logic  find_error;
-  logic  find_now;
+  find_t      find;
+  find_t      find_next;
+  logic       find_error;
+  logic [3:0] count_left;
+  logic [3:0] walk_at;
+  logic [3:0] walk_at_next;
+  logic       walk_fragment;
 
-  assign find_first  = find_step(find, merged_class, merged_next, merged_flags, merged_ready);
-  assign find_second = find_step(find_first, merged_class, merged_next, merged_flags, merged_ready);
-  assign find_third  = find_step(find_second, merged_class, merged_next, merged_flags, merged_ready);
-  // Admission also sees an error type found by the second or third step,
-  // tested straight from the step before rather than through the step
-  logic second_error;
-  logic third_error;
+  // count_left[k] is set when k more headers reach the limit of eleven
+  for (genvar k = 0; k < 4; k++) begin : g_count_left
+    assign count_left[k] = find.count == 4'(11 - k);
+  end
 
-  assign second_error = find_first.active & (find_first.class_now == CLASS_OTHER) & find_first.icmp
-                      & (find_first.position < 5'd16) & merged_ready[find_first.position[3:0]]
-                      & merged_flags[3*find_first.position[3:0] + 1];
-  assign third_error  = find_second.active & (find_second.class_now == CLASS_OTHER) & find_second.icmp
-                      & (find_second.position < 5'd16) & merged_ready[find_second.position[3:0]]
-                      & merged_flags[3*find_second.position[3:0] + 1];
-  assign find_now     = find_first.error | second_error | third_error;
+  always_comb begin
+    find_next = find;
+    walk_at   = '0;
+    if (find.active && (find.position >= 5'd16 || find.count == 4'd11)) begin
+      find_next.active = 1'b0;
+    end else if (find.active && walk_here && find.position[3:2] == walk_beat) begin
+      for (int u = 0; u < 4; u++) begin
+        walk_at[u] = find.position[1:0] == 2'(u);
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      walk_at_next  = '0;
+      walk_fragment = find_next.class_now == CLASS_FRAGMENT;
+      if (|walk_at) begin
+        if (count_left[k]) begin
+          find_next.active = 1'b0;
+        end else if (find_next.class_now == CLASS_OTHER) begin
+          find_next.active = 1'b0;
+          find_next.error  = find_next.icmp & |(walk_at & unit_type);
+        end else if (walk_fragment && |(walk_at & unit_offset)) begin
+          find_next.active = 1'b0;
+        end else begin
+          for (int u = 0; u < 4; u++) begin
+            if (walk_at[u]) begin
+              walk_at_next = walk_fragment ? 4'((1 << u) << 1) : to_unit[u];
+              find_next.position = walk_fragment ? fragment_next[u] : skip_next[u];
+            end
+          end
+          find_next.class_now = {|(walk_at & unit_fragment), |(walk_at & unit_skip)};
+          find_next.icmp      = |(walk_at & unit_icmp);
+          find_next.count     = find.count + 4'(k + 1);
+        end
+      end
+      walk_at = walk_at_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      find        <= '0;
-      find_buffer <= 1'b0;
-      find_error  <= 1'b0;
+      find       <= '0;
+      find_error <= 1'b0;
     end else if (first_beat) begin
       find           <= '0;
       find.active    <= in_data[7:4] == 4'd6;
       find.position  <= 5'd5;
       find.class_now <= header_class(in_data[55:48]);
       find.icmp      <= in_data[55:48] == 8'd58;
-      find_buffer    <= next_slot[0];
       find_error     <= 1'b0;
     end else begin
-      find       <= find_third;
-      find_error <= find_third.error;
+      find       <= find_next;
+      find_error <= find_next.error;
     end
   end
+
+  assign launch_error_unit = find.position[3:0];
+
+  // Admission decides on the tlast beat at the pins, while the beat before
+  // it is still in the ingress register. The registered walk is finished
+  // here over that beat for the ICMPv6 header and up to two extension
+  // headers before it, which is as far as an inner header that ends in the
+  // tlast beat can lie. Each term is formed per unit from the beat and
+  // selected by the registered walk state, so that the ready register sees
+  // no walk steps.
+  logic [3:0] one_after_skip;
+  logic [3:0] one_after_fragment;
+  logic [3:0] two_after_skip;
+  logic [3:0] two_after_fragment;
+
+  for (genvar u = 0; u < 4; u++) begin : g_after_header
+    assign one_after_skip[u] = unit_icmp[u] & |(to_unit[u] & unit_type);
+    assign two_after_skip[u] = |(to_unit[u] & ({4{unit_skip[u]}} & one_after_skip
+                                             | {4{unit_fragment[u]}} & one_after_fragment));
+    if (u < 3) begin : g_next_unit
+      assign one_after_fragment[u] = unit_icmp[u] & ~unit_offset[u] & unit_type[u+1];
+      assign two_after_fragment[u] = ~unit_offset[u] & ((unit_skip[u] & one_after_skip[u+1])
+                                                      | (unit_fragment[u] & one_after_fragment[u+1]));
+    end else begin : g_last_unit
+      assign one_after_fragment[u] = 1'b0;
+      assign two_after_fragment[u] = 1'b0;
+    end
+  end
+
+  logic       find_open;
+  logic [1:0] find_unit;
+  logic       type_now;
+  logic       type_after;
+
+  assign find_open = find.active & (find.position < 5'd16) & walk_here & (find.position[3:2] == walk_beat);
+  assign find_unit = find.position[1:0];
+
+  assign type_now   = (find.class_now == CLASS_OTHER) & find.icmp & (find.count != 4'd11) & unit_type[find_unit];
+  assign type_after = ((find.class_now == CLASS_SKIP)
+                       & (((find.count < 4'd10) & one_after_skip[find_unit])
+                        | ((find.count < 4'd9) & two_after_skip[find_unit])))
+                    | ((find.class_now == CLASS_FRAGMENT)
+                       & (((find.count < 4'd10) & one_after_fragment[find_unit])
+                        | ((find.count < 4'd9) & two_after_fragment[find_unit])));
 
   // The packet on the pins is the one whose first beat is here now, or the
   // one recorded in the registers
@@ -533,7 +600,8 @@ module ingress_ctrl
 
   assign ingress_holds_first = first_beat & ~in_last;
   assign grow_bytes          = ingress_holds_first ? first_grow : packet_grow;
-  assign error_packet = ingress_holds_first ? v4_icmp_error : (packet_error | find_error | find_now);
+  assign error_packet = ingress_holds_first ? v4_icmp_error
+                                             : (packet_error | find_error | (find_open & (type_now | type_after)));
   // The hold after an ICMP error counts the outer growth only
   assign error_grow_bytes = 7'(packet_grow);
 
@@ -618,8 +686,7 @@ module ingress_ctrl
   end
 
   // First 48 bytes of the header, kept apart from the buffers so that the
-  // matcher input needs no buffer select. The next view goes to the matcher
-  // in the cycle before the launch.
+  // match request needs no buffer select
   always_comb begin
     launch_view_next = launch_view;
     if (accepted && beat_index == 12'd0) begin
@@ -647,15 +714,5 @@ module ingress_ctrl
   assign launch_short       = capture_short;
   assign launch_reset       = capture_reset;
   assign launch_early_error = capture_error | find_error;
-
-  // An IPv6 ICMP error found in the launch cycle itself is reported a
-  // cycle later, to keep the walk off the parser's launch path
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      launch_error_found <= 1'b0;
-    end else begin
-      launch_error_found <= launch & find_third.error & ~capture_error & ~find_error;
-    end
-  end
 
 endmodule

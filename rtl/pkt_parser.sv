@@ -31,7 +31,7 @@ module pkt_parser
   input  logic          launch_ipv6,
   input  logic          launch_reset,
   input  logic          launch_early_error,
-  input  logic          launch_error_found,
+  input  logic [3:0]    launch_error_unit,
 
   // Prefix matcher
   output logic          match_valid,
@@ -199,11 +199,11 @@ module pkt_parser
     logic [8:0]  needed_bytes;
   } stage_t;
 
-  // Stages where the shared units answer: the match requested in the cycle
-  // before stage 0, the trie lookups in stages 0 to 2, the embed in the
-  // stage after the last IPv4 lookup result
+  // Stages where the shared units answer: the match registered for stage 0,
+  // the trie lookups in stages 0 to 2, the embed in the stage after the
+  // last IPv4 lookup result
   localparam int LAST_STAGE   = 10;
-  localparam int MATCH_STAGE  = MATCH_LATENCY - 1;
+  localparam int MATCH_STAGE  = MATCH_LATENCY;
   localparam int EMBED_STAGE  = TRIE_LATENCY + 1;
   localparam int RESULT_STAGE = EMBED_STAGE + EMBED_LATENCY;
 
@@ -241,12 +241,8 @@ module pkt_parser
   logic     context_pending [CONTEXTS];
   logic     context_early   [CONTEXTS];
   logic [1:0] context_wait  [CONTEXTS];
-  logic     context_ready   [CONTEXTS];
-  logic     context_arrive  [CONTEXTS];
-  logic     context_soon    [CONTEXTS];
   context_t contexts        [CONTEXTS];
   logic [319:0] context_raw_next [CONTEXTS];
-  logic         context_walker [CONTEXTS];
 
   // -------------------------------------------------------------------------
   // Launch of packets and of inner headers
@@ -272,7 +268,7 @@ module pkt_parser
     recirculate_found = 1'b0;
     next_context      = 2'd0;
     for (int c = CONTEXTS - 1; c >= 0; c--) begin
-      if (context_pending[c] && context_wait[c] <= 2'd1 && (context_ready[c] || context_arrive[c])) begin
+      if (context_pending[c] && context_wait[c] <= 2'd1) begin
         recirculate_found = 1'b1;
         next_context      = 2'(c);
       end
@@ -300,13 +296,13 @@ module pkt_parser
   end
 
   // Admission waits while an inner header is still to be launched, except
-  // in the cycles just before its planned launch. A header that the walker
-  // hands over in the next cycle counts as arriving, because a first beat
-  // admitted now holds back the launch only from the cycle after that.
+  // in the cycles just before its planned launch. Every context holds its
+  // inner header from the cycle after it is taken, so the wait depends on
+  // registers alone and stays off the walk.
   always_comb begin
     recirculation_block = 1'b0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      if (context_pending[c] && !(context_early[c] && context_wait[c] <= 2'd2 && inner_record_free && (context_ready[c] || context_arrive[c] || context_soon[c]))) begin
+      if (context_pending[c] && !(context_early[c] && context_wait[c] <= 2'd2 && inner_record_free)) begin
         recirculation_block = 1'b1;
       end
     end
@@ -356,7 +352,8 @@ module pkt_parser
 
   // IPv4 header sum over IHL words, checked against 0xFFFF. It is built
   // from the 8-byte unit sums of the capture, plus the first half of the
-  // last unit when IHL is odd.
+  // last unit when IHL is odd. The sum is checked for launches only, so
+  // the half unit comes from the launch view up to byte 47.
   logic [255:0] start_unit_sums;
   logic [143:0] header_words;
   logic [31:0]  half_unit;
@@ -367,10 +364,10 @@ module pkt_parser
 
   always_comb begin
     case (ihl[3:1])
-      3'd2:    half_unit = start_data[128 +: 32];
-      3'd3:    half_unit = start_data[192 +: 32];
-      3'd4:    half_unit = start_data[256 +: 32];
-      3'd5:    half_unit = start_data[320 +: 32];
+      3'd2:    half_unit = launch_view[128 +: 32];
+      3'd3:    half_unit = launch_view[192 +: 32];
+      3'd4:    half_unit = launch_view[256 +: 32];
+      3'd5:    half_unit = launch_view[320 +: 32];
       3'd6:    half_unit = start_data[384 +: 32];
       default: half_unit = start_data[448 +: 32];
     endcase
@@ -480,37 +477,72 @@ module pkt_parser
   // Matcher and trie requests at fixed stages
   // -------------------------------------------------------------------------
 
-  // The match is requested in the cycle before the launch, from the view
-  // that the launch will carry, so that its result is ready in stage 1
-  logic [319:0] match_inner;
-  logic [383:0] match_view;
-
-  assign match_view  = launch_next ? launch_view_next : {64'd0, match_inner};
-  assign match_valid = (launch_next & (launch_view_next[7:4] == 4'd6)) | (recirculate_next & contexts[next_context].v6);
-  assign match_src   = address_of(match_view, 8);
-  assign match_dst   = address_of(match_view, 24);
 
   // IPv4 packets look up in stages 0 and 1, IPv6 in stages 1 and 2 after
   // the match. Every launch is three cycles from the next, so one lookup
   // is issued per cycle at most and one cycle in three stays free. The
-  // stage 0 source lookup is registered from the match view, so that every
-  // lookup address leaves a register.
+  // stage 0 source lookup is registered a cycle ahead from the launch view
+  // or the context, both registers by then, and selected by the capture
+  // register, which is set before every launch and clear before every
+  // inner pass.
+  logic        capturing;
   logic        source_lookup_valid;
   logic [31:0] source_lookup_addr;
   logic [5:0]  source_lookup_tag;
+  context_t    next_context_fields;
+
+  assign next_context_fields = contexts[next_context];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      capturing           <= 1'b0;
       source_lookup_valid <= 1'b0;
     end else begin
-      source_lookup_valid <= (launch_next & (launch_view_next[7:4] == 4'd4))
-                           | (recirculate_next & ~contexts[next_context].v6 & ~contexts[next_context].reuse);
+      capturing           <= capture_busy_next;
+      source_lookup_valid <= (launch_next & (launch_view[7:4] == 4'd4))
+                           | (recirculate_next & ~next_context_fields.v6 & ~next_context_fields.reuse);
     end
   end
 
   always_ff @(posedge clk) begin
-    source_lookup_addr <= field32_of(match_view, 12);
-    source_lookup_tag  <= launch_next ? {2'b00, launch_slot} : {2'b01, contexts[next_context].slot};
+    if (capturing) begin
+      source_lookup_addr <= field32_of(launch_view, 12);
+      source_lookup_tag  <= {2'b00, launch_slot};
+    end else begin
+      source_lookup_addr <= field32_of({64'd0, next_context_fields.raw}, 12);
+      source_lookup_tag  <= {2'b01, next_context_fields.slot};
+    end
+  end
+
+  // The match request is registered in the same way, so that the matcher
+  // starts from flops in stage 0 and answers in stage 1. The launch view
+  // is complete here except when beat 1 is the last beat and arrives in
+  // this cycle, so its next value is taken from the ingress register.
+  logic request_clock;
+
+  clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (launch_next | recirculate_next),
+    .scan_en   (scan_en),
+    .gated_clk (request_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_valid <= 1'b0;
+    end else begin
+      match_valid <= (launch_next & (launch_view[7:4] == 4'd6)) | (recirculate_next & next_context_fields.v6);
+    end
+  end
+
+  always_ff @(posedge request_clock) begin
+    if (capturing) begin
+      match_src <= address_of(launch_view_next, 8);
+      match_dst <= address_of(launch_view_next, 24);
+    end else begin
+      match_src <= address_of({64'd0, next_context_fields.raw}, 8);
+      match_dst <= address_of({64'd0, next_context_fields.raw}, 24);
+    end
   end
 
   always_comb begin
@@ -552,7 +584,6 @@ module pkt_parser
   logic         upper_missing       [2];
   logic         outer_icmp_error    [2];
   logic         inner_found_now     [2];
-  logic         inner_found_next    [2];
   logic [319:0] inner_header        [2];
   logic [4:0]   inner_upper_unit    [2];
   logic [7:0]   inner_extension_bytes [2];
@@ -562,7 +593,15 @@ module pkt_parser
   logic         inner_fragment      [2];
   logic [63:0]  inner_fragment_header [2];
   logic [31:0]  inner_old_sum       [2];
-  logic         walk_done           [2];
+
+  // Owner of each walker, and an inner header found late by the walk
+  logic [3:0] walker_owner   [2];
+  logic [2:0] walker_descriptor [2];
+  logic       walker_early   [2];
+  logic       walker_claimed [2];
+  logic       walker_context_valid [2];
+  logic [1:0] walker_context [2];
+  logic       late_request   [2];
 
   for (genvar b = 0; b < 2; b++) begin : g_walker
     assign walk_start[b] = launch & launch_ipv6 & (launch_slot[0] == 1'(b));
@@ -592,7 +631,6 @@ module pkt_parser
       .upper_missing         (upper_missing[b]),
       .outer_icmp_error      (outer_icmp_error[b]),
       .inner_found_now       (inner_found_now[b]),
-      .inner_found_next      (inner_found_next[b]),
       .inner_header          (inner_header[b]),
       .inner_upper_unit      (inner_upper_unit[b]),
       .inner_extension_bytes (inner_extension_bytes[b]),
@@ -601,49 +639,27 @@ module pkt_parser
       .inner_truncated       (inner_truncated[b]),
       .inner_fragment        (inner_fragment[b]),
       .inner_fragment_header (inner_fragment_header[b]),
-      .inner_old_sum         (inner_old_sum[b]),
-      .walk_done             (walk_done[b])
+      .inner_old_sum         (inner_old_sum[b])
     );
   end
-
-  // Owner of each walker, and an inner header found late by the walk
-  logic [3:0] walker_owner   [2];
-  logic [2:0] walker_descriptor [2];
-  logic       walker_early   [2];
-  logic       walker_claimed [2];
-  logic       walker_context_valid [2];
-  logic [1:0] walker_context [2];
-  logic       late_request   [2];
 
   for (genvar b = 0; b < 2; b++) begin : g_late
     assign late_request[b] = inner_found_now[b] & ~walker_early[b] & ~walker_claimed[b];
   end
 
-  // A context chosen for an inner pass before it is ready is the one whose
-  // header arrives in this cycle, so the match takes that header from the
-  // walker that owns the context, chosen from registers rather than from
-  // the walker's find result
-  assign match_inner = context_ready[next_context] ? contexts[next_context].raw : inner_header[context_walker[next_context]];
-
   // -------------------------------------------------------------------------
   // Context allocation
   // -------------------------------------------------------------------------
 
-  logic       early_request;
-  logic       early_v6;
   logic [1:0] free_first;
   logic [1:0] free_second;
   logic       free_first_found;
   logic       free_second_found;
 
-  // An error found one cycle after launch is taken in stage 1
+  // An error found by the ingress walk is taken at the launch
   logic early_launch;
-  logic early_stage1;
 
-  assign early_launch  = launch & launch_early_error & ((version4 & v4_icmp_error_type) | version6);
-  assign early_stage1  = launch_error_found & stage_valid[1] & ~stage[1].inner & stage[1].v6;
-  assign early_request = early_launch | early_stage1;
-  assign early_v6      = early_stage1 | version6;
+  assign early_launch = launch & launch_early_error & ((version4 & v4_icmp_error_type) | version6);
 
   always_comb begin
     free_first_found  = 1'b0;
@@ -672,9 +688,9 @@ module pkt_parser
 
   assign late_any      = late_request[0] | late_request[1];
   assign late_walker   = ~late_request[0];
-  assign early_granted = early_request & free_first_found;
-  assign late_granted  = late_any & (early_request ? free_second_found : free_first_found);
-  assign late_context  = early_request ? free_second : free_first;
+  assign early_granted = early_launch & free_first_found;
+  assign late_granted  = late_any & (early_launch ? free_second_found : free_first_found);
+  assign late_context  = early_launch ? free_second : free_first;
 
   // -------------------------------------------------------------------------
   // Stage registers
@@ -738,11 +754,6 @@ module pkt_parser
 
   always_comb begin
     stage_next[2] = stage[1];
-    if (early_stage1) begin
-      stage_next[2].has_context          = early_granted;
-      stage_next[2].error_context        = free_first;
-      stage_next[2].fail[CODE_ICMP_TYPE] = ~early_granted;
-    end
     stage_next[2].old_sum       = ones_add(stage[1].sum_a, stage[1].sum_b);
     stage_next[2].inner_old_sum = ones_add(stage[1].inner_a, stage[1].inner_b);
     // The one's complement sum of a and b is 0xFFFF exactly when b is ~a
@@ -1370,51 +1381,37 @@ module pkt_parser
   // Context and inner record state
   // -------------------------------------------------------------------------
 
+  // The inner header of an error found by the ingress walk is taken from
+  // the capture at the unit after the ICMPv6 header. A header that does not
+  // lie whole in the capture is taken from unit 6, and fails its checks.
+  logic [319:0] early_inner;
   logic [319:0] early_raw;
+  logic         early_reuse;
 
-  // An IPv6 inner header right after the ICMPv6 header is taken here, one
-  // behind extension headers comes from the walker
-  logic early_fixed;
+  always_comb begin
+    early_inner = start_data[384 +: 320];
+    if (launch_error_unit <= 4'd10 && launch_readable[4'(launch_error_unit + 4'd5)]) begin
+      case (launch_error_unit)
+        4'd6:    early_inner = start_data[448 +: 320];
+        4'd7:    early_inner = start_data[512 +: 320];
+        4'd8:    early_inner = start_data[576 +: 320];
+        4'd9:    early_inner = start_data[640 +: 320];
+        4'd10:   early_inner = start_data[704 +: 320];
+        default: early_inner = start_data[384 +: 320];
+      endcase
+    end
+  end
 
-  assign early_raw   = early_v6 ? start_data[703:384] : {160'd0, start_data[383:224]};
-  assign early_fixed = ~early_stage1 & (~early_v6 | (start_data[55:48] == 8'd58));
+  // The outer header's own bytes come from the launch view
+  assign early_raw   = version6 ? early_inner : {160'd0, launch_view[383:224]};
+  assign early_reuse = version6 ? (early_inner[191:64] == launch_view[319:192]) : (launch_view[351:320] == launch_view[159:128]);
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
     logic early_take;
     logic late_take;
 
-    logic       deliver;
-    logic       deliver_walker;
-    logic       deliver_next;
-    logic       walk_empty;
-
     assign early_take = early_granted & (free_first == 2'(c));
     assign late_take  = late_granted & (late_context == 2'(c));
-
-    always_comb begin
-      deliver        = 1'b0;
-      deliver_walker = 1'b0;
-      deliver_next   = 1'b0;
-      walk_empty     = 1'b0;
-      for (int b = 0; b < 2; b++) begin
-        if (walker_early[b] && walker_context_valid[b] && walker_context[b] == 2'(c)) begin
-          if (inner_found_next[b]) begin
-            deliver_next = 1'b1;
-          end
-          if (inner_found_now[b]) begin
-            deliver        = 1'b1;
-            deliver_walker = 1'(b);
-          end else if (walk_done[b]) begin
-            walk_empty = 1'b1;
-          end
-        end
-      end
-    end
-
-    assign context_arrive[c] = context_busy[c] & deliver;
-    assign context_soon[c]   = context_busy[c] & deliver_next;
-
-    assign context_walker[c] = walker_early[1] & walker_context_valid[1] & (walker_context[1] == 2'(c));
 
     // A free context's header is never read, so it loads every cycle and
     // only its data select depends on the walkers. This keeps the late
@@ -1422,8 +1419,6 @@ module pkt_parser
     always_comb begin
       if (!context_busy[c]) begin
         context_raw_next[c] = early_take ? early_raw : inner_header[late_walker];
-      end else if (!context_ready[c] && deliver) begin
-        context_raw_next[c] = inner_header[deliver_walker];
       end else begin
         context_raw_next[c] = contexts[c].raw;
       end
@@ -1435,16 +1430,13 @@ module pkt_parser
         context_pending[c] <= 1'b0;
         context_early[c]   <= 1'b0;
         context_wait[c]    <= 2'd0;
-        context_ready[c]   <= 1'b0;
       end else begin
         if (early_take) begin
-          context_ready[c]   <= early_fixed;
           context_busy[c]    <= 1'b1;
           context_pending[c] <= 1'b1;
           context_early[c]   <= 1'b1;
-          context_wait[c]    <= early_stage1 ? 2'd1 : 2'd2;
+          context_wait[c]    <= 2'd2;
         end else if (late_take) begin
-          context_ready[c]   <= 1'b1;
           context_busy[c]    <= 1'b1;
           context_pending[c] <= 1'b1;
           context_early[c]   <= 1'b0;
@@ -1452,9 +1444,6 @@ module pkt_parser
         end else begin
           if (context_wait[c] != 2'd0) begin
             context_wait[c] <= context_wait[c] - 2'd1;
-          end
-          if (context_busy[c] && (deliver || walk_empty)) begin
-            context_ready[c] <= 1'b1;
           end
           if (recirculate && recirculate_context == 2'(c)) begin
             context_pending[c] <= 1'b0;
@@ -1469,10 +1458,10 @@ module pkt_parser
     always_ff @(posedge clk) begin
       contexts[c].raw <= context_raw_next[c];
       if (early_take) begin
-        contexts[c].v6                    <= early_v6;
-        contexts[c].slot                  <= early_stage1 ? stage[1].slot : launch_slot;
-        contexts[c].descriptor            <= early_stage1 ? stage[1].descriptor : launch_descriptor;
-        contexts[c].reuse                 <= early_v6 ? (early_fixed & (start_data[575:448] == start_data[319:192])) : (start_data[351:320] == start_data[159:128]);
+        contexts[c].v6                    <= version6;
+        contexts[c].slot                  <= launch_slot;
+        contexts[c].descriptor            <= launch_descriptor;
+        contexts[c].reuse                 <= early_reuse;
         contexts[c].inner_extension_bytes <= 8'd0;
         contexts[c].inner_upper_protocol  <= 8'd0;
         contexts[c].inner_fragment        <= 1'b0;
@@ -1510,9 +1499,7 @@ module pkt_parser
   end
 
   // Walker ownership. A finished walker keeps its context until that
-  // context is freed. The claim is then dropped, because a walker left
-  // idle in its done phase would otherwise mark the context ready again
-  // when the next ICMP error takes it, before its own walker delivers.
+  // context is freed, so that the outer pass finds it in stage 6.
   for (genvar b = 0; b < 2; b++) begin : g_owner
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -1529,10 +1516,6 @@ module pkt_parser
         walker_context[b]       <= free_first;
         walker_owner[b]         <= launch_slot;
         walker_descriptor[b]    <= launch_descriptor;
-      end else if (early_stage1 && stage[1].slot[0] == 1'(b)) begin
-        walker_early[b]         <= 1'b1;
-        walker_context_valid[b] <= early_granted;
-        walker_context[b]       <= free_first;
       end else if (late_request[b] && late_walker == 1'(b)) begin
         walker_claimed[b]       <= 1'b1;
         walker_context_valid[b] <= late_granted;

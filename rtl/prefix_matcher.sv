@@ -123,48 +123,6 @@ module prefix_matcher #(
     assign dst_match[i] = entry_valid[i] & ~|((match_dst[127:32] ^ entry_prefix[i]) & compare_mask[i]);
   end
 
-  // ---------------------------------------------------------------------------
-  // Compare result registers
-  // ---------------------------------------------------------------------------
-
-  // The priority select and the extraction take a second cycle. The length
-  // classes are held with the hit vectors so that a commit in between
-  // cannot mix the old match with the new entry.
-  logic               compare_clk;
-  logic               compare_valid;
-  logic [ENTRIES-1:0] src_hits;
-  logic [ENTRIES-1:0] dst_hits;
-  logic [5:0]         hit_class [ENTRIES];
-  logic [31:0]        src_upper;
-  logic [55:0]        src_lower;
-  logic [31:0]        dst_upper;
-  logic [55:0]        dst_lower;
-
-  clock_gate u_compare_gate (
-    .clk       (clk),
-    .enable    (match_valid),
-    .scan_en   (scan_en),
-    .gated_clk (compare_clk)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      compare_valid <= 1'b0;
-    end else begin
-      compare_valid <= match_valid;
-    end
-  end
-
-  always_ff @(posedge compare_clk) begin
-    src_hits  <= src_match;
-    dst_hits  <= dst_match;
-    hit_class <= entry_class;
-    src_upper <= match_src[95:64];
-    src_lower <= match_src[55:0];
-    dst_upper <= match_dst[95:64];
-    dst_lower <= match_dst[55:0];
-  end
-
   // Lowest matching index wins
   logic [ENTRIES-1:0] src_first;
   logic [ENTRIES-1:0] dst_first;
@@ -172,8 +130,8 @@ module prefix_matcher #(
   for (genvar i = 0; i < ENTRIES; i++) begin : g_first
     localparam logic [ENTRIES-1:0] LOWER = ENTRIES'((64'd1 << i) - 64'd1);
 
-    assign src_first[i] = src_hits[i] & ~|(src_hits & LOWER);
-    assign dst_first[i] = dst_hits[i] & ~|(dst_hits & LOWER);
+    assign src_first[i] = src_match[i] & ~|(src_match & LOWER);
+    assign dst_first[i] = dst_match[i] & ~|(dst_match & LOWER);
   end
 
   // ---------------------------------------------------------------------------
@@ -191,37 +149,34 @@ module prefix_matcher #(
             | ({32{length_class[5]}} & lower[31:0]);
   endfunction
 
-  // Each entry extracts by its own length alongside the priority logic, so
-  // that only the one-hot select follows it
-  logic [31:0] src_extracted [ENTRIES];
-  logic [31:0] dst_extracted [ENTRIES];
-
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_extract
-    assign src_extracted[i] = extract(src_upper, src_lower, hit_class[i]);
-    assign dst_extracted[i] = extract(dst_upper, dst_lower, hit_class[i]);
-  end
-
   // ---------------------------------------------------------------------------
   // Winner select
   // ---------------------------------------------------------------------------
 
+  // The winner's length class is selected first and drives one extraction
+  // per address, which the registered request leaves time for
   logic [4:0]  src_index;
   logic [4:0]  dst_index;
+  logic [5:0]  src_class;
+  logic [5:0]  dst_class;
   logic [31:0] src_ipv4;
   logic [31:0] dst_ipv4;
 
   always_comb begin
     src_index = 5'd0;
     dst_index = 5'd0;
-    src_ipv4  = 32'd0;
-    dst_ipv4  = 32'd0;
+    src_class = 6'b000000;
+    dst_class = 6'b000000;
     for (int i = 0; i < ENTRIES; i++) begin
       src_index = src_index | (src_first[i] ? 5'(i) : 5'd0);
       dst_index = dst_index | (dst_first[i] ? 5'(i) : 5'd0);
-      src_ipv4  = src_ipv4 | (src_first[i] ? src_extracted[i] : 32'd0);
-      dst_ipv4  = dst_ipv4 | (dst_first[i] ? dst_extracted[i] : 32'd0);
+      src_class = src_class | (src_first[i] ? entry_class[i] : 6'b000000);
+      dst_class = dst_class | (dst_first[i] ? entry_class[i] : 6'b000000);
     end
   end
+
+  assign src_ipv4 = extract(match_src[95:64], match_src[55:0], src_class);
+  assign dst_ipv4 = extract(match_dst[95:64], match_dst[55:0], dst_class);
 
   // ---------------------------------------------------------------------------
   // Match result registers
@@ -231,7 +186,7 @@ module prefix_matcher #(
 
   clock_gate u_match_gate (
     .clk       (clk),
-    .enable    (compare_valid),
+    .enable    (match_valid),
     .scan_en   (scan_en),
     .gated_clk (match_clk)
   );
@@ -240,15 +195,15 @@ module prefix_matcher #(
     if (!rst_n) begin
       match_result_valid <= 1'b0;
     end else begin
-      match_result_valid <= compare_valid;
+      match_result_valid <= match_valid;
     end
   end
 
   always_ff @(posedge match_clk) begin
-    match_src_hit   <= |src_hits;
+    match_src_hit   <= |src_match;
     match_src_index <= src_index;
     match_src_ipv4  <= src_ipv4;
-    match_dst_hit   <= |dst_hits;
+    match_dst_hit   <= |dst_match;
     match_dst_index <= dst_index;
     match_dst_ipv4  <= dst_ipv4;
   end

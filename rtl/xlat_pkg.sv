@@ -8,8 +8,8 @@ package xlat_pkg;
   // Sizes and unit latencies
   // -------------------------------------------------------------------------
 
-  localparam int PREFIX_ENTRIES = 16;
-  localparam int MATCH_LATENCY  = 2;
+  localparam int PREFIX_ENTRIES = 13;
+  localparam int MATCH_LATENCY  = 1;
   localparam int EMBED_LATENCY  = 1;
   localparam int TRIE_LATENCY   = 7;
 

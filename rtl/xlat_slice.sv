@@ -119,7 +119,7 @@ module xlat_slice
   logic          launch_ipv6;
   logic          launch_reset;
   logic          launch_early_error;
-  logic          launch_error_found;
+  logic [3:0]    launch_error_unit;
 
   logic [3:0]    read_slot;
   logic [6:0]    slot_base;
@@ -181,7 +181,7 @@ module xlat_slice
     .launch_ipv6        (launch_ipv6),
     .launch_reset       (launch_reset),
     .launch_early_error (launch_early_error),
-    .launch_error_found (launch_error_found),
+    .launch_error_unit  (launch_error_unit),
     .read_slot          (read_slot),
     .slot_base          (slot_base),
     .slot_port          (slot_port),
@@ -313,7 +313,7 @@ module xlat_slice
     .launch_ipv6         (launch_ipv6),
     .launch_reset        (launch_reset),
     .launch_early_error  (launch_early_error),
-    .launch_error_found  (launch_error_found),
+    .launch_error_unit   (launch_error_unit),
     .match_valid         (match_valid),
     .match_src           (match_src),
     .match_dst           (match_dst),
