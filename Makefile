@@ -191,7 +191,7 @@ $(FLOW_DIR)/3_1_global_place.odb: $(call sha,$(FLOW_DIR)/2_floorplan.odb $(SDC) 
 # ---------------------------------------------------------------------------
 # Sign-off exits 0 when every failure is on the pending list. The check list
 # is a variable because a comma inside a call would split its arguments.
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 
 function:
 	$(call run_stage,function,signoff run signoff/xlat_slice.toml --only $(FUNCTION_CHECKS) -j 4 --out $(BUILD)/signoff/function)

@@ -63,22 +63,25 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 # The second stage follows its first stage in the chain, so that the first
 # stage's output feeds nothing but its own second stage and never a chain end.
+# Placement may have put buffers or inverters between the two.
 proc follower_of {inst} {
-  set net [[$inst findITerm QN] getNet]
-  foreach iterm [$net getITerms] {
-    set load [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match SDFH* [[$load getMaster] getName]] && $pin eq "D"} {
-      return $load
-    }
-    if {[string match INV* [[$load getMaster] getName]] && $pin eq "A"} {
-      foreach next [[[$load findITerm Y] getNet] getITerms] {
-        set next_inst [$next getInst]
-        if {[string match SDFH* [[$next_inst getMaster] getName]] && [[$next getMTerm] getName] eq "D"} {
-          return $next_inst
+  set nets [list [[$inst findITerm QN] getNet]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "D"} {
+          return $load
+        }
+        if {([string match INV* $master] || [string match BUF* $master]) && $pin eq "A"} {
+          lappend next_nets [[$load findITerm Y] getNet]
         }
       }
     }
+    set nets $next_nets
   }
   error "scan_stitch.tcl: no second stage found after [$inst getName]"
 }
