@@ -179,6 +179,39 @@ $(RESULTS)/final.gds: $(call sha,$(RESULTS)/final.odb)
 	  -r $(FLOW_HOME)/util/def2stream.py)
 
 # ---------------------------------------------------------------------------
+# Sign-off: the signoff command and the project's own checks
+# ---------------------------------------------------------------------------
+# Every check runs even when one before it fails, and the target fails if any
+# did. Sign-off itself exits 0 when every failure is on the pending list.
+CHECKS_DIR := $(BUILD)/checks
+FLOW_ENV    = PLATFORM_DIR=$(PLATFORM_DIR) GRADE_LIB_DIR=$(GRADE_LIB_DIR) FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) \
+              SDC_PATH=$(SDC_PATH) THREADS=$(THREADS)
+
+OWN_CHECKS := \
+  "scan shift|$(PYTHON) scripts/scan_shift.py $(RESULTS)/final.v --out $(CHECKS_DIR)/scan_shift" \
+  "reset four-state|$(PYTHON) scripts/reset_xprop.py $(RESULTS)/final.v --out $(CHECKS_DIR)/reset_xprop" \
+  "clock tree|$(OPENROAD) -python -exit scripts/check_clock_tree.py $(RESULTS)/final.odb --spef $(RESULTS)/final.spef" \
+  "layout|$(OPENROAD) -python -exit scripts/check_layout.py $(FLOW_DIR) $(RESULTS)/final.odb" \
+  "derate SS|DERATE_CORNER=SS DERATE_ODB=$(RESULTS)/final.odb DERATE_SPEF=$(RESULTS)/final.spef DERATE_DIR=$(CHECKS_DIR) $(OPENROAD) -no_init -exit scripts/report_derate.tcl" \
+  "derate FF|DERATE_CORNER=FF DERATE_ODB=$(RESULTS)/final.odb DERATE_SPEF=$(RESULTS)/final.spef DERATE_DIR=$(CHECKS_DIR) $(OPENROAD) -no_init -exit scripts/report_derate.tcl"
+
+signoff: $(RESULTS)/final.gds
+	@mkdir -p $(CHECKS_DIR) $(LOGS)
+	@failed=0; \
+	signoff run signoff/xlat_slice.toml -j 4 --out $(BUILD)/signoff/xlat_slice 2>&1 | tee $(LOGS)/signoff.log || failed=1; \
+	for entry in $(OWN_CHECKS); do \
+	  name=$${entry%%|*}; command=$${entry#*|}; \
+	  echo "=== $$name"; \
+	  if env $(FLOW_ENV) bash -c "$$command" > "$(CHECKS_DIR)/$${name// /_}.log" 2>&1; then \
+	    echo "PASS  $$name"; \
+	  else \
+	    echo "FAIL  $$name (log $(CHECKS_DIR)/$${name// /_}.log)"; failed=1; \
+	  fi; \
+	  tail -n 25 "$(CHECKS_DIR)/$${name// /_}.log"; \
+	done; \
+	exit $$failed
+
+# ---------------------------------------------------------------------------
 # Quick global placement for the landing checks
 # ---------------------------------------------------------------------------
 global-place: $(FLOW_DIR)/3_1_global_place.odb

@@ -6,8 +6,10 @@
 # then pads every other branch to match, which took the aged insertion past
 # 350 ps (run 7). Each gate is cloned here so that one clone drives at most
 # gate_fanout sinks straight, and the gated nets are left out of the tree.
+# ICGx3 clones left 10,029 of 14,456 gated clock pins over 45 ps at SS, and
+# ICGx8DC clones 35 (run 8), so the strong gate is used.
 set gate_fanout 16
-set gate_master ICGx3_ASAP7_75t_SL
+set gate_master ICGx8DC_ASAP7_75t_SL
 
 proc clock_gate_sinks {gate} {
   set sinks {}

@@ -37,6 +37,9 @@ foreach inst [$block getInsts] {
         [[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
+    if {[$net getName] ne "clk"} {
+      error "cts.tcl: [$inst getName] is clocked by [$net getName], not clk"
+    }
     lappend macro_clock_pins $iterm
     $iterm disconnect
   }
@@ -62,38 +65,50 @@ clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
-  -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 50 \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
   -apply_ndr root_only \
   -repair_clock_nets
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ---------------------------------------------------------------------------
-# Each pin joins the leaf net whose buffer stands nearest to it, so that the
-# SRAM is clocked with the registers around it.
-proc leaf_nets {} {
+# Each pin joins the leaf net of the clk tree whose buffer stands nearest to
+# it, so that the SRAM is clocked with the registers around it. The clk tree
+# is followed from its port through the tree's buffers, which keeps the pins
+# off the pclk tree.
+proc leaf_nets {port} {
+  set block [ord::get_db_block]
+  set pending [list [[$block findBTerm $port] getNet]]
   set leaves {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
     set driver ""
     set registers 0
     foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
       if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]] ||
-                [string match DFF* [[[$iterm getInst] getMaster] getName]]} {
+        set driver $inst
+      } elseif {[string match BUF* $master]} {
+        # Balancing loads that the tree builder adds drive nothing.
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[string match SDF* $master] || [string match DFF* $master]} {
         incr registers
       }
     }
-    if {$driver eq "" || $registers == 0} continue
-    if {![string match BUF* [[$driver getMaster] getName]]} continue
-    lappend leaves [list $net $driver]
+    if {$driver ne "" && $registers > 0 && [string match BUF* [[$driver getMaster] getName]]} {
+      lappend leaves [list $net $driver]
+    }
   }
   return $leaves
 }
 
-set leaves [leaf_nets]
+set leaves [leaf_nets clk]
 if {[llength $leaves] == 0} {
   error "cts.tcl: no leaf clock nets found"
 }
