@@ -16,11 +16,13 @@ if {![grt::have_routes]} {
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
+# Rounds stop at 20, so that a congested route ends and its markers can be
+# read. The later rounds only chase the last few markers.
 detailed_route \
   -bottom_routing_layer M2 \
   -top_routing_layer M7 \
   -output_drc $reports/5_route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter 20 \
   -verbose 1
 
 check_antennas -report_file $reports/5_route_antennas.rpt

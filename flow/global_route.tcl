@@ -25,7 +25,9 @@ read_constraints
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-global_route -congestion_iterations 100 -allow_congestion -verbose \
+# At 30 rounds the overflow is read and left to the detailed router; run 8
+# was still in its congestion rounds after 16 of 100, at a minute each.
+global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $reports/5_global_route_congestion.rpt
 
 write_db $build_dir/5_1_grt.odb
@@ -36,7 +38,7 @@ write_db $build_dir/5_1_grt.odb
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp -max_passes 4
+repair_timing -setup -skip_last_gasp -max_passes 2 -repair_tns 10
 repair_timing -hold -hold_margin 10
 detailed_placement
 if {[catch {check_placement -verbose} message]} {

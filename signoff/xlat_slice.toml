@@ -53,3 +53,39 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode at 0"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tuser[5]", "s_axis_tuser[6]", "s_axis_tuser[7]"]
+reason = "ingress tuser bits 7 to 5 are ignored by the interface specification"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the slave takes the request in the setup phase and ends the access with apb_pready, so the enable carries nothing it needs"
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_cdc.request_pclk", "u_apb_cdc.acknowledge_clk"]
+reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.stage2"]
+reason = "the synchronized core reset is sampled by the APB side as a level, so that accesses during a core reset end with an error"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_cdc.core_addr", "u_apb_cdc.core_wdata", "u_apb_cdc.core_write"]
+reason = "the request word is loaded before the request rises and held until after it falls, and the core reads it only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_cdc.response_data", "u_apb_cdc.response_error"]
+reason = "the response word is loaded before the acknowledge rises and held until the next access, and the APB side reads it only once the synchronized acknowledge is seen"
