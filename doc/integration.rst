@@ -194,9 +194,49 @@ below.
 In functional mode the chip must hold ``scan_en`` and ``test_mode`` at 0.
 With ``test_mode`` at 1 every SRAM enable is held low, so shift leaves the
 trie contents intact. The prefix table and the registers must be reloaded
-after a scan test. The chains are stitched after placement, and their
-lengths and the input that serves each domain are given with the netlist.
-Until then ``scan_out`` is tied low.
+after a scan test.
+
+The chains are stitched after the clock tree, and their lengths in the
+layout of run 8 are listed below. ``SDFHx1`` has only an inverted output,
+so every stage inverts. The tester applies each chain's length and its
+parity, which the scan shift simulation reports for the final netlist.
+
+.. table:: Scan chains (run 8)
+
+   =====  =====  ======
+   Chain  Clock  Flops
+   =====  =====  ======
+   0      clk    2,708
+   1      clk    2,708
+   2      clk    2,708
+   3      clk    2,708
+   4      clk    2,708
+   5      clk    2,708
+   6      clk    2,703
+   7      pclk   92
+   =====  =====  ======
+
+The nine flip-flops with an asynchronous clear (``s_axis_tready``,
+``m_axis_tvalid``, ``apb_pready``, the two crossing handshake flops and the
+two stages of each reset synchronizer) are on no chain.
+
+7.1 Scan and Reset Simulations
+------------------------------
+
+Two simulations of the final netlist are part of ``make signoff``. The scan
+shift simulation traces every chain from ``scan_in[k]`` to ``scan_out[k]``
+and then shifts a pseudo-random pattern, longer than the longest chain,
+through all eight chains at once in the shift mode with both resets held
+high. ``scan_out[k]`` must return the pattern after exactly the chain's
+length, inverted when the chain holds an odd number of inversions, and every
+SRAM enable must stay low throughout the shift. The reset simulation starts
+with every flip-flop unknown, holds ``rst_n`` for 48 ``clk`` cycles and
+``presetn`` for 5 ``pclk`` cycles with all inputs idle, and requires every
+stream and APB handshake and sideband output to be known from 4 ``clk`` and
+3 ``pclk`` cycles after release. On the frozen RTL, ``m_axis_tlast``,
+``m_axis_tkeep`` and ``m_axis_tuser`` stay unknown until the first packet
+leaves, because the egress output register has no reset on them. They are
+valid only with ``m_axis_tvalid``, which is cleared by ``rst_n``.
 
 8. Configuration Sequence
 =========================
