@@ -136,7 +136,7 @@ ports: $(FLOW_DIR)/4_1_ports.odb
 tree: $(FLOW_DIR)/4_2_tree.odb
 stitch: $(FLOW_DIR)/4_3_stitch.odb
 cts: $(FLOW_DIR)/4_cts.odb
-global-route: $(FLOW_DIR)/5_2_repaired.odb
+global-route: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
 finish: $(RESULTS)/final.odb
 gds: $(RESULTS)/final.gds
@@ -153,10 +153,10 @@ $(FLOW_DIR)/4_3_stitch.odb: $(call sha,$(FLOW_DIR)/4_2_tree.odb $(SDC) flow/load
 $(FLOW_DIR)/4_cts.odb: $(call sha,$(FLOW_DIR)/4_3_stitch.odb $(SDC) flow/load.tcl flow/cts_repair.tcl)
 	$(call run_stage,4_4_cts_repair,$(openroad) flow/cts_repair.tcl)
 
-$(FLOW_DIR)/5_2_repaired.odb: $(call sha,$(FLOW_DIR)/4_cts.odb $(SDC) flow/load.tcl flow/global_route.tcl)
+$(FLOW_DIR)/5_1_grt.odb: $(call sha,$(FLOW_DIR)/4_cts.odb $(SDC) flow/load.tcl flow/global_route.tcl)
 	$(call run_stage,5_1_global_route,$(openroad) flow/global_route.tcl)
 
-$(FLOW_DIR)/5_route.odb: $(call sha,$(FLOW_DIR)/5_2_repaired.odb $(SDC) flow/load.tcl flow/detail_route.tcl)
+$(FLOW_DIR)/5_route.odb: $(call sha,$(FLOW_DIR)/5_1_grt.odb $(SDC) flow/load.tcl flow/detail_route.tcl)
 	$(call run_stage,5_2_detail_route,$(openroad) flow/detail_route.tcl)
 
 $(RESULTS)/final.odb: $(call sha,$(FLOW_DIR)/5_route.odb $(SDC) flow/load.tcl flow/finish.tcl flow/picture.py)

@@ -5,7 +5,7 @@
 source flow/load.tcl
 
 read_libraries SS
-load_design $build_dir/5_2_repaired.odb
+load_design $build_dir/5_1_grt.odb
 
 set reports $build_dir/reports
 
@@ -18,9 +18,8 @@ if {![grt::have_routes]} {
 # ---------------------------------------------------------------------------
 # Rounds stop at 20, so that a congested route ends and its markers can be
 # read. The later rounds only chase the last few markers.
+set_routing_layers -signal M2-M7 -clock M5-M7
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $reports/5_route_drc.rpt \
   -droute_end_iter 20 \
   -verbose 1

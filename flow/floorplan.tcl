@@ -107,8 +107,8 @@ proc feeding_macros {inst} {
 }
 
 # Place a macro with its lower-left corner at x y (um) and lock it. The
-# location is then moved up or left, by less than a track, so that the signal
-# pins sit on M4 tracks (upright) or M5 tracks (on its side).
+# location is then moved by less than a track, so that the signal pins sit on
+# M4 tracks (upright) or on both M5 and M4 tracks (on its side).
 proc put_macro {inst x y orient} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   $inst setOrient $orient
@@ -124,6 +124,12 @@ proc put_macro {inst x y orient} {
   if {$orient in {R90 R270 MXR90 MYR90}} {
     set centre [expr {([$box xMin] + [$box xMax]) / 2}]
     set left [expr {$left - (($centre - $offset) % $pitch)}]
+
+    # The M4 pins of a macro on its side must also sit on an M4 track, or
+    # the detailed router finds them off its grid (DRT-0418, run 8). The
+    # macro moves down, since it lies against the north edge.
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set bottom [expr {$bottom - (($centre - $offset) % $pitch)}]
   } else {
     set centre [expr {([$box yMin] + [$box yMax]) / 2}]
     set shift [expr {($centre - $offset) % $pitch}]

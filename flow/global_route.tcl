@@ -1,5 +1,5 @@
 # ===========================================================================
-# global_route.tcl : global route and repair on its parasitics
+# global_route.tcl : global route and its timing reading
 # ===========================================================================
 
 source flow/load.tcl
@@ -25,31 +25,17 @@ read_constraints
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# At 30 rounds the overflow is read and left to the detailed router; run 8
-# was still in its congestion rounds after 16 of 100, at a minute each.
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+# The congestion rounds stop at 5 and the overflow is left to the detailed
+# router. On run 8 each round took one to four minutes, and after 30 rounds
+# the router began 30 more with the non-default rules dropped.
+global_route -congestion_iterations 5 -allow_congestion -verbose \
   -congestion_report_file $reports/5_global_route_congestion.rpt
 
 write_db $build_dir/5_1_grt.odb
 
-# ---------------------------------------------------------------------------
-# Repair on global-route parasitics
-# ---------------------------------------------------------------------------
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp -max_passes 2 -repair_tns 10
-repair_timing -hold -hold_margin 10
-detailed_placement
-if {[catch {check_placement -verbose} message]} {
-  write_db $build_dir/5_2_repair_failed.odb
-  error $message
-}
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $reports/5_global_route_congestion_repaired.rpt
-global_connect
-
-write_db $build_dir/5_2_repaired.odb
+# No repair is made here. On run 8, repair in incremental global-route mode
+# had not ended after 20 minutes, so the route goes on with the hold repair
+# of the clock-tree stage, and sign-off judges hold on the routed database.
 
 estimate_parasitics -global_routing
 set summary [open $reports/5_global_route_summary.txt w]

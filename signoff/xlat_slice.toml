@@ -6,9 +6,14 @@ include = "signoff/xlat_slice.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The layout under judgement; a run on an earlier stage gives its database
+# with -D layout=PATH.
+[vars]
+layout = "build/flow/results/final.odb"
+
 [files]
 synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/results/final.odb"
+odb   = "$layout"
 gds   = "build/flow/results/final.gds"
 
 # ---------------------------------------------------------------------------
