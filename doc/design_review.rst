@@ -62,7 +62,8 @@ The findings of the first review are listed below.
      - Macros take 1.166 late and 0.90 early, and one derate set applies
        at SS and FF.
      - sdc check of ``signoff run --early`` (passes on the placed
-       database); first full sign-off run not yet made
+       database), and the derate reports at SS and FF of
+       ``scripts/report_derate.tcl`` (run 8, clock-tree database)
    * - R4
      - A ready register that cannot see ``tlast`` lets a 28-byte packet be
        followed one cycle later by another, and both read the root in the
@@ -122,7 +123,8 @@ The findings of the first review are listed below.
      - Serious
      - No register on a port path is gated. They use D-input enables on
        ungated leaves.
-     - clocks check, first full sign-off run (not yet made)
+     - clocks check of the first full sign-off run on a routed layout
+       (not yet made: run 8 stopped at detailed routing)
    * - R11
      - Sign-off adds the specified power to each macro, and the kit
        Liberty already gives each macro clock pin about 3 mW at 1.1 GHz,
@@ -130,14 +132,16 @@ The findings of the first review are listed below.
      - Serious
      - The grade set-up writes run-time copies of the four macro Liberty
        files without internal power, used by the flow and by sign-off.
-     - power check, first full sign-off run (not yet made)
+     - power check of the first full sign-off run on a routed layout
+       (not yet made: run 8 stopped at detailed routing)
    * - R12
      - Static IR drop is specified at SS, but sign-off judges it at
        typical unless told otherwise. At equal power the SS reading is
        1.23 times higher.
      - Serious
      - The sign-off limits set the IR drop corner to SS.
-     - ir check, first full sign-off run (not yet made)
+     - ir check of the first full sign-off run on a routed layout
+       (not yet made: run 8 stopped at detailed routing)
    * - N1
      - The size ceiling of 66,700 cells in the sign-off limits was read as
        a relaxed size.
@@ -254,3 +258,33 @@ to the architecture. The findings of that review are listed below.
      - Each entry holds a leaf and a child pointer, and the leaf is taken
        before the pointer is followed.
      - ``+test=config``
+
+3. Findings from the Layout
+===========================
+
+The first layout of the frozen RTL (run 8) showed the fault below in the
+floorplan. The fix changes the floorplan and must be checked in the same way
+as the findings above before it is built.
+
+.. list-table:: Findings from the layout
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - The trie root lies on its side (R90) with its pins facing south.
+       Each pin is a 24 nm M4 square inside the macro's M4 obstruction,
+       in a row at 48 nm. Upright, a pin is reached by an M4 wire in the
+       preferred direction. On its side no access point exists, and
+       detailed routing stops (DRT-0073). The trial global routes reached
+       every pin because global routing does not check pin access.
+     - Serious
+     - Proposed: the root stands upright with its pins facing the logic.
+       Its 166.6 um height then sets the core height, and 52% on the
+       frozen netlist gives a core of about 260.9 x 166.9 um (aspect
+       1.56). Not yet built.
+     - detailed route of the next run

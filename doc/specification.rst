@@ -367,31 +367,33 @@ and the registers must be reloaded after a scan test.
 -----------
 
 The outline is derived from the cell and macro areas at the starting
-utilization of 52%, as shown below. The cell area is an estimate until the
-first synthesis, which sets the outline. The outline is then fixed at RTL
-freeze.
+utilization of 52%, as shown below for the frozen netlist (run 8). The
+outline is fixed at RTL freeze.
 
 .. table:: Outline derivation
 
    =====================================  ==================================
    Item                                   Value
    =====================================  ==================================
-   Standard cells after scan swap         about 7,000 um2 (estimate)
+   Standard cells after scan swap         15,432.1 um2
    Macros                                 7,202.5 um2
-   Total placed area                      about 14,200 um2
-   Core at 52% utilization                about 27,300 um2
-   Core at aspect 1.6                     about 209 x 131 um
-   Planned core                           210 x 130 um (aspect 1.62)
+   Total placed area                      22,634.6 um2
+   Core at 52% utilization                43,528 um2
+   Core with the root on its side         264.3 x 164.7 um (aspect 1.60)
+   Core with the root upright             260.9 x 166.9 um (aspect 1.56)
    =====================================  ==================================
 
-The long side runs east-west, and the aspect lies within the required 1.5
-to 1.8.
+The long side runs east-west, and either aspect lies within the required
+1.5 to 1.8. Run 8 used the first outline, in which the pins of the trie
+root on its side cannot be reached by the detailed router (finding L1 of
+"xlat_slice Design Review"). With the root upright, its 166.6 um height
+sets the core height at 618 rows, which gives the second outline.
 
 8.2 Macro placement
 -------------------
 
-The trie root is 166.6 um tall, more than the 130 um core height. It
-lies on its side along the north edge in orientation R90, with its pins on
+The trie root is 166.6 um tall, more than the 164.7 um core height of run
+8. It lies on its side along the north edge in orientation R90, with its pins on
 its south face. In R90 its clock, enable and address pins lie within 26 um
 of its west end, its write data between 29 and 96 um, and its read data
 along its east 68 um. The prefix matcher sits west of centre, under the

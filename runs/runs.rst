@@ -26,6 +26,11 @@ named by both. DRC is not reached by any run yet.
    4    b6a9b01 to 9f89c2a  placement     -607.9    -404.4    -7.2       GPL 0.194  --   151,647, 60.4% util.  04_third_placement.rst
    5    as run 4            global route  --        --        --         788 edges  --   as run 4              05_trial_route.rst
    6    2681654             placement     -785.5    -542.3    -15.5      --         --   163,074, 61.8% util.  06_fourth_placement.rst
+   7    2681654             clock tree    -828.1    -952.1    +9.8       stopped    --   as run 6 plus tree    07_trial_back_end.rst
+   8    ab6dc47 (freeze)    placement     -276.4    -191.3    -17.5      --         --   129,195, 59.4% util.  08_frozen_rtl.rst
+   8    ab6dc47 (freeze)    clock tree    -223.9    -382.5    +9.3       --         --   as placed plus tree   08_frozen_rtl.rst
+   8    ab6dc47 (freeze)    global route  --        --        --         1,200      --   as the tree           08_frozen_rtl.rst
+   8    ab6dc47 (freeze)    detail route  --        --        --         --         --   stopped: root pins    08_frozen_rtl.rst
    ===  ==================  ============  ========  ========  =========  =========  ===  ====================  =======================
 
 Cell area of run 1 includes the 7,203 um2 of macros. The placed cell count
