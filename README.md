@@ -37,7 +37,7 @@ recorded in `runs/`. Run 8 is the frozen RTL (`ab6dc47`).
 | Size | about 50,000 placed cells | 97,376 synthesized, 129,195 placed | run 8 | open |
 | Sign-off size ceiling | at most 100,050 synthesized cells | 97,362 | `signoff run`, run 8 | met |
 | Starting utilization | 52% | 52.00% | run 8 floorplan | met |
-| Outline | aspect 1.5 to 1.8, long side east-west | 264.3 x 164.7 um core, 1.60 | run 8 floorplan | met, proposed for the limits |
+| Outline | aspect 1.5 to 1.8, long side east-west | 264.3 x 164.7 um core, 1.60, with the root on its side; 260.9 x 166.9 um, 1.56, with the root upright (design review L1) | run 8 floorplan | met; the upright outline is proposed for the limits |
 | SLVT share | at most 32% of cells | 7.4% | run 8 placement | met (before routing) |
 | Clock insertion delay | at most 350 ps (target 280) | 340.1 ps worst, 265.3 ps mean with M5 clock wires; 394.5 ps and 310.7 ps with the platform's clock wire (placement estimates, registers and SRAMs) | run 8 tree | open until extracted |
 | Clock slew | 45 ps | 236 of 20,085 register clock pins over 45 ps, worst 202 ps (M5 clock wire estimate) | run 8 tree | open |
@@ -45,6 +45,8 @@ recorded in `runs/`. Run 8 is the frozen RTL (`ab6dc47`).
 | Global route | no overflow | 1,200 overflowed edges (M6 591, M4 378) | run 8 | open |
 | Detailed route, GDS | routed, DRC and LVS clean | stopped at pin access of the trie root (DRT-0073) | run 8 | open |
 | Static IR drop | at most 3% per rail at SS | not measured: no routed layout | -- | open |
+| Scan shift through every chain | pattern returned on all 8 chains | 8 of 8 chains, 0 mismatches (clock-tree netlist) | run 8 tree | met before routing |
+| Four-state reset simulation | no control output unknown after reset | m_axis_tlast, tkeep and tuser unknown | run 8 synthesis | open |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff run`, ab6dc47 | met |
 | Coverage | 90% of lines and branches | passes (in CI) | `signoff run`, ab6dc47 | met |
 | Port budgets, derates, slew limits, uncertainty | limits file | sdc, constrained and exceptions pass in the early run | `signoff run --early` | met in the early run |
