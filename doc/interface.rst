@@ -465,7 +465,8 @@ the parent write, is free.
 --------------
 
 ``rst_n`` clears ``s_axis_tready`` and ``m_axis_tvalid`` at once, and the rest
-of the core on the next ``clk`` edges. It must be held low for at least four
+of the core on the next ``clk`` edges; ``m_axis_tkeep``, ``m_axis_tlast`` and
+``m_axis_tuser`` are then 0, and ``m_axis_tdata`` has no defined value. It must be held low for at least four
 ``clk`` cycles with ``clk`` running. It is released through a two-flop
 synchronizer, so ``s_axis_tready`` rises a few cycles after ``rst_n`` rises.
 Packets in the slice are lost. A packet cut on the egress is left without

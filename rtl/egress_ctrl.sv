@@ -41,15 +41,30 @@ module egress_ctrl (
   assign taken       = m_axis_tvalid & m_axis_tready;
   assign output_free = ~m_axis_tvalid | m_axis_tready;
 
+  // Data bytes have no defined value while tvalid is low. The byte enables,
+  // tlast and tuser are cleared by the core reset, so that no control output
+  // is unknown after reset.
   always_ff @(posedge clk) begin
     if (output_free) begin
       if (skid_valid) begin
         m_axis_tdata <= skid_data;
+      end else if (push) begin
+        m_axis_tdata <= push_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_tkeep <= '0;
+      m_axis_tlast <= 1'b0;
+      m_axis_tuser <= '0;
+    end else if (output_free) begin
+      if (skid_valid) begin
         m_axis_tkeep <= skid_keep;
         m_axis_tlast <= skid_last;
         m_axis_tuser <= skid_user;
       end else if (push) begin
-        m_axis_tdata <= push_data;
         m_axis_tkeep <= push_keep;
         m_axis_tlast <= push_last;
         m_axis_tuser <= push_user;
