@@ -210,8 +210,10 @@ The findings of the first review are listed below.
      - The matcher could not be both central and under the root's address
        end.
      - Minor
-     - The root is placed in R90 with its address end west, and the
-       matcher sits west of centre.
+     - The root stands upright at the west edge with its address pins at
+       the south end of its east face, and the matcher sits west of
+       centre. (Until run 8 the root lay in R90 with its address end west,
+       which finding L1 ruled out.)
      - Floorplan check of the placed design (``make check-floorplan``,
        passes)
 
@@ -263,8 +265,7 @@ to the architecture. The findings of that review are listed below.
 ===========================
 
 The first layout of the frozen RTL (run 8) showed the fault below in the
-floorplan. The fix changes the floorplan and must be checked in the same way
-as the findings above before it is built.
+floorplan. The fix changed the floorplan from run 9 on.
 
 .. list-table:: Findings from the layout
    :header-rows: 1
@@ -283,8 +284,10 @@ as the findings above before it is built.
        detailed routing stops (DRT-0073). The trial global routes reached
        every pin because global routing does not check pin access.
      - Serious
-     - Proposed: the root stands upright with its pins facing the logic.
-       Its 166.6 um height then sets the core height, and 52% on the
-       frozen netlist gives a core of about 260.9 x 166.9 um (aspect
-       1.56). Not yet built.
-     - detailed route of the next run
+     - The root stands upright at the west edge in R180, its pins facing
+       east, and its 166.6 um height sets the core height (run 9). At 52%
+       the core is 247.5 x 166.9 um, and the east and west margins are
+       widened to give a die of 253.6 x 169.0 um (aspect 1.50). The
+       router's pin access on run 8's floorplan stops with DRT-0073 and on
+       run 9's floorplan passes every macro pin.
+     - ``pin_access`` on both floorplans, detailed route of run 9

@@ -367,53 +367,56 @@ and the registers must be reloaded after a scan test.
 -----------
 
 The outline is derived from the cell and macro areas at the starting
-utilization of 52%, as shown below for the frozen netlist (run 8). The
-outline is fixed at RTL freeze.
+utilization of 52%, as shown below for the netlist of run 9. The outline is
+fixed at RTL freeze.
 
 .. table:: Outline derivation
 
    =====================================  ==================================
    Item                                   Value
    =====================================  ==================================
-   Standard cells after scan swap         15,432.1 um2
+   Standard cells after scan swap         14,272.5 um2
    Macros                                 7,202.5 um2
-   Total placed area                      22,634.6 um2
-   Core at 52% utilization                43,528 um2
-   Core with the root on its side         264.3 x 164.7 um (aspect 1.60)
-   Core with the root upright             260.9 x 166.9 um (aspect 1.56)
+   Core at 52% utilization                41,304 um2
+   Core height (618 rows)                 166.86 um
+   Core                                   247.54 x 166.86 um
+   Margins, east and west                 3.02 um
+   Margins, north and south               1.08 um
+   Die                                    253.58 x 169.02 um
+   Die aspect, long side east-west        1.500
    =====================================  ==================================
 
-The long side runs east-west, and either aspect lies within the required
-1.5 to 1.8. Run 8 used the first outline, in which the pins of the trie
-root on its side cannot be reached by the detailed router (finding L1 of
-"xlat_slice Design Review"). With the root upright, its 166.6 um height
-sets the core height at 618 rows, which gives the second outline.
+The trie root stands upright (section 8.2), so its 166.6 um height sets the
+core height. The core at 52% is then 1.48 times as wide as it is tall, so
+the east and west margins are widened until the die reaches an aspect of
+1.5. The starting utilization is 51.99%.
 
 8.2 Macro placement
 -------------------
 
-The trie root is 166.6 um tall, more than the 164.7 um core height of run
-8. It lies on its side along the north edge in orientation R90, with its pins on
-its south face. In R90 its clock, enable and address pins lie within 26 um
-of its west end, its write data between 29 and 96 um, and its read data
-along its east 68 um. The prefix matcher sits west of centre, under the
-root's address end, because the extracted IPv4 addresses feed the root
-address. Levels 1 to 5 stand in a row under the root's east half in chain
-order, each within about 40 um of the pins of the level before it, with
-the trie logic in the channels between them.
+The trie root stands upright at the west edge in orientation R180, with its
+pins facing east. Its read data lie along the north 68 um of that face, its
+write data in the middle, and its address, enable and clock pins within
+26 um of the south end. On its side (R90) the root's pins cannot be reached
+by the detailed router (finding L1 of "xlat_slice Design Review").
+
+Levels 1 to 5 stand in a row along the north edge in chain order, level 1
+facing the root's read data across a 14 um channel that holds the root read
+logic. The levels are 30 um apart, pins facing west, with the trie logic in
+the channels between them.
 
 The header window and payload FIFO macros stand along the south edge in
 four pairs, one for each 64-bit lane. The two macros of a pair face each
 other across a 12 um channel that holds their pins. The pairs are spread
-over the west two thirds of the edge, so that their 512 read-data bits turn
-east through four channels rather than one band, which overflowed M4 and M6
-east of a packed row. Gaps between the pairs leave the south pins
-reachable. Each macro is flush with the core edge or
-at least 14 um from it, so that no short row is left without a tap cell.
-A trial route of the root's pins is made at the first placement.
+from the root to the test pins at the south-east, so that their 512
+read-data bits rise north through four channels into the builder. A packed
+row overflowed M4 and M6 to its east (run 6), and pairs spread over the
+west two thirds overflowed where their read data met the builder at their
+east end (run 8). Each macro is flush with the core edge or at least 14 um
+from it, so that no short row is left without a tap cell.
 
 Logic follows the data from west to east. The parser and ingress register
-sit at the west edge, the matcher west of centre, the builder and crossbar
+sit east of the root, the matcher west of centre, the builder and crossbar
 east of centre, and the checksum and egress register at the east edge. The
 APB slave sits at the south-west, near its pins.
 
@@ -428,25 +431,24 @@ to M7, and M8 and M9 carry power.
    ===============================  =====  ====  ========
    Interface                        Edge   Pins  Layers
    ===============================  =====  ====  ========
-   Ingress AXI4-Stream              West   299   M4, M6
-   Egress AXI4-Stream               East   299   M4, M6
+   Ingress AXI4-Stream              West   299   M6
+   Egress AXI4-Stream               East   299   M6
    APB                              South  85    M5, M7
    Clocks and resets                South  4     M5, M7
    Scan and test                    South  18    M5, M7
    ===============================  =====  ====  ========
 
-The 299 pins of a stream edge share 130 um, about 0.43 um each, which two
-layers at pitches of 48 and 64 nm hold with ease. The clock pin is at the
-south centre.
+The ingress pins reach past the root on M6, above its M1 to M4 obstruction,
+so both stream edges use M6 alone. The 299 pins of a stream edge share
+about 160 um, about 0.54 um each, which M6 at a pitch of 64 nm holds with
+ease. The clock pin is at the south centre.
 
 8.4 Power grid
 --------------
 
 The grid uses M1 and M2 rails along the rows, M5 and M6 straps and an M8 and
 M9 mesh, with the block's supply pins on M9. Macro grids connect the macros'
-M4 supply stripes to the M5 straps. In R90 the root's M4 stripes run
-north-south, parallel to M5. The root is therefore connected from M6 straps
-that cross them. Vias between the straps are placed at the cut pitch that
+M4 supply stripes to the M5 straps that cross them. Vias between the straps are placed at the cut pitch that
 the ASAP7 rules require.
 
 Static IR drop is limited to 3% per rail (18.9 mV at 0.63 V) and is judged

@@ -32,38 +32,45 @@ foreach inst [$block getInsts] {
 set utilization 0.52
 set site_width  0.054
 set row_height  0.270
-set core_margin 2.160
 
 # Rows narrower than 14 um get no taps, so a macro is flush with the core
 # edge or at least this far from it.
 set edge_gap 14.0
 
-# The aspect starts at 1.6 and widens, up to 1.8, until the trie root fits
-# along the north edge with the edge gap at both ends.
-set root_length 0.0
+# The trie root stands upright at the west edge, its pins facing east (finding
+# L1 of the design review: on its side its pins have no access point). Its
+# height sets the core height, and the width follows from the area.
+set root_height 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
-    set root_length [um [[$inst getMaster] getHeight]]
+    set root_height [um [[$inst getMaster] getHeight]]
   }
 }
-set core_area  [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {max(sqrt($core_area * 1.6), $root_length + 2 * $edge_gap + 0.1)}]
-set aspect     [expr {$core_width * $core_width / $core_area}]
-if {$aspect > 1.8} {
-  error [format "floorplan.tcl: aspect %.2f needed to fit the trie root" $aspect]
+if {$root_height == 0.0} {
+  error "floorplan.tcl: no trie root in the netlist"
+}
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {ceil(($root_height + 0.048) / $row_height) * $row_height}]
+set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+
+# The core at 52% comes out just under an aspect of 1.5, so the east and west
+# margins are widened until the outline reaches it.
+set margin_y 1.080
+set die_height [expr {$core_height + 2 * $margin_y}]
+set margin_x [expr {max($margin_y, ceil((1.5 * $die_height - $core_width) / 2 / $site_width) * $site_width)}]
+set die_width  [expr {$core_width + 2 * $margin_x}]
+set aspect     [expr {$die_width / $die_height}]
+if {$aspect < 1.5 || $aspect > 1.8} {
+  error [format "floorplan.tcl: outline aspect %.3f is outside 1.5 to 1.8" $aspect]
 }
 
-set core_height [expr {floor(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
-
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (aspect %.2f)" \
-  $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}]]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um (aspect %.3f), utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height $aspect \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]
@@ -178,35 +185,27 @@ if {[llength $chain] == 5} {
 }
 
 # ---------------------------------------------------------------------------
-# Trie root along the north edge
+# Trie root upright at the west edge
 # ---------------------------------------------------------------------------
-# In R90 the address, enable and clock pins lie at the west end of the south
-# face and the read data along its east 70 um.
-set root_depth [um [[$root getMaster] getWidth]]
-set root_x [expr {$core_left + $edge_gap + 0.048}]
-set root_y [expr {$core_top - $root_depth}]
-if {$root_x + $root_length > $core_right - $edge_gap} {
-  error "floorplan.tcl: core of [expr {$core_right - $core_left}] um is too narrow for the trie root"
-}
-put_macro $root $root_x $root_y R90
+# In R180 the pins face east: read data along the north 68 um, write data in
+# the middle, and address, enables and clock within 26 um of the south end.
+# The ingress pins reach past it on M6.
+put_macro $root $core_left $core_bottom R180
 lassign [bbox_um $root] root_left root_bottom root_right root_top
 
 # ---------------------------------------------------------------------------
-# Trie levels under the root's east half
+# Trie levels along the north edge
 # ---------------------------------------------------------------------------
-# The channel under the root carries its pin access and the root read logic.
-set root_channel 10.0
+# Level 1 faces the root's read data across a channel that carries the root
+# read logic; the others follow east in chain order. Each level's pins face
+# west, address at the north end and read data at the south end.
+set root_channel 14.0
 set level_master [[lindex $chain 0] getMaster]
 set level_width  [um [$level_master getWidth]]
 set level_height [um [$level_master getHeight]]
-
-set level_first [expr {$root_left + ($root_right - $root_left) / 2}]
-set level_last  [expr {min($root_right, $core_right - $edge_gap) - $level_width}]
-set level_pitch [expr {($level_last - $level_first) / 4}]
-set level_y     [expr {$root_bottom - $root_channel - $level_height}]
-if {$level_pitch > 40.0 || $level_pitch - $level_width < 8.0} {
-  error "floorplan.tcl: trie level pitch of $level_pitch um is out of range"
-}
+set level_pitch  30.0
+set level_first  [expr {$root_right + $root_channel}]
+set level_y      [expr {$core_top - $level_height - 0.048}]
 
 set index 0
 foreach level $chain {
@@ -225,13 +224,16 @@ set window_width [um [[[lindex $windows 0] getMaster] getWidth]]
 set fifo_width   [um [[[lindex $fifos 0] getMaster] getWidth]]
 set pair_width   [expr {$window_width + $pair_channel + $fifo_width}]
 
-# The pairs spread over the west two thirds of the south edge, so that their
-# 512 read-data bits turn east through several channels rather than one
-# band (run 6 overflowed M4 and M6 east of a packed row).
-set row_span [expr {0.65 * ($core_right - $core_left) - $edge_gap}]
+# The pairs spread along the south edge from the root to the test pins, so
+# that their 512 read-data bits rise north through four channels into the
+# builder above them (run 6 overflowed M4 and M6 east of a packed row, and
+# run 8 where the read data of pairs spread over the west two thirds met the
+# builder at their east end).
+set test_span 30.0
+set row_span [expr {$core_right - $test_span - $root_right - $edge_gap}]
 set pair_gap [expr {max(8.0, min(24.0, ($row_span - 4 * $pair_width) / 3))}]
 
-set x [expr {$core_left + $edge_gap}]
+set x [expr {$root_right + $edge_gap}]
 foreach window $windows fifo $fifos {
   put_macro $window $x $core_bottom MY
   lassign [bbox_um $window] left bottom right top

@@ -47,16 +47,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ---------------------------------------------------------------------------
 # Macro grids
 # ---------------------------------------------------------------------------
-# Upright macros carry horizontal M4 supply pins, crossed by the M5 straps.
+# The macros stand upright (the trie root too) and carry horizontal M4
+# supply pins, crossed by the M5 straps.
 define_pdn_grid -name macro_upright -voltage_domains CORE -macro \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
 add_pdn_connect -grid macro_upright -layers {M4 M5}
-
-# The trie root lies in R90, so its M4 supply pins run north-south and are
-# reached from the M6 straps.
-define_pdn_grid -name macro_rotated -voltage_domains CORE -macro \
-  -orient {R90 R270 MXR90 MYR90} -halo {2.0 2.0 2.0 2.0} -default
-add_pdn_connect -grid macro_rotated -layers {M4 M6}
 
 pdngen
 

@@ -59,8 +59,8 @@ foreach inst [$block getInsts] {
   }
 }
 set spans [lsort -real -index 0 $spans]
-if {[llength $spans] != 8} {
-  error "pins.tcl: expected 8 macros on the south edge, found [llength $spans]"
+if {[llength $spans] != 9} {
+  error "pins.tcl: expected 9 macros on the south edge (root, windows, FIFOs), found [llength $spans]"
 }
 
 set free {}
@@ -108,6 +108,6 @@ set_io_pin_constraint -pin_names $apb     -region [format "bottom:%.2f-%.2f" $ap
 set_io_pin_constraint -pin_names $clocks  -region [format "bottom:%.2f-%.2f" $clock_left $clock_right]
 set_io_pin_constraint -pin_names $test    -region [format "bottom:%.2f-%.2f" $test_left $test_right] -group -order
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2
+place_pins -hor_layers {M6} -ver_layers {M5 M7} -corner_avoidance 2
 
 write_db $build_dir/2_4_pins.odb

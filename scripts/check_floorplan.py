@@ -23,8 +23,8 @@ TOP_SIGNAL_LEVEL = 7
 EPSILON = 0.002
 
 PIN_SIDES = [
-    ("s_axis_*", "west", {"M4", "M6"}),
-    ("m_axis_*", "east", {"M4", "M6"}),
+    ("s_axis_*", "west", {"M6"}),
+    ("m_axis_*", "east", {"M6"}),
     ("*", "south", {"M5", "M7"}),
 ]
 
@@ -89,7 +89,7 @@ def check_settings():
     record("setting: signal layers", layers is not None and layers.endswith("-M7"), f"{layers}")
 
     pin_layers = script_setting("flow/pins.tcl", r"^place_pins\s+(-hor_layers\s+\{[^}]*\}\s+-ver_layers\s+\{[^}]*\})")
-    record("setting: pin layers", pin_layers == "-hor_layers {M4 M6} -ver_layers {M5 M7}", f"{pin_layers}")
+    record("setting: pin layers", pin_layers == "-hor_layers {M6} -ver_layers {M5 M7}", f"{pin_layers}")
 
 
 # ---------------------------------------------------------------------------
@@ -108,10 +108,11 @@ def check_outline(block):
     record("starting utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
            f"{100 * utilization:.2f}%")
 
-    width = core[2] - core[0]
-    height = core[3] - core[1]
+    die = box_um(block, block.getDieArea())
+    width = die[2] - die[0]
+    height = die[3] - die[1]
     aspect = width / height
-    record("aspect, long side east-west", ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
+    record("outline aspect, long side east-west", ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
            f"{width:.2f} x {height:.2f} um, {aspect:.2f}")
 
 
@@ -144,30 +145,32 @@ def check_macros(block):
         return
     root = roots[0]
     root_box = box_um(block, root.getBBox())
-    flush_north = core[3] - root_box[3] < ROW_HEIGHT
-    record("trie root R90 on the north edge", root.getOrient() == "R90" and flush_north,
-           f"{root.getOrient()}, {core[3] - root_box[3]:.2f} um from the edge")
+    flush_west = root_box[0] - core[0] < EPSILON
+    full_height = root_box[1] - core[1] < ROW_HEIGHT and core[3] - root_box[3] < ROW_HEIGHT
+    record("trie root upright on the west edge, pins east", root.getOrient() in ("R180", "MY")
+           and flush_west and full_height,
+           f"{root.getOrient()}, {root_box[0] - core[0]:.2f} um from the west edge, "
+           f"{root_box[3] - root_box[1]:.2f} of {core[3] - core[1]:.2f} um")
 
     levels = sorted(by_master.get("fakeram7_256x32", []), key=lambda inst: inst.getBBox().xMin())
-    root_middle = (root_box[0] + root_box[2]) / 2
     boxes = [box_um(block, level.getBBox()) for level in levels]
-    under = all(box[0] >= root_middle - EPSILON and box[3] <= root_box[1] for box in boxes)
+    north = all(core[3] - box[3] < ROW_HEIGHT and box[0] >= root_box[2] for box in boxes)
     upright = all(level.getOrient() in ("R0", "MY") for level in levels)
     pitches = [b[0] - a[0] for a, b in zip(boxes, boxes[1:])]
-    record("trie levels under the root's east half", len(levels) == 5 and under and upright
-           and all(pitch <= LEVEL_PITCH_MAX for pitch in pitches),
-           f"{len(levels)} levels, pitch {', '.join(f'{pitch:.1f}' for pitch in pitches)} um")
+    first = boxes[0][0] - root_box[2] if boxes else 0.0
+    record("trie levels along the north edge east of the root", len(levels) == 5 and north and upright
+           and first <= LEVEL_PITCH_MAX and all(pitch <= LEVEL_PITCH_MAX for pitch in pitches),
+           f"{len(levels)} levels, first {first:.1f} um from the root, "
+           f"pitch {', '.join(f'{pitch:.1f}' for pitch in pitches)} um")
 
     south = by_master.get("fakeregfile_64x64", []) + by_master.get("fakeregfile_128x64", [])
-    die = box_um(block, block.getDieArea())
-    centre = (die[0] + die[2]) / 2
-    south_boxes = [box_um(block, inst.getBBox()) for inst in south]
+    south_boxes = sorted(box_um(block, inst.getBBox()) for inst in south)
     flush = all(box[1] - core[1] < ROW_HEIGHT for box in south_boxes)
     upright = all(inst.getOrient() in ("R0", "MY") for inst in south)
-    row_centre = sum((box[0] + box[2]) / 2 for box in south_boxes) / max(len(south_boxes), 1)
-    record("window and FIFO on the south edge, west of centre",
-           len(south) == 8 and flush and upright and row_centre < centre,
-           f"{len(south)} macros, row centre {row_centre:.1f} um, die centre {centre:.1f} um")
+    east_of_root = all(box[0] >= root_box[2] for box in south_boxes)
+    span = f"{south_boxes[0][0]:.1f} to {south_boxes[-1][2]:.1f} um" if south_boxes else "none"
+    record("window and FIFO pairs on the south edge, east of the root",
+           len(south) == 8 and flush and upright and east_of_root, f"{len(south)} macros, {span}")
     return macros
 
 

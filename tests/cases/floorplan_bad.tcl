@@ -14,7 +14,7 @@ read_db $source/3_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Root turned with its pins to the north
+# Root turned on its side, pins to the north
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
     lassign [$inst getLocation] x y
