@@ -63,7 +63,9 @@ The findings of the first review are listed below.
        at SS and FF.
      - sdc check of ``signoff run --early`` (passes on the placed
        database), and the derate reports at SS and FF of
-       ``scripts/report_derate.tcl`` (run 8, clock-tree database)
+       ``scripts/report_derate.tcl`` (run 9, routed database with
+       extracted parasitics), and the slack check of the full sign-off run
+       on run 9 at SS, TT and FF
    * - R4
      - A ready register that cannot see ``tlast`` lets a 28-byte packet be
        followed one cycle later by another, and both read the root in the
@@ -123,8 +125,9 @@ The findings of the first review are listed below.
      - Serious
      - No register on a port path is gated. They use D-input enables on
        ungated leaves.
-     - clocks check of the first full sign-off run on a routed layout
-       (not yet made: run 8 stopped at detailed routing)
+     - clocks check of the full sign-off run on run 9's routed layout:
+       port skew 40.0 ps at SS, 40.4 ps at TT and 41.4 ps at FF against
+       45.5 ps, 0 of 972 port registers over (passes)
    * - R11
      - Sign-off adds the specified power to each macro, and the kit
        Liberty already gives each macro clock pin about 3 mW at 1.1 GHz,
@@ -132,16 +135,19 @@ The findings of the first review are listed below.
      - Serious
      - The grade set-up writes run-time copies of the four macro Liberty
        files without internal power, used by the flow and by sign-off.
-     - power check of the first full sign-off run on a routed layout
-       (not yet made: run 8 stopped at detailed routing)
+     - power check of the full sign-off run on run 9's routed layout:
+       135.9 mW at SS on the workload run, with the macros at their
+       specified power (passes)
    * - R12
      - Static IR drop is specified at SS, but sign-off judges it at
        typical unless told otherwise. At equal power the SS reading is
        1.23 times higher.
      - Serious
      - The sign-off limits set the IR drop corner to SS.
-     - ir check of the first full sign-off run on a routed layout
-       (not yet made: run 8 stopped at detailed routing)
+     - ir check of the full sign-off run on run 9's routed layout, judged
+       at SS. The drop itself misses the limit (6.42% on VDD, 7.80% on
+       VSS, at a header window macro), which is open in the sign-off
+       pending list
    * - N1
      - The size ceiling of 66,700 cells in the sign-off limits was read as
        a relaxed size.
@@ -198,14 +204,17 @@ The findings of the first review are listed below.
      - Minor
      - ``test_mode`` holds every SRAM enable low and bypasses the reset
        synchronizers.
-     - Scan shift simulation of every chain (not yet made)
+     - Scan shift simulation of every chain on run 9's final netlist
+       (passes, every SRAM enable low throughout the shift)
    * - m7
      - Sign-off judges clock slew at typical, and at register pins only.
      - Minor
      - The SDC sets 45 ps on clock nets at every corner, and insertion
        delay is measured at SS to every sink, macros included.
-     - electrical check and insertion delay script, first full sign-off
-       run (not yet made)
+     - electrical and clocks checks of the full sign-off run on run 9,
+       and ``scripts/check_clock_tree.py`` on its extracted parasitics:
+       insertion 315.7 ps worst (passes); clock slew fails at SS (385
+       pins) and TT (142 pins), open in the pending list
    * - m8
      - The matcher could not be both central and under the root's address
        end.

@@ -13,7 +13,10 @@ parasitics and ideal clocks. Setup is in the ``func`` mode (run 2 mixed in
 paths from the test inputs); hold is in the flow's own mode, with the test
 inputs free. The RTL column names
 the commit whose RTL was synthesized; a working tree between two commits is
-named by both. DRC is not reached by any run yet.
+named by both. Run 9's last row is the full sign-off run on its routed
+layout, with setup at SS and hold at the worst corner (FF), both on
+extracted parasitics; its DRC count is the markers beyond the rules that
+stock blocks break, in the 94 windows that the deck ran on.
 
 .. table:: Runs
 
@@ -31,6 +34,10 @@ named by both. DRC is not reached by any run yet.
    8    ab6dc47 (freeze)    clock tree    -223.9    -382.5    +9.3       --         --   as placed plus tree   08_frozen_rtl.rst
    8    ab6dc47 (freeze)    global route  --        --        --         1,200      --   as the tree           08_frozen_rtl.rst
    8    ab6dc47 (freeze)    detail route  --        --        --         --         --   stopped: root pins    08_frozen_rtl.rst
+   9    37b2370             placement     -278.4    -103.8    -27.8      0 (trial)  --   123,602, 58.1% util.  09_upright_root.rst
+   9    37b2370             clock tree    -149.5    -93.0     +9.8       --         --   as placed plus tree   09_upright_root.rst
+   9    37b2370             global route  -206.5    -160.7    -30.7      85         --   as the tree           09_upright_root.rst
+   9    37b2370             sign-off      -233.6    -114.5    -35.8      --         1    routed, fill          09_upright_root.rst
    ===  ==================  ============  ========  ========  =========  =========  ===  ====================  =======================
 
 Cell area of run 1 includes the 7,203 um2 of macros. The placed cell count

@@ -7,50 +7,55 @@ port on its own 100 MHz clock loads the translation prefixes and the IPv4 pool t
 is built for ASAP7 at 1.1 GHz (909 ps) with 14 SRAM macros, to be signed off at a long-life grade (SS, 0.63 V, 100 C,
 5% OCV and a 6% aging derate).
 
-![Placed slice, run 8: trie root along the north edge, levels 1 to 5 under it, header window and payload FIFO pairs along the south edge; colours mark the units](runs/08_place.png)
+![Routed slice, run 9: trie root upright at the west edge, levels 1 to 5 along the north edge, header window and payload FIFO pairs along the south edge; colours mark the units](runs/09_route.png)
 
 ## Status
 
 The design is **not signed off**. RTL freeze is declared at commit `ab6dc47`: from here on an RTL change needs a
-reason from a report, a review or a failing test. The frozen RTL passes its self-checking bench (16 runs), mutants and
-coverage, and on run 8's databases sign-off's gate-level simulation, equivalence and RTL-to-netlist checks. Its four-state
-reset simulation fails: three egress sideband outputs stay unknown after reset. Run 8 took it through placement, clock
-tree, scan stitching, repair and global routing. Detailed routing stops at the pin access of the trie root, which
-cannot be reached on its side (finding L1 of the design review), so no GDS and no extracted timing exist yet. Placed
-timing at SS misses the period by 276 ps, the block is 2.6 times its planned size, and the clock tree exceeds its
-insertion and slew limits on placement estimates. Every open item is listed in `signoff/pending`.
+reason from a report, a review or a failing test. One change has been made since, in commit `37b2370`: the egress
+output register clears `m_axis_tkeep`, `m_axis_tlast` and `m_axis_tuser` on the core reset, because the four-state
+reset simulation failed on them.
+
+Run 9 took this RTL through every stage to GDS, with the trie root upright at the west edge (finding L1 of the design
+review). Detailed routing ended with no violation, and one full `signoff run` was made on the routed layout
+(SIGNOFF FAIL, recorded in `runs/signoff.csv`). Function, logic, placement, macros, grid, LVS, parasitics, corners and
+power pass. Setup misses by 233.6 ps at SS, hold by up to 35.8 ps at FF on scan-in paths, static IR drop reads 6.4%
+and 7.8% against 3%, and slew limits fail on data and clock nets. The block is 2.5 times its planned size. Every open
+item is listed in `signoff/pending`.
 
 ## Targets and measured results
 
 The table gives each target of the specification with its measured figure and the run that made it. Runs are
-recorded in `runs/`. Run 8 is the frozen RTL (`ab6dc47`).
+recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 9's routed layout.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Clock | 909 ps at SS with aging | WNS -276.4 ps, TNS -191 ns (placement, func) | run 8 | open |
-| Clock after the tree | 909 ps | WNS -223.9 ps (flow mode, placement parasitics) | run 8 | open |
-| Placed timing before routing | within 5% of the period (-45 ps) | -276.4 ps | run 8 | open |
-| Hold after the tree | no violation at FF | +9.3 ps (10 ps margin) | run 8 | met before routing |
-| Throughput, minimum-size packets | at most 3.0 cycles per packet | 3.00 | bench workload, ab6dc47 | met |
-| Header latency | at most 20 cycles | at most 18 | bench, ab6dc47 | met |
-| ICMP error stream | half rate (stated) | 7.04 cycles per packet | bench icmp, ab6dc47 | as stated |
-| Size | about 50,000 placed cells | 97,376 synthesized, 129,195 placed | run 8 | open |
-| Sign-off size ceiling | at most 100,050 synthesized cells | 97,362 | `signoff run`, run 8 | met |
-| Starting utilization | 52% | 52.00% | run 8 floorplan | met |
-| Outline | aspect 1.5 to 1.8, long side east-west | 264.3 x 164.7 um core, 1.60, with the root on its side; 260.9 x 166.9 um, 1.56, with the root upright (design review L1) | run 8 floorplan | met; the upright outline is proposed for the limits |
-| SLVT share | at most 32% of cells | 7.4% | run 8 placement | met (before routing) |
-| Clock insertion delay | at most 350 ps (target 280) | 340.1 ps worst, 265.3 ps mean with M5 clock wires; 394.5 ps and 310.7 ps with the platform's clock wire (placement estimates, registers and SRAMs) | run 8 tree | open until extracted |
-| Clock slew | 45 ps | 236 of 20,085 register clock pins over 45 ps, worst 202 ps (M5 clock wire estimate) | run 8 tree | open |
-| Clock trunk on M5 to M7 | at least 98% of trunk length | not measured: no detailed route | -- | open |
-| Global route | no overflow | 1,200 overflowed edges (M6 591, M4 378) | run 8 | open |
-| Detailed route, GDS | routed, DRC and LVS clean | stopped at pin access of the trie root (DRT-0073) | run 8 | open |
-| Static IR drop | at most 3% per rail at SS | not measured: no routed layout | -- | open |
-| Scan shift through every chain | pattern returned on all 8 chains | 8 of 8 chains, 0 mismatches (clock-tree netlist) | run 8 tree | met before routing |
-| Four-state reset simulation | no control output unknown after reset | m_axis_tlast, tkeep and tuser unknown | run 8 synthesis | open |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff run`, ab6dc47 | met |
-| Coverage | 90% of lines and branches | passes (in CI) | `signoff run`, ab6dc47 | met |
-| Port budgets, derates, slew limits, uncertainty | limits file | sdc, constrained and exceptions pass in the early run | `signoff run --early` | met in the early run |
-| Derates in the timing reports | shown at SS and FF | 1.113 / 0.95 cells, 1.05 / 0.95 nets, 1.166 / 0.90 macros at both corners | run 8 tree, `scripts/report_derate.tcl` | met |
+| Clock | 909 ps at SS with aging | WNS -233.6 ps, TNS -114.5 ns, 2,106 of 40,012 endpoints (func, SS, extracted) | run 9, `signoff run` | open |
+| Placed timing before routing | within 5% of the period (-45 ps) | -278.4 ps (func) | run 9 placement | open |
+| Hold | no violation at any corner | -2.5 ps at SS, -22.1 ps at TT, -35.8 ps at FF (9 endpoints, scan-in paths) | run 9, `signoff run` | open |
+| Throughput, minimum-size packets | at most 3.0 cycles per packet | 3.00 | bench workload, 37b2370 | met |
+| Header latency | at most 20 cycles | at most 18 | bench, 37b2370 | met |
+| ICMP error stream | half rate (stated) | 7.04 cycles per packet | bench icmp, 37b2370 | as stated |
+| Size | about 50,000 placed cells | 96,620 synthesized, 123,602 placed | run 9 | open |
+| Sign-off size ceiling | at most 100,050 synthesized cells | 89,821 logic cells (96,606 with buffers and ties) | run 9, `signoff run` | met |
+| Starting utilization | 52% | 51.99% | run 9 floorplan | met |
+| Outline | aspect 1.5 to 1.8, long side east-west | die 253.58 x 169.02 um (aspect 1.50), core 247.54 x 166.86 um | run 9 floorplan | met; proposed for the limits |
+| SLVT share | at most 32% of cells | 8.45% | run 9 final layout | met |
+| Clock insertion delay | at most 350 ps (target 280) | 315.7 ps worst (extracted, SS, registers and SRAMs) | run 9, `scripts/check_clock_tree.py` | met; target missed |
+| Clock slew | 45 ps | 385 of 22,390 clock pins over 45 ps at SS, worst 153.0 ps (own check); 142 pins over at TT, worst 126.6 ps (`signoff run`) | run 9 | open |
+| Data slew | 70 ps | 3,987 pins over at SS, worst 230.6 ps | run 9, `signoff run` | open |
+| Clock trunk on M5 to M7 | at least 98% of trunk length | 90.93% of 9,489 um | run 9, `scripts/check_clock_tree.py` | open |
+| Global route | no overflow | 85 overflowed edges after 5 rounds (M6 60, M4 21, M2 4) | run 9 | open |
+| Detailed route | no violation | 0 violations after 9 rounds, 0 antenna violations | run 9 | met |
+| DRC and LVS | clean | DRC: 1 marker (V1.S.2) in 94 of the 468 windows, beyond the 45,400 in rules that stock blocks break; LVS passes | run 9, `signoff run` | DRC open, LVS met |
+| Static IR drop | at most 3% per rail at SS | 6.42% VDD, 7.80% VSS, at the third header window | run 9, `signoff run` | open |
+| Power | specified macro power, no double count | 135.9 mW at the sign-off corner, check passes | run 9, `signoff run` | met |
+| Scan shift through every chain | pattern returned on all 8 chains | 8 of 8 chains, 0 mismatches (final netlist) | run 9 | met |
+| Four-state reset simulation | no control output unknown after reset | none unknown (final netlist) | run 9 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 18 of 20 | run 9, `signoff run` | met; 5 survivors listed |
+| Coverage | 90% of lines and branches | passes (in CI) | run 9, `signoff run` | met |
+| Port budgets, derates, slew limits, uncertainty | limits file | sdc, constrained and exceptions pass | run 9, `signoff run` | met |
+| Derates in the timing reports | shown at SS and FF | 1.113 / 0.95 cells, 1.05 / 0.95 nets, 1.166 / 0.90 macros at both corners | run 9, `scripts/report_derate.tcl` | met |
 
 ## Building and testing
 
@@ -72,7 +77,8 @@ Stage targets, each restarting from the saved database of the stage before and r
 changes: `grade`, `synth`, `floorplan`, `global-place`, `place`, `ports` (port buffers), `tree` (clock gate clones,
 clock trees, SRAM clock hookup), `stitch` (scan chains by clock leaf), `cts` (repair after the tree),
 `global-route`, `route`, `finish` (fill, final views, extraction), `gds`. `make signoff` builds everything and runs
-`signoff run` and every check below. It takes hours and runs outside CI.
+`signoff run` and every check below. It runs outside CI. On run 9 placement took 25 minutes, repair after the tree
+16, detailed routing 101 minutes on 14 threads with a peak of 41.8 GB, and the sign-off run 55 minutes.
 
 The project's own checks:
 
