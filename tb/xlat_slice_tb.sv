@@ -748,6 +748,11 @@ module xlat_slice_tb;
       if (s_axis_tready !== 1'b0) fail("s_axis_tready not cleared at once by rst_n");
       if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid not cleared at once by rst_n");
     end else begin
+      // Stream outputs held at 0, tdata has no reset value
+      if (m_axis_tkeep !== 32'd0) fail($sformatf("m_axis_tkeep %h at rst_n release, expected 0", m_axis_tkeep));
+      if (m_axis_tlast !== 1'b0) fail($sformatf("m_axis_tlast %b at rst_n release, expected 0", m_axis_tlast));
+      if (m_axis_tuser !== 8'd0) fail($sformatf("m_axis_tuser %h at rst_n release, expected 0", m_axis_tuser));
+
       rst_n = 1'b1;
       in_reset = 1'b0;
       last_progress = cycle;
