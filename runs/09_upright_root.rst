@@ -169,8 +169,10 @@ Port skew passed at every corner (40.0 ps at SS against 45.5 ps), and the
 power check read 135.9 mW at SS. The drop is highest at the macros, whose
 power enters through their M4 supply pins and the vias of their macro
 grids, while the average drop is 0.75% on VDD. Five mutants survived,
-among them a new one in the egress reset values, which the bench does not
-check while ``m_axis_tvalid`` is low.
+among them a new one in the egress reset values, which the bench did not
+check. The bench now checks those values at each release of ``rst_n``
+(commit 4aea392), and with it the same mutant draw leaves four survivors
+(28 of 30 and 18 of 20 caught, ``make function``).
 
 Project checks
 ==============

@@ -52,7 +52,7 @@ recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 9's
 | Power | specified macro power, no double count | 135.9 mW at the sign-off corner, check passes | run 9, `signoff run` | met |
 | Scan shift through every chain | pattern returned on all 8 chains | 8 of 8 chains, 0 mismatches (final netlist) | run 9 | met |
 | Four-state reset simulation | no control output unknown after reset | none unknown (final netlist) | run 9 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 18 of 20 | run 9, `signoff run` | met; 5 survivors listed |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 18 of 20 in run 9's sign-off run; 28 of 30 and 18 of 20 with the reset-value check of `4aea392` | run 9, `signoff run`; `make function` | met; 4 survivors without a better test yet |
 | Coverage | 90% of lines and branches | passes (in CI) | run 9, `signoff run` | met |
 | Port budgets, derates, slew limits, uncertainty | limits file | sdc, constrained and exceptions pass | run 9, `signoff run` | met |
 | Derates in the timing reports | shown at SS and FF | 1.113 / 0.95 cells, 1.05 / 0.95 nets, 1.166 / 0.90 macros at both corners | run 9, `scripts/report_derate.tcl` | met |
