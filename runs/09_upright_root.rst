@@ -135,7 +135,9 @@ line::
 
 The eight failed checks failed only on their pending rows, which dated from
 run 8 and under which nothing failed any more. Those rows were removed, and
-the open items below were written into ``signoff/pending``.
+the open items below were written into ``signoff/pending``. A run of the
+eight checks alone (``--only``) on the same layout then passed each of
+them.
 
 .. table:: Open sign-off items of run 9
 
