@@ -45,7 +45,34 @@ set overflow_first [overflow_of [utl::teeStringEnd]]
 # 12 minutes, inside the router's incremental mode or outside it. Slew and
 # capacitance are repaired with a margin after the tree and again in the
 # ECO stage on extracted parasitics.
+
+# ---------------------------------------------------------------------------
+# Hold repair on global-route parasitics
+# ---------------------------------------------------------------------------
+# Routing the leaf nets takes hold from +14.7 ps after the tree to about
+# -21 ps (run 11), so hold is repaired again here, with the test inputs free
+# as in the flow mode. The buffers are legalized and their nets routed in
+# the router's incremental mode.
 set overflow $overflow_first
+estimate_parasitics -global_routing
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_buffers 0
+if {$overflow_first == 0} {
+  set cells_before [llength [$block getInsts]]
+  repair_timing -hold -hold_margin 10
+  set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+
+  global_route -start_incremental
+  detailed_placement
+  utl::teeStringBegin
+  global_route -end_incremental -verbose \
+    -congestion_report_file $reports/5_global_route_incremental_congestion.rpt
+  set overflow [overflow_of [utl::teeStringEnd]]
+  if {[catch {check_placement -verbose} message]} {
+    write_db $build_dir/5_1_grt_failed.odb
+    error $message
+  }
+}
 
 if {$overflow > 0} {
   write_db $build_dir/5_1_grt_failed.odb
@@ -55,7 +82,10 @@ if {$overflow > 0} {
 
 estimate_parasitics -global_routing
 set summary [open $reports/5_global_route_summary.txt w]
+puts $summary [format "%-40s %d" "overflowed edges, first route" $overflow_first]
 puts $summary [format "%-40s %d" "overflowed edges" $overflow]
+puts $summary [format "%-40s %.1f" "flow mode, hold before repair (ps)" $hold_before]
+puts $summary [format "%-40s %d" "hold buffers added" $hold_buffers]
 puts $summary [format "%-40s %d" "slew violations" [sta::max_slew_violation_count]]
 puts $summary [format "%-40s %d" "capacitance violations" [sta::max_capacitance_violation_count]]
 puts $summary [format "%-40s %.1f" "flow mode, worst setup slack (ps)" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
