@@ -68,7 +68,8 @@ beat is the first byte of the IP header. Byte k of a beat is carried in
 significant end. Every beat but the last of a packet is full. The last beat
 holds 1 to 32 bytes, with ``tkeep`` set from bit 0 upwards. The slice reads
 ``s_axis_tkeep`` only on the ``tlast`` beat and takes every other beat as full.
-On the egress, bytes whose ``tkeep`` bit is low have no defined value.
+On the egress, bytes whose ``tkeep`` bit is low have no defined value, and
+neither has ``m_axis_tdata`` while ``m_axis_tvalid`` is low.
 
 2.2 User field
 --------------

@@ -1174,6 +1174,31 @@ def case_errors():
     writer.apbr(xm.REG_PFX_COMMIT)
     writer.apbr(xm.REG_TRIE_CMD)
     writer.sync_apb()
+
+    # Every drop counter past 255, so that each carries into its second byte. Code 1 is left out,
+    # because only the first packet after a core reset gets it and that reset clears the counters.
+    carry_packets = {
+        2: good4(28),
+        3: lambda: with_version(v4_packet(rng, *pair4(rng), 17, 28), 5),
+        4: good4(28, checksum_error=True),
+        5: good4(32, options=bytes([1, 1, 1, 0])),
+        6: good4(28, ttl=1),
+        7: good6(140, headers=[(0, 0)] * 12),
+        8: lambda: v6_packet(rng, pk.ip6("2001:db9::1"), pair6(rng)[1], 17, 64),
+        9: lambda: v4_packet(rng, pk.ip4("8.8.8.8"), pool_address(2, rng), 17, 28),
+        10: lambda: v6_packet(rng, pk.ip6("2001:db8:c633:6405::"), pair6(rng)[1], 17, 64),
+        11: good4(28, 17, udp_zero=True),
+        12: lambda: v4_packet(rng, *pair4(rng), 1, 28, body=pk.icmp4(13, 0, bytes(4), b"")),
+        13: good4(28, 1, dont_fragment=False, more=True),
+        14: lambda: v4_packet(rng, *pair4(rng), 6, 60)[:30],
+    }
+    for code, make in carry_packets.items():
+        for _ in range(256):
+            results = send(make, upstream=code == 2)
+            if results[0].code != code:
+                raise RuntimeError("counter carry packet gives code %d, not %d" % (results[0].code, code))
+    writer.drain()
+    writer.counters()
     return writer.finish()
 
 
