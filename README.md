@@ -75,6 +75,19 @@ proof runs under a CPU limit of 20 s on the whole slice and ends undecided on ea
 | 100 | `apb_regs.sv` line 263, carry into the top byte of COUNT_DROP7 stuck at 0 | Needs 2^24 packets with code 7, about 84 million cycles at five beats each. The counters have no preload, and the bench simulates 70,000 to 110,000 cycles a second against its 40 s budget. The errors run takes every counter from code 2 to 14 past 255, which tests the carry into the second byte. |
 | 104 | `header_walker.sv` line 265, walker 1's start ignored by `inner_extension_bytes` | Equivalent. It differs only when a walk starts in the cycle in which the same walker ends an inner walk, and an inner walk ends at most five cycles after its start. The next walk on that walker is for the second packet after, whose first beat comes at least four cycles after the walked packet's last beat and which launches three cycles after its first beat. The walked packet launches at most a cycle after its last beat, so the next walk starts at least six cycles after it. |
 
+### Known weaknesses
+
+These were found by reasoning or by probes outside the bench, and no test or assertion covers them yet.
+
+| Weakness | Where | Effect |
+|---|---|---|
+| A new walk takes priority over the end of an inner walk | `header_walker.sv` | The earlier packet's inner results would be lost if both fell in one cycle. Launch spacing keeps them at least six cycles apart today (mutant 104). |
+| Counter carries at 2^16 and 2^24 | `apb_regs.sv` | Never reached by a bench run. COUNT_DROP1 never passes 1 and COUNT_DROP15 never counts. |
+| ICMP context load | `pkt_parser.sv` | Relies on the capture data staying valid for one cycle after the load, with no assertion. |
+| Walker-found ICMPv6 errors | `header_walker.sv`, `pkt_parser.sv` | Not exercised by the bench. Their latency is 28 cycles. |
+| Early ICMPv6 error with every context busy | `pkt_parser.sv` | Leaves untranslated. |
+| ICMPv6 errors whose outer extension chain exceeds 40 bytes | specification | Behaviour not specified. |
+
 ## Building and testing
 
 Tools the project needs: the `signoff` sign-off command (the project's sign-off; only SIGNOFF PASS is signed off),
