@@ -30,7 +30,7 @@ export GRADE_LIB_DIR  := $(abspath $(GRADE_DIR)/lib)
 export FLOW_BUILD_DIR := $(abspath $(FLOW_DIR))
 export SDC_PATH       := $(abspath $(SDC))
 
-.PHONY: all grade synth floorplan global-place place ports tree stitch cts global-route route eco finish gds signoff function early check-floorplan ci clean FORCE
+.PHONY: all grade synth floorplan global-place place ports tree stitch cts global-route route repair eco finish gds signoff function early check-floorplan ci clean FORCE
 all: gds
 
 # ---------------------------------------------------------------------------
@@ -138,6 +138,7 @@ stitch: $(FLOW_DIR)/4_3_stitch.odb
 cts: $(FLOW_DIR)/4_cts.odb
 global-route: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
+repair: $(FLOW_DIR)/5_3_repair.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
 finish: $(RESULTS)/final.odb
 gds: $(RESULTS)/final.gds
@@ -160,8 +161,15 @@ $(FLOW_DIR)/5_1_grt.odb: $(call sha,$(FLOW_DIR)/4_cts.odb $(SDC) flow/load.tcl f
 $(FLOW_DIR)/5_route.odb: $(call sha,$(FLOW_DIR)/5_1_grt.odb $(SDC) flow/load.tcl flow/detail_route.tcl)
 	$(call run_stage,5_2_detail_route,$(openroad) flow/detail_route.tcl)
 
-# Last repairs on the routed database, on extracted parasitics
-$(FLOW_DIR)/5_3_eco.odb: $(call sha,$(FLOW_DIR)/5_route.odb $(SDC) flow/load.tcl flow/eco.tcl)
+# Hold, slew and load repair on the routed database, with the changed nets
+# routed again. It is kept out of the chain: on run 12 its detailed route
+# grew past the machine's 47 GB within a fifth of its first round and was
+# stopped by the kernel.
+$(FLOW_DIR)/5_3_repair.odb: $(call sha,$(FLOW_DIR)/5_route.odb $(SDC) flow/load.tcl flow/eco_common.tcl flow/eco_repair.tcl)
+	$(call run_stage,5_3_repair,$(openroad) flow/eco_repair.tcl)
+
+# Last setup repair on the routed database, on extracted parasitics
+$(FLOW_DIR)/5_3_eco.odb: $(call sha,$(FLOW_DIR)/5_route.odb $(SDC) flow/load.tcl flow/eco_common.tcl flow/eco.tcl)
 	$(call run_stage,5_3_eco,$(openroad) flow/eco.tcl)
 
 $(RESULTS)/final.odb: $(call sha,$(FLOW_DIR)/5_3_eco.odb $(SDC) flow/load.tcl flow/finish.tcl flow/picture.py)

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source flow/load.tcl
+source flow/eco_common.tcl
 set step_start [clock seconds]
 
 define_corners ss ff
@@ -23,58 +24,6 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 # ---------------------------------------------------------------------------
 # Helpers
 # ---------------------------------------------------------------------------
-# Run time and peak memory of each step, for the summary
-set step_times {}
-proc end_step {name} {
-  global step_start step_times
-  set now [clock seconds]
-  set status [open /proc/self/status r]
-  regexp {VmHWM:\s+(\d+)} [read $status] -> peak_kb
-  close $status
-  lappend step_times [list $name [expr {$now - $step_start}] [expr {$peak_kb / 1048576.0}]]
-  puts "eco.tcl: step $name took [expr {$now - $step_start}] s"
-  set step_start $now
-}
-
-# The extractor does not annotate the timer, so its SPEF is read back into
-# each corner. One rule file serves both corners. The clock root must then
-# carry wire capacitance at every corner, or timing would use pin loads only.
-proc read_parasitics {spef} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-    set wire_cap [sta::Net_wire_capacitance [get_nets clk] [sta::find_scene $corner] max]
-    if {$wire_cap <= 0} {
-      error "eco.tcl: no parasitics on net clk at $corner after reading $spef"
-    }
-    puts [format "eco.tcl: net clk wire capacitance at %s %.2f fF" $corner [sta::capacitance_sta_ui $wire_cap]]
-  }
-}
-
-proc count_violators {report} {
-  set file [open $report r]
-  set count [regexp -all -line {\(VIOLATED\)$} [read $file]]
-  close $file
-  return $count
-}
-
-proc timing_figures {tag} {
-  global reports
-  set ss [sta::find_scene ss]
-  set ff [sta::find_scene ff]
-  report_check_types -max_slew -violators -scenes ss > $reports/5_3_eco_${tag}_slew.rpt
-  report_check_types -max_capacitance -violators -scenes ss > $reports/5_3_eco_${tag}_cap.rpt
-  return [list \
-    [sta::time_sta_ui [sta::worst_slack_scene $ss max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $ss max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $ss min]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $ff min]] \
-    [count_violators $reports/5_3_eco_${tag}_slew.rpt] \
-    [count_violators $reports/5_3_eco_${tag}_cap.rpt]]
-}
-
 proc slvt_share {} {
   global block
   set cells 0
@@ -96,7 +45,7 @@ end_step load
 # Timing on extracted parasitics
 # ---------------------------------------------------------------------------
 read_parasitics $build_dir/5_3_eco_before.spef
-set before [timing_figures before]
+set before [timing_figures 5_3_eco_before]
 set slvt_before [slvt_share]
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -scenes ff \
   -fields {slew cap fanout} -digits 1 > $reports/5_3_eco_before_hold.rpt
@@ -194,7 +143,7 @@ end_step write
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/5_3_eco_before.spef
 }
-set after [timing_figures after]
+set after [timing_figures 5_3_eco_after]
 set slvt_after [slvt_share]
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -scenes ss \
   -fields {slew cap fanout} -digits 1 > $reports/5_3_eco_setup.rpt
@@ -202,25 +151,6 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -scene
   -fields {slew cap fanout} -digits 1 > $reports/5_3_eco_hold.rpt
 end_step extract_after
 
-set summary [open $reports/5_3_eco_summary.txt w]
-puts $summary [format "%-40s %10s %10s" "extracted parasitics" before after]
-foreach label {
-  "setup WNS at SS (ps)"
-  "setup TNS at SS (ps)"
-  "hold WNS at SS (ps)"
-  "hold WNS at FF (ps)"
-  "max slew violators at SS"
-  "max capacitance violators at SS"
-} value_before $before value_after $after {
-  set style [expr {[string match *violators* $label] ? "%10d" : "%10.1f"}]
-  puts $summary [format "%-40s $style $style" $label $value_before $value_after]
-}
-puts $summary [format "%-40s %10.1f %10.1f" "SLVT share of cells (%)" $slvt_before $slvt_after]
-puts $summary [format "%-40s %10d" "cells swapped to SLVT for setup" $setup_swaps]
-puts $summary ""
-puts $summary [format "%-40s %10s %10s" step "time (s)" "peak (GB)"]
-foreach step $step_times {
-  lassign $step name seconds peak
-  puts $summary [format "%-40s %10d %10.1f" $name $seconds $peak]
-}
-close $summary
+write_summary $reports/5_3_eco_summary.txt "extracted parasitics" $before $after [list \
+  [list "SLVT share of cells (%)" "%10.1f %10.1f" $slvt_before $slvt_after] \
+  [list "cells swapped to SLVT for setup" "%10d" $setup_swaps]]

@@ -17,8 +17,10 @@ output register clears `m_axis_tkeep`, `m_axis_tlast` and `m_axis_tuser` on the 
 reset simulation failed on them.
 
 Three more changes have been made since, each with its reason in a run record: the builder's window select and the
-parser's context selects are registered in kept copies (`b415932`, worst paths of run 9), and `PREFIX_ENTRIES` is 8,
-the lowest accepted value, with the cases regenerated from the model (`6bd3e6d`, size of run 9).
+parser's context selects are registered in copies (`b415932`, worst paths of run 9), and `PREFIX_ENTRIES` is 8,
+the lowest accepted value, with the cases regenerated from the model (`6bd3e6d`, size of run 9). Synthesis merges
+those copies back into one register each (run 12's netlist holds a single `low_window` flop), because `read_slang`
+drops a `keep` attribute on a procedural block. A `keep` on the signal declaration holds such copies.
 
 Run 9 took the frozen RTL through every stage to GDS and one full `signoff run` (SIGNOFF FAIL, recorded in
 `runs/signoff.csv`): setup missed by 233.6 ps at SS, hold by up to 35.8 ps at FF, static IR drop read 6.4% and 7.8%,
