@@ -169,8 +169,9 @@ $(FLOW_DIR)/5_3_repair.odb: $(call sha,$(FLOW_DIR)/5_route.odb $(SDC) flow/load.
 	$(call run_stage,5_3_repair,$(openroad) flow/eco_repair.tcl)
 
 # Last setup repair on the routed database, on extracted parasitics
-$(FLOW_DIR)/5_3_eco.odb: $(call sha,$(FLOW_DIR)/5_route.odb $(SDC) flow/load.tcl flow/eco_common.tcl flow/eco.tcl)
+$(FLOW_DIR)/5_3_eco.odb: $(call sha,$(FLOW_DIR)/5_route.odb $(SDC) flow/load.tcl flow/eco_common.tcl flow/eco.tcl flow/eco_apply.tcl)
 	$(call run_stage,5_3_eco,$(openroad) flow/eco.tcl)
+	$(call run_stage,5_3_eco_apply,$(openroad) flow/eco_apply.tcl)
 
 $(RESULTS)/final.odb: $(call sha,$(FLOW_DIR)/5_3_eco.odb $(SDC) flow/load.tcl flow/finish.tcl flow/picture.py)
 	$(call run_stage,6_finish,$(openroad) flow/finish.tcl)

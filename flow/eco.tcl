@@ -69,6 +69,10 @@ proc footprints {} {
   return [lsort $result]
 }
 set footprints_before [footprints]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 
 # Setup: the logic cells of every failing path take the SLVT flavor, for a
 # few rounds. The resizer's own Vt move (repair_timing -sequence vt_swap)
@@ -132,7 +136,17 @@ if {[catch {check_placement -verbose} message] || [catch {check_macros} message]
   error $message
 }
 
-write_db $build_dir/5_3_eco.odb
+# extract_parasitics has dropped the router's patches from this database,
+# so the swaps are written out and flow/eco_apply.tcl makes them on the
+# routed database as the router left it.
+set swap_file [open $build_dir/5_3_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $masters_before [$inst getName]]} {
+    puts $swap_file "[$inst getName] $master"
+  }
+}
+close $swap_file
 end_step write
 
 # ---------------------------------------------------------------------------
