@@ -304,14 +304,17 @@ aging. The figures of run 9 are listed below.
    ``clk`` mean arrival at the registers, to be balanced against   231.1 ps           155.8 ps
    ``clk`` clock tree path in the Liberty model, min rise, fall    161.1, 173.1 ps    113.4, 117.9 ps
    ``clk`` clock tree path in the Liberty model, max rise, fall    287.3, 299.4 ps    214.1, 226.1 ps
-   ``clk`` insertion to the worst sink, late derates               315.7 ps           not measured
+   ``clk`` insertion to the worst sink, late derates (run 12)      343.1 ps           not measured
    Port registers, worst distance from the mean (limit 45.5 ps)    40.0 ps            41.4 ps
    ``pclk`` mean arrival at the registers                          133.1 ps           92.4 ps
    ``pclk`` clock tree path in the Liberty model, max rise, fall   142.7, 150.5 ps    115.1, 120.6 ps
    ==============================================================  =================  =================
 
-The worst sink is the first payload FIFO's write clock. It meets the limit
-and misses the target by 35.7 ps. The project's clock tree check measures
+The other rows are still those of run 9. In run 12 the worst sink is a
+held-beat register of the ingress (``u_ingress.g_buffer[0].g_beat[2]``)
+behind a gate clone whose leaf net breaks the clock slew limit, and the mean
+arrival of ``clk`` is 254.0 ps at SS. The worst sink meets the limit and
+misses the target by 63.1 ps. The project's clock tree check measures
 the insertion at SS only, so the worst sink at FF is not measured. The port
 registers are ungated and hang from one trunk level, so they lie close to
 the mean arrival at every corner.
@@ -322,25 +325,25 @@ the mean arrival at every corner.
 6.1 Power at SS
 ---------------
 
-The power of run 9 was taken by sign-off at SS on the testbench's sustained
-workload of minimum-size packets, 15,170.8 ns at the functional periods
-(2,061.1 nJ), with extracted parasitics. The activity comes from a
+The power of run 12 was taken by sign-off at SS on the testbench's sustained
+workload of minimum-size packets, 13,770.9 ns at the functional periods
+(976.6 nJ), with extracted parasitics. The activity comes from a
 simulation without cell delays, so glitch power is left out. The split is
 listed below.
 
-.. table:: Power at SS on the workload (run 9)
+.. table:: Power at SS on the workload (run 12)
 
    ==============================  ===========
    Group                           Power
    ==============================  ===========
-   Clock network                   15.1 mW
-   Sequential cells                7.5 mW
-   Combinational cells             7.2 mW
-   SRAM macros                     106.0 mW
-   Total                           135.9 mW
+   Clock network                   14.5 mW
+   Sequential cells                7.6 mW
+   Combinational cells             7.9 mW
+   SRAM macros                     40.9 mW
+   Total                           70.9 mW
    ==============================  ===========
 
-By kind, the power is 82.6 mW internal, 9.8 mW switching and 4.5 mW
+By kind, the power is 17.5 mW internal, 9.7 mW switching and 4.7 mW
 leakage, and the 39.0 mW of specified macro power (section 6.2) comes on
 top of these.
 
@@ -348,26 +351,26 @@ top of these.
 --------------
 
 Sign-off adds the power that the sign-off limits give each macro
-(``power.macro_mw``) to whatever the macro's Liberty gives. The kit's macro
-Liberty still carried internal power in run 9's power check, so the macros
-are counted twice, as the table below shows.
+(``power.macro_mw``) to whatever the macro's Liberty gives. The flow gives
+sign-off a copy of each macro's Liberty without internal power, so each
+macro is counted at its specified power, as the table below shows. The
+1.9 mW by which the macro group of section 6.1 exceeds the specified
+39.0 mW comes from the macros' own Liberty.
 
-.. table:: SRAM power in the run 9 total
+.. table:: SRAM power in the run 12 total
 
-   ========================================  =====  ==================  =================  =========
-   Macro                                     Count  Specified, each     Kit Liberty, each  Counted
-   ========================================  =====  ==================  =================  =========
-   ``fakeregfile_64x64`` (header window)     4      3.0 mW              6.05 mW            36.2 mW
-   ``fakeregfile_128x64`` (payload FIFO)     4      3.0 mW              6.06 mW            36.2 mW
-   ``fakeram7_2048x39`` (trie root)          1      5.0 mW              3.09 mW            8.1 mW
-   ``fakeram7_256x32`` (trie levels)         5      2.0 mW              3.09 mW            25.5 mW
-   All macros                                14     39.0 mW in all      67.0 mW in all     106.0 mW
-   ========================================  =====  ==================  =================  =========
+   ========================================  =====  ==================
+   Macro                                     Count  Specified, each
+   ========================================  =====  ==================
+   ``fakeregfile_64x64`` (header window)     4      3.0 mW
+   ``fakeregfile_128x64`` (payload FIFO)     4      3.0 mW
+   ``fakeram7_2048x39`` (trie root)          1      5.0 mW
+   ``fakeram7_256x32`` (trie levels)         5      2.0 mW
+   All macros                                14     39.0 mW in all
+   ========================================  =====  ==================
 
-The specification counts each macro at its specified power alone. On that
-basis the block would draw about 68.9 mW (29.9 mW of logic and 39.0 mW of
-macros), a figure that no run has measured. Both figures rest on the
-typical-only SRAM models (section 8.1) and are estimates.
+These figures rest on the typical-only SRAM models (section 8.1) and are
+estimates.
 
 6.3 IR drop
 -----------
@@ -376,21 +379,21 @@ Static IR drop inside the block is limited to 3% per rail (18.9 mV at
 0.63 V), judged at SS from the block's M9 supply pins. The block is one
 flat level, so the whole 3% is its own. The chip's drop from the bumps to
 the block's M9 pins comes on top and must be budgeted at chip level. The
-drop of run 9 is listed below. It was taken at the power of section 6.1,
+drop of run 12 is listed below. It was taken at the power of section 6.1,
 with each net fed ideally over its 12 M9 pin shapes.
 
-.. table:: Static IR drop at SS (run 9)
+.. table:: Static IR drop at SS (run 12)
 
    ====  ================  ==================  ==========================================
    Rail  Limit             Drop                Worst place
    ====  ================  ==================  ==========================================
-   VDD   3% (18.9 mV)      6.42% (40.4 mV)     Third header window macro, (144.5, 15.0) um
-   VSS   3% (18.9 mV)      7.80% (49.2 mV)     Third header window macro, (144.5, 15.0) um
+   VDD   3% (18.9 mV)      2.34% (14.7 mV)     Third header window macro, (144.5, 15.0) um
+   VSS   3% (18.9 mV)      2.91% (18.3 mV)     Third header window macro, (144.5, 15.0) um
    ====  ================  ==================  ==========================================
 
-The drop exceeds the limit and is open (section 8.3). It is highest at the
-macros, whose power enters through their M4 supply pins and the vias of
-their macro grids, and it was computed with the macros counted twice.
+The drop meets the limit on both rails. It is highest at the macros,
+whose power enters through their M4 supply pins and the vias of their
+macro grids.
 
 6.4 Supply pins
 ---------------
@@ -523,24 +526,21 @@ section 2.4.
 8.3 Open sign-off items
 -----------------------
 
-Run 9 is not signed off. Its full sign-off run ended with the items below
+Run 12 is not signed off. Its full sign-off run ended with the items below
 open, and the Liberty models, which hold only the port arcs, do not show
 the internal misses. The record of each is in "xlat_slice Flow Runs" and
-"Run 9: Upright Trie Root".
+"Run 12: Sign-off with Hold Repair".
 
-.. table:: Open items (run 9)
+.. table:: Open items (run 12)
 
    ==============================  ==========================================================
    Item                            Figure
    ==============================  ==========================================================
-   Setup, func, SS                 -233.6 ps, 2,106 of 40,012 endpoints, TNS -114.5 ns
-   Output setup, func, SS          -141.7 ps at ``scan_out[0]`` (2 endpoints)
-   Hold                            -2.5 ps at SS, -35.8 ps at FF (scan paths into SI pins)
-   Data slew over 70 ps            3,987 pins at SS, worst 230.6 ps
-   Clock slew over 45 ps           385 of 22,390 clock pins at SS, worst 153.0 ps
-   Clock trunk on M5 to M7         90.93% of 9,489 um, against at least 98%
-   Insertion delay target          315.7 ps against 280 ps (the 350 ps limit is met)
-   Static IR drop                  6.42% on VDD, 7.80% on VSS, against 3%
+   Setup, func, SS                 -81.6 ps, 18 of 39,624 endpoints, TNS -0.39 ns
+   Data slew over 70 ps            2,486 pins at SS, worst 307.2 ps
+   Clock slew over 45 ps           155 of 22,008 clock pins at SS, worst 196.5 ps
+   Clock trunk on M5 to M7         90.15% of 9,817.6 um, against at least 98%
+   Insertion delay target          343.1 ps against 280 ps (the 350 ps limit is met)
    DRC                             1 marker (V1.S.2)
    ==============================  ==========================================================
 

@@ -47,6 +47,10 @@ on extracted parasitics, with hold at FF.
    10   6bd3e6d             ECO, finish   -89.9     -0.3      -113.7     --         --   4,027 cells to SLVT   10_closure.rst
    11   6bd3e6d             global route  -231.4    -197.6    -92.4      0          --   as run 10             11_repeat.rst
    11   6bd3e6d             global route  -241.8    -218.7    -21.2      0          --   clones by distance    11_repeat.rst
+   12   6bd3e6d             global route  -241.8    -218.7    +10.0      0          --   118 hold buffers      12_signoff.rst
+   12   6bd3e6d             detail route  --        --        --         --         0    as global route       12_signoff.rst
+   12   6bd3e6d             ECO, finish   -81.6     -0.4      +0.3       --         --   4,600 cells to SLVT   12_signoff.rst
+   12   6bd3e6d             sign-off      -81.6     -0.4      +0.3       --         1    routed, fill          12_signoff.rst
    ===  ==================  ============  ========  ========  =========  =========  ===  ====================  =======================
 
 Cell area of run 1 includes the 7,203 um2 of macros. The placed cell count

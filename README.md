@@ -7,7 +7,7 @@ port on its own 100 MHz clock loads the translation prefixes and the IPv4 pool t
 is built for ASAP7 at 1.1 GHz (909 ps) with 14 SRAM macros, to be signed off at a long-life grade (SS, 0.63 V, 100 C,
 5% OCV and a 6% aging derate).
 
-![Routed slice, run 9: trie root upright at the west edge, levels 1 to 5 along the north edge, header window and payload FIFO pairs along the south edge; colours mark the units](runs/09_route.png)
+![Routed slice, run 12: parser blue, descriptors green, ingress purple, builder orange, matcher olive, APB registers brown, egress pink, trie teal, SRAM macros dark grey (trie root at the west edge, levels 1 to 5 along the north edge, header window and payload FIFO pairs along the south edge), buffers and fill light grey](runs/12_route.png)
 
 ## Status
 
@@ -22,48 +22,45 @@ the lowest accepted value, with the cases regenerated from the model (`6bd3e6d`,
 those copies back into one register each (run 12's netlist holds a single `low_window` flop), because `read_slang`
 drops a `keep` attribute on a procedural block. A `keep` on the signal declaration holds such copies.
 
-Run 9 took the frozen RTL through every stage to GDS and one full `signoff run` (SIGNOFF FAIL, recorded in
-`runs/signoff.csv`): setup missed by 233.6 ps at SS, hold by up to 35.8 ps at FF, static IR drop read 6.4% and 7.8%,
-and slew limits failed on data and clock nets. Run 10 (`runs/10_closure.rst`) took the current RTL and flow to a
-routed, filled layout with no global-route overflow and no detailed-route violation. After the ECO stage's SLVT swaps
-its own final reading gave -89.9 ps of setup at SS (TNS -0.31 ns) and -113.7 ps of hold at FF. Its databases were
-lost with the machine before sign-off, so it has no sign-off figures. Run 11 (`runs/11_repeat.rst`) repeats it
-exactly up to global routing and traces the hold misses to the leaf nets of the clock gate clones, which also break
-the clock slew limit. Every open item is listed in `signoff/pending`.
+Run 12 (`runs/12_signoff.rst`) took the current RTL and flow through every stage to GDS and a full `signoff run`
+(SIGNOFF FAIL, figures in `runs/signoff.csv`). Hold, IR drop, routing, LVS, power, mutants, coverage and every
+function and logic check pass. Still open: setup misses by 81.6 ps at SS on 18 endpoints of the builder's crossbar,
+30 clock pins and 2,486 data pins break the slew limits, and one V1.S.2 DRC marker remains. Runs 9 to 11 are recorded
+in `runs/` as well. Every open item is listed in `signoff/pending`.
 
 ## Targets and measured results
 
 The table gives each target of the specification with its measured figure and the run that made it. Runs are
-recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 9's routed layout.
+recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 12's routed layout (run 12b).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Clock | 909 ps at SS with aging | WNS -233.6 ps, TNS -114.5 ns, 2,106 of 40,012 endpoints (func, SS, extracted) | run 9, `signoff run` | open |
-| Placed timing before routing | within 5% of the period (-45 ps) | -78.2 ps (func) | runs 10 and 11 placement, `cef1bf1` | open |
-| Hold | no violation at any corner | -2.5 ps at SS, -22.1 ps at TT, -35.8 ps at FF (9 endpoints, scan-in paths) | run 9, `signoff run` | open |
+| Clock | 909 ps at SS with aging | WNS -81.6 ps, TNS -0.39 ns, 18 of 39,624 endpoints (func, SS, extracted); TT and FF meet | run 12, `signoff run`, `4c5fc2d` | open |
+| Placed timing before routing | within 5% of the period (-45 ps) | -78.2 ps (func) | runs 10 to 12 placement, `21f2431` | open |
+| Hold | no violation at any corner | +29.5 ps at SS, +9.9 ps at TT, +0.3 ps at FF | run 12, `signoff run`, `4c5fc2d` | met |
 | Throughput, minimum-size packets | at most 3.0 cycles per packet | 3.00 | bench workload, 37b2370 | met |
 | Header latency | at most 20 cycles | at most 18 | bench, 37b2370 | met |
 | ICMP error stream | half rate (stated) | 7.04 cycles per packet | bench icmp, 37b2370 | as stated |
 | Size | about 50,000 placed cells | 91,031 synthesized, 117,839 placed (header bytes held in flip-flops) | runs 10 and 11, `cef1bf1` | open |
-| Sign-off size ceiling | at most 100,050 synthesized cells | 89,821 logic cells (96,606 with buffers and ties) | run 9, `signoff run` | met |
+| Sign-off size ceiling | at most 100,050 synthesized cells | 91,017 | run 12, `signoff run` | met |
 | Starting utilization | 52% | 50.37% on the fixed outline | runs 10 and 11 floorplan, `cef1bf1` | met |
 | Outline | aspect 1.5 to 1.8, long side east-west | die 253.58 x 169.02 um (aspect 1.50), core 247.54 x 166.86 um | run 9 floorplan | met; proposed for the limits |
-| SLVT share | at most 32% of cells | 8.45% | run 9 final layout | met |
-| Clock insertion delay | at most 350 ps (target 280) | 315.7 ps worst (extracted, SS, registers and SRAMs) | run 9, `scripts/check_clock_tree.py` | met; target missed |
-| Clock slew | 45 ps | 385 of 22,390 clock pins over 45 ps at SS, worst 153.0 ps (own check); 142 pins over at TT, worst 126.6 ps (`signoff run`) | run 9 | open |
-| Data slew | 70 ps | 3,987 pins over at SS, worst 230.6 ps | run 9, `signoff run` | open |
-| Clock trunk on M5 to M7 | at least 98% of trunk length | 90.93% of 9,489 um | run 9, `scripts/check_clock_tree.py` | open |
-| Global route | no overflow | 0 overflowed edges | runs 10 and 11, `cef1bf1` | met |
-| Detailed route | no violation | 0 violations after 9 rounds, 0 antenna violations | run 9 | met |
-| DRC and LVS | clean | DRC: 1 marker (V1.S.2) in 94 of the 468 windows, beyond the 45,400 in rules that stock blocks break; LVS passes | run 9, `signoff run` | DRC open, LVS met |
-| Static IR drop | at most 3% per rail at SS | 6.42% VDD, 7.80% VSS, at the third header window | run 9, `signoff run` | open |
-| Power | specified macro power, no double count | 135.9 mW at the sign-off corner, check passes | run 9, `signoff run` | met |
-| Scan shift through every chain | pattern returned on all 8 chains | 8 of 8 chains, 0 mismatches (final netlist) | run 9 | met |
-| Four-state reset simulation | no control output unknown after reset | none unknown (final netlist) | run 9 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 18 of 20 in run 9's sign-off run; 28 of 30 and 18 of 20 with the reset-value check of `4aea392` | run 9, `signoff run`; `make function` | met; 4 survivors that no test of the ports can catch (below) |
-| Coverage | 90% of lines and branches | passes (in CI) | run 9, `signoff run` | met |
-| Port budgets, derates, slew limits, uncertainty | limits file | sdc, constrained and exceptions pass | run 9, `signoff run` | met |
-| Derates in the timing reports | shown at SS and FF | 1.113 / 0.95 cells, 1.05 / 0.95 nets, 1.166 / 0.90 macros at both corners | run 9, `scripts/report_derate.tcl` | met |
+| SLVT share | at most 32% of cells | 11.04% | run 12 final layout, `scripts/check_layout.py` | met |
+| Clock insertion delay | at most 350 ps (target 280) | 343.1 ps worst (extracted, SS, registers and SRAMs) | run 12, `scripts/check_clock_tree.py` | met; target missed |
+| Clock slew | 45 ps | 155 of 22,008 clock pins over 45 ps at SS, worst 196.5 ps (own check); 30 pins over at TT, worst 190.3 ps (`signoff run`) | run 12 | open |
+| Data slew | 70 ps | 2,486 pins over at SS, worst 307.2 ps; 1,384 at TT, 1,124 at FF | run 12, `signoff run` | open |
+| Clock trunk on M5 to M7 | at least 98% of trunk length | 90.15% of 9,817.6 um | run 12, `scripts/check_clock_tree.py` | open |
+| Global route | no overflow | 0 overflowed edges | runs 10 to 12, `a3bc030` | met |
+| Detailed route | no violation | 0 violations after 8 rounds, 0 antenna violations | run 12 | met |
+| DRC and LVS | clean | DRC: 1 marker (V1.S.2) in 94 of the 468 windows, beyond the 47,473 in rules that stock blocks break; LVS passes | run 12, `signoff run` | DRC open, LVS met |
+| Static IR drop | at most 3% per rail at SS | 2.34% VDD, 2.91% VSS, at the third header window | run 12, `signoff run` | met |
+| Power | specified macro power, no double count | 70.9 mW at the sign-off corner, check passes | run 12, `signoff run` | met |
+| Scan shift through every chain | pattern returned on all 8 chains | 8 of 8 chains, 0 mismatches (final netlist) | run 12 | met |
+| Four-state reset simulation | no control output unknown after reset | none unknown (final netlist) | run 12 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (2 more proved equivalent), 18 of 20 | run 12, `signoff run` | met; 4 survivors that no test of the ports can catch (below) |
+| Coverage | 90% of lines and branches | passes (in CI) | run 12, `signoff run` | met |
+| Port budgets, derates, slew limits, uncertainty | limits file | sdc, constrained and exceptions pass | run 12, `signoff run` | met |
+| Derates in the timing reports | shown at SS and FF | 1.113 / 0.95 cells, 1.05 / 0.95 nets, 1.166 / 0.90 macros at both corners | run 12, `scripts/report_derate.tcl` | met |
 
 ### Mutant survivors
 
@@ -86,7 +83,7 @@ These were found by reasoning or by probes outside the bench, and no test or ass
 | A new walk takes priority over the end of an inner walk | `header_walker.sv` | The earlier packet's inner results would be lost if both fell in one cycle. Launch spacing keeps them at least six cycles apart today (mutant 104). |
 | Counter carries at 2^16 and 2^24 | `apb_regs.sv` | Never reached by a bench run. COUNT_DROP1 never passes 1 and COUNT_DROP15 never counts. |
 | ICMP context load | `pkt_parser.sv` | Relies on the capture data staying valid for one cycle after the load, with no assertion. |
-| Walker-found ICMPv6 errors | `header_walker.sv`, `pkt_parser.sv` | Not exercised by the bench. Their latency is 28 cycles. |
+| Walker-found ICMPv6 errors | `header_walker.sv`, `pkt_parser.sv` | Not exercised by the bench: no run makes a late context take, and coverage lists `pkt_parser.sv` lines 1530, 1561 and 1611 as not reached. Their latency is 28 cycles. |
 | Early ICMPv6 error with every context busy | `pkt_parser.sv` | Leaves untranslated. |
 | ICMPv6 errors whose outer extension chain exceeds 40 bytes | specification | Behaviour not specified. |
 
@@ -109,8 +106,8 @@ this machine.
 Stage targets, each restarting from the saved database of the stage before and redone when the content of its inputs
 changes: `grade`, `synth`, `floorplan`, `global-place`, `place`, `ports` (port buffers), `tree` (clock gate clones,
 clock trees, SRAM clock hookup), `stitch` (scan chains by clock leaf), `cts` (repair after the tree),
-`global-route`, `route`, `finish` (fill, final views, extraction), `gds`. `make signoff` builds everything and runs
-`signoff run` and every check below. It runs outside CI. On run 9 placement took 25 minutes, repair after the tree
+`global-route` (with hold repair), `route`, `eco` (setup by Vt swap on extracted parasitics), `finish` (fill, final views, extraction), `gds`. `repair` (hold, slew and load on the routed database, with a reroute of the changed nets) stands outside the chain, since its detailed route ran out of memory on run 12. `make signoff` builds everything and runs
+`signoff run` and every check below. It runs outside CI. On run 12, at 8 threads, placement took 13 minutes, repair after the tree 5, global routing 6, detailed routing 74 with a peak of 39.1 GB, and the sign-off run 41. On run 9 placement took 25 minutes, repair after the tree
 16, detailed routing 101 minutes on 14 threads with a peak of 41.8 GB, and the sign-off run 55 minutes.
 
 The project's own checks:
@@ -123,6 +120,27 @@ The project's own checks:
 | Insertion delay, clock slew, trunk layers | `scripts/check_clock_tree.py ODB` | `tests/cases/clock_tree_bad.tcl`, `trunk_bad.tcl` |
 | SLVT share, starting utilization, pin edges | `scripts/check_layout.py DIR ODB` | `tests/cases/slvt_bad.tcl`, `utilization_bad.tcl`, `pins_bad.tcl` |
 | Derates shown at SS and FF | `scripts/report_derate.tcl` | `tests/cases/derate_bad.sdc` |
+
+## Hand-off views
+
+`make handoff` builds the hand-off views from the final database into `build/handoff/`, and `make signoff` runs it
+as one of the project's checks. `scripts/check_views.py` then compares the views with each other (ports and
+directions in LEF, Liberty and netlist, pins on their specified edges and layers). The views of run 12 are built from
+its final database, which is not signed off.
+
+| View | Files |
+|---|---|
+| GDS, filled | `xlat_slice.gds` |
+| LEF abstract | `xlat_slice.lef` |
+| Liberty at SS and FF, aged derates in the arcs | `xlat_slice_SS.lib`, `xlat_slice_FF.lib` |
+| Netlist, without and with supplies | `xlat_slice.v`, `xlat_slice_pg.v` |
+| SPEF per corner | `xlat_slice_SS.spef`, `xlat_slice_FF.spef` |
+| SDC of both modes, resolved | `xlat_slice_func.sdc`, `xlat_slice_shift.sdc` |
+| Timing reports with the derates | `timing_SS.rpt`, `timing_FF.rpt` |
+| Trunk layers | `trunk_layers.txt` |
+| Agreement check | `check_views.txt` |
+
+The grade set-up script is `flow/grade_setup.py`, and the integration notes are in `doc/integration.rst`.
 
 ## Repository
 
