@@ -549,8 +549,8 @@ the internal misses. The record of each is in "xlat_slice Flow Runs" and
 
 ``make handoff`` builds the hand-off views from the final database into
 ``build/handoff/``, and ``make signoff`` runs it as one of the project's
-checks. The views are listed below. Those of run 9 have been built, and
-their agreement check passed all 39 of its items.
+checks. The views are listed below. Those of run 12 have been built from
+its final database, and their agreement check passed all 39 of its items.
 
 .. table:: Hand-off views
 
@@ -583,15 +583,15 @@ the block's own derates, clocks and port budgets, with each port delay
 against the reference register of section 4.2. The kit's extraction rules
 define one corner, so the SS and FF SPEF files hold the same extraction.
 
-The timing and trunk-layer reports of run 9 give the figures below.
+The timing and trunk-layer reports of run 12 give the figures below.
 
-.. table:: Report figures (run 9)
+.. table:: Report figures (run 12)
 
    ======================  ===========================================================
    Report                  Figure
    ======================  ===========================================================
-   ``timing_SS.rpt``       Worst setup slack -233.6 ps, worst hold slack -2.5 ps
-   ``timing_FF.rpt``       Worst setup slack 139.8 ps, worst hold slack -35.8 ps
-   ``trunk_layers.txt``    90.93% of 9,489.0 um of trunk wire on M5 to M7 (``clk``
-                           90.68%, ``pclk`` 98.49%)
+   ``timing_SS.rpt``       Worst setup slack -81.6 ps, worst hold slack 29.5 ps
+   ``timing_FF.rpt``       Worst setup slack 151.0 ps, worst hold slack 0.3 ps
+   ``trunk_layers.txt``    90.15% of 9,817.6 um of trunk wire on M5 to M7 (``clk``
+                           89.87%, ``pclk`` 98.45%)
    ======================  ===========================================================

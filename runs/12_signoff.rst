@@ -219,6 +219,20 @@ The trunk by layer, from ``scripts/check_clock_tree.py``::
    trunk wire on M7             108.7 um
    FAIL  trunk wire on M5 to M7   90.15% of 9817.6 um (at least 98%)
 
+The hand-off trunk-layer report (``build/handoff/trunk_layers.txt``) gives
+the same total by clock::
+
+   clock  layer      length_um    share
+   clk    M5 to M7      8534.1   89.87%
+   clk    all           9496.5  100.00%   327 trunk nets
+   pclk   M5 to M7       316.0   98.45%
+   pclk   all            321.0  100.00%   6 trunk nets
+   total  M5 to M7      8850.2   90.15%
+
+The hand-off views built from the final database passed their agreement
+check (39 of 39 items), and the hand-off timing reports read -81.6 ps of
+setup and +29.5 ps of hold at SS, and +151.0 ps and +0.3 ps at FF.
+
 The derates in use at SS, from ``scripts/report_derate.tcl``::
 
    Derates in use: SS, func mode, clocks propagated
