@@ -126,9 +126,14 @@ stage of the crossbar. Synthesis merges the eight ``low_window`` copies of
 commit b415932 back into one flop (run 12's netlist holds one), because
 ``read_slang`` drops a ``keep`` attribute on an ``always_ff`` block. A
 test of Yosys with ``read_slang`` on two copies of a flop showed the same
-merge with ``keep`` on the signal declaration and with
-``keep_hierarchy`` on a module of its own. A ``keep`` attribute set on the
-flop cells in the synthesis script is still to be tried.
+merge with ``keep`` on the signal declaration and with a
+``keep_hierarchy`` attribute in the source. The copies stayed two flops
+when each sat in a module of its own, read with ``--keep-hierarchy`` as
+the flow's synthesis reads the RTL, and ``setattr -mod -set
+keep_hierarchy 1`` named those modules in the synthesis script (the
+reader gives each instance its own module name, so the name takes a
+wildcard). That is the fix for the next run, through
+``SYNTH_KEEP_MODULES``.
 
 Hold passes at SS, TT and FF in both modes.
 
