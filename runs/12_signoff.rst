@@ -132,8 +132,9 @@ when each sat in a module of its own, read with ``--keep-hierarchy`` as
 the flow's synthesis reads the RTL, and ``setattr -mod -set
 keep_hierarchy 1`` named those modules in the synthesis script (the
 reader gives each instance its own module name, so the name takes a
-wildcard). That is the fix for the next run, through
-``SYNTH_KEEP_MODULES``.
+wildcard). That is the fix for the next run. The flow's ``SYNTH_KEEP_MODULES``
+selects each module by its exact name, so every per-instance name must be
+given there.
 
 Hold passes at SS, TT and FF in both modes.
 
