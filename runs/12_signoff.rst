@@ -55,7 +55,7 @@ Sign-off
 The first sign-off run (run 12a) judged every check but mutants, rtl,
 levels, goals, faults and record, and was then stopped. Its timing agreed
 with the flow's (-81.558 ps against -81.6 ps). It failed routing and drc
-with 23,881 M2 minimum-area markers, 18,792 corner-spacing markers and
+with 23,881 M2 minimum-area markers, 18,787 corner-spacing markers and
 27,140 V1 enclosure markers that run 9 did not have. Sign-off's own note
 named the cause::
 
