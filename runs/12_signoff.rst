@@ -172,8 +172,8 @@ Two repairs of data slew after the tree were tried on run 12's databases:
 The setup loss of the second trial was read on its worst path, the same
 crossbar path as above. The repair had strung chains of ``BUFx2`` and
 ``BUFx3`` repeaters, each driving 2 to 5 fF, along three of its nets: 14
-repeaters at about 33 ps each, and the path arrives 334 ps later than
-before. The next trial keeps the smallest buffers out of this repair and
+repeaters at about 33 ps each, about 470 ps of the path's 1,172 ps from
+clock to data pin. The next trial keeps the smallest buffers out of this repair and
 gives it a wire length at which to buffer, so that long nets get a few
 strong repeaters instead of chains of weak ones.
 
