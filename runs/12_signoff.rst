@@ -173,9 +173,13 @@ The setup loss of the second trial was read on its worst path, the same
 crossbar path as above. The repair had strung chains of ``BUFx2`` and
 ``BUFx3`` repeaters, each driving 2 to 5 fF, along three of its nets: 14
 repeaters at about 33 ps each, about 470 ps of the path's 1,172 ps from
-clock to data pin. The next trial keeps the smallest buffers out of this repair and
-gives it a wire length at which to buffer, so that long nets get a few
-strong repeaters instead of chains of weak ones.
+clock to data pin. A third trial kept ``BUFx2`` and ``BUFx3`` out of the repair and gave it
+a 60 um buffering wire length. It ended the same way (127 pins over,
+setup -403.0 ps, 320 s), with chains of ``BUFx4f`` repeaters at 26 to
+32 ps each on the same path. The spacing of the repeaters, and not the
+buffer size, costs the time, so the chains follow from the 70 ps limit
+with a 10% margin on these nets' wires. Putting the long nets on the
+upper layers before this repair is the next thing to try.
 
 Power grid and IR drop
 ======================
