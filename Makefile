@@ -95,11 +95,23 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 synth: $(RESULTS)/1_synth.v
 
+# The copies that rtl/keep_reg.sv keeps apart come out of synthesis as
+# modules of their own. The mapped netlist is flattened here, where no pass
+# merges equal registers any more, so that every later stage reads one
+# module with the instance names of a flat synthesis.
+YOSYS ?= yosys
+FLATTEN = read_verilog $(RESULTS)/1_2_yosys.v; hierarchy -top xlat_slice; \
+  setattr -mod -unset keep_hierarchy *; flatten; opt_clean; hierarchy -top xlat_slice; \
+  write_verilog -nohex -nodec $(RESULTS)/1_synth.v.flat
+
 $(RESULTS)/1_synth.v: $(call sha,$(RTL_FILES) flow/config.mk $(GRADE_DIR)/grade_setup.txt) $(STAMPS)/synth.vars
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL in rtl/"; exit 1; }
 	@mkdir -p $(RESULTS)
 	$(call run_stage,synth,$(ORFS) do-yosys-canonicalize do-yosys)
-	cp $(RESULTS)/1_2_yosys.v $@
+	$(call run_stage,synth_flatten,$(YOSYS) -q -l $(LOGS)/synth_flatten.yosys.log -p '$(FLATTEN)')
+	@grep -q '^module xlat_slice' $@.flat && test "$$(grep -c '^module' $@.flat)" = 1 \
+	  || { echo "synth: the flattened netlist is not one module"; exit 1; }
+	mv $@.flat $@
 
 # ---------------------------------------------------------------------------
 # Floorplan: scan swap, outline and macros, taps, pins, power grid

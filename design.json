@@ -5,6 +5,7 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/keep_reg.sv",
     "rtl/sram_1r1w_64x64.sv",
     "rtl/sram_1r1w_128x64.sv",
     "rtl/sram_1rw_2048x39.sv",

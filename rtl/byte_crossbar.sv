@@ -23,27 +23,27 @@ module byte_crossbar (
   // Select copies for the first stage
   // -------------------------------------------------------------------------
 
-  // The keep on each copy's register stops synthesis from merging the
-  // copies back into one.
+  // Each copy is a keep_reg, so that synthesis does not merge the copies
+  // back into one.
   logic [2:0] coarse_select [COARSE_GROUPS];
   logic [1:0] fine_issue    [FINE_GROUPS];
 
   for (genvar g = 0; g < COARSE_GROUPS; g++) begin : g_coarse_copy
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        coarse_select[g] <= rotate[4:2];
-      end
-    end
+    keep_reg #(.WIDTH(3)) u_copy (
+      .clk (clk),
+      .en  (advance),
+      .d   (rotate[4:2]),
+      .q   (coarse_select[g])
+    );
   end
 
   for (genvar g = 0; g < FINE_GROUPS; g++) begin : g_fine_issue
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        fine_issue[g] <= rotate[1:0];
-      end
-    end
+    keep_reg #(.WIDTH(2)) u_copy (
+      .clk (clk),
+      .en  (advance),
+      .d   (rotate[1:0]),
+      .q   (fine_issue[g])
+    );
   end
 
   // -------------------------------------------------------------------------
@@ -76,12 +76,12 @@ module byte_crossbar (
   end
 
   for (genvar g = 0; g < FINE_GROUPS; g++) begin : g_fine_copy
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        fine_select[g] <= fine_issue[g];
-      end
-    end
+    keep_reg #(.WIDTH(2)) u_copy (
+      .clk (clk),
+      .en  (advance),
+      .d   (fine_issue[g]),
+      .q   (fine_select[g])
+    );
   end
 
   // -------------------------------------------------------------------------

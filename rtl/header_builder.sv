@@ -472,16 +472,19 @@ module header_builder
 
   // The window select is registered once per 32-bit lane group, since a
   // single select register drove all 256 lane muxes through a buffer tree.
-  // The keep stops synthesis from merging the copies back into one.
+  // Each copy is a keep_reg, so that synthesis does not merge the copies
+  // back into one.
   localparam int LOW_GROUPS = 8;
 
   logic low_window [LOW_GROUPS];
 
   for (genvar g = 0; g < LOW_GROUPS; g++) begin : g_low
-    (* keep *)
-    always_ff @(posedge stage1_clock) begin
-      low_window[g] <= first_copy;
-    end
+    keep_reg #(.WIDTH(1), .ENABLE(1'b0)) u_copy (
+      .clk (stage1_clock),
+      .en  (1'b1),
+      .d   (first_copy),
+      .q   (low_window[g])
+    );
 
     assign low[32*g +: 32] = low_window[g] ? window_data[32*g +: 32] : previous_high[32*g +: 32];
   end

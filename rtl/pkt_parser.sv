@@ -542,21 +542,25 @@ module pkt_parser
     end
   end
 
-  (* keep *)
-  always_ff @(posedge request_clock) begin
-    if (capturing) begin
-      match_src <= address_of(launch_view_next, 8);
-      match_dst <= address_of(launch_view_next, 24);
-    end else begin
-      match_src <= address_of({64'd0, next_context_fields.raw}, 8);
-      match_dst <= address_of({64'd0, next_context_fields.raw}, 24);
-    end
-  end
+  // The stage 0 view shares its inputs with the match request. The match
+  // request is a keep_reg, so that synthesis does not merge the address
+  // bytes into one register that loads the matcher's inputs with stage 0
+  // as well.
+  logic [127:0] match_src_next;
+  logic [127:0] match_dst_next;
 
-  // The stage 0 view shares its inputs with the match request. Both blocks
-  // are kept, so that synthesis does not merge the address bytes into one
-  // register that loads the matcher's inputs with stage 0 as well.
-  (* keep *)
+  assign match_src_next = capturing ? address_of(launch_view_next, 8)
+                                    : address_of({64'd0, next_context_fields.raw}, 8);
+  assign match_dst_next = capturing ? address_of(launch_view_next, 24)
+                                    : address_of({64'd0, next_context_fields.raw}, 24);
+
+  keep_reg #(.WIDTH(256), .ENABLE(1'b0)) u_match_request (
+    .clk (request_clock),
+    .en  (1'b1),
+    .d   ({match_dst_next, match_src_next}),
+    .q   ({match_dst, match_src})
+  );
+
   always_ff @(posedge request_clock) begin
     if (capturing) begin
       start_view <= launch_view_next;
@@ -836,15 +840,15 @@ module pkt_parser
 
   assign stage7_context = contexts[stage[7].error_context];
 
-  // A kept copy of the stage 7 buffer bit drives the walker result selects,
-  // to halve the load on the stage register. It loads with stage 7, so it
-  // always equals stage[7].slot[0].
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (stage_valid[6]) begin
-      walk_buffer <= stage[6].slot[0];
-    end
-  end
+  // A copy of the stage 7 buffer bit, kept by keep_reg, drives the walker
+  // result selects, to halve the load on the stage register. It loads with
+  // stage 7, so it always equals stage[7].slot[0].
+  keep_reg #(.WIDTH(1)) u_walk_buffer (
+    .clk (clk),
+    .en  (stage_valid[6]),
+    .d   (stage[6].slot[0]),
+    .q   (walk_buffer)
+  );
 
   always_comb begin
     if (stage[7].inner) begin

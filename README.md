@@ -18,9 +18,13 @@ reset simulation failed on them.
 
 Three more changes have been made since, each with its reason in a run record: the builder's window select and the
 parser's context selects are registered in copies (`b415932`, worst paths of run 9), and `PREFIX_ENTRIES` is 8,
-the lowest accepted value, with the cases regenerated from the model (`6bd3e6d`, size of run 9). Synthesis merges
+the lowest accepted value, with the cases regenerated from the model (`6bd3e6d`, size of run 9). Synthesis merged
 those copies back into one register each (run 12's netlist holds a single `low_window` flop), because `read_slang`
-drops a `keep` attribute on a procedural block. A `keep` on the signal declaration holds such copies.
+drops a `keep` attribute on a procedural block, and a `keep` on the signal declaration did not hold them either. Each
+copy is now an instance of `rtl/keep_reg.sv`, a register module whose hierarchy synthesis keeps until technology
+mapping; the Makefile then flattens the mapped netlist. This is the fifth change since freeze (reason: run 12's
+worst path, the merged `low_window` select behind nine buffers). Run 13's netlist holds 8 `low_window`, 9
+`coarse_select`, 8 `fine_issue` and 8 `fine_select` copies, and the parser's match request and walker buffer copy.
 
 Run 12 (`runs/12_signoff.rst`) took the current RTL and flow through every stage to GDS and a full `signoff run`
 (SIGNOFF FAIL, figures in `runs/signoff.csv`). Hold, IR drop, routing, LVS, power, mutants, coverage and every
