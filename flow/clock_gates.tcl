@@ -39,16 +39,68 @@ proc by_y {a b} {
 # until each group fits. Run 10's split into columns and then rows left
 # groups that spanned a whole register column, on leaf nets of up to 243 ps
 # of slew at FF.
-proc sink_groups {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
+#
+# A group never has sinks on both sides of a macro. The macros obstruct M1
+# to M4, so such a leaf net, which routes on the signal layers, went round
+# the macro: on run 12, the 16 sinks of one clone lay either side of a
+# payload FIFO macro, and its leaf net took 153 um of wire and 196.5 ps of
+# slew at SS.
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
+  return $boxes
+}
+
+# The macro that the sinks surround, split at its middle: {axis coordinate},
+# or an empty list
+proc macro_split {sinks xs ys} {
+  global gate_macro_boxes
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set x_max [tcl::mathfunc::max {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set y_max [tcl::mathfunc::max {*}$ys]
+  foreach box $gate_macro_boxes {
+    lassign $box mx0 my0 mx1 my1
+    if {$x_min < $mx0 && $x_max > $mx1 && $y_min < $my1 && $y_max > $my0} {
+      return [list x [expr {($mx0 + $mx1) / 2}]]
+    }
+    if {$y_min < $my0 && $y_max > $my1 && $x_min < $mx1 && $x_max > $mx0} {
+      return [list y [expr {($my0 + $my1) / 2}]]
+    }
+  }
+  return {}
+}
+
+proc sink_groups {sinks size} {
   set xs {}
   set ys {}
   foreach iterm $sinks {
     lassign [[$iterm getInst] getLocation] x y
     lappend xs $x
     lappend ys $y
+  }
+  set split [macro_split $sinks $xs $ys]
+  if {[llength $split] > 0} {
+    incr ::gate_macro_splits
+    lassign $split axis coordinate
+    set near {}
+    set far {}
+    foreach iterm $sinks x $xs y $ys {
+      if {[set $axis] < $coordinate} {
+        lappend near $iterm
+      } else {
+        lappend far $iterm
+      }
+    }
+    return [concat [sink_groups $near $size] [sink_groups $far $size]]
+  }
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
   }
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
@@ -63,7 +115,9 @@ proc sink_groups {sinks size} {
 }
 
 proc clone_clock_gates {} {
-  global gate_fanout gate_master
+  global gate_fanout gate_master gate_macro_boxes
+  set gate_macro_boxes [macro_boxes]
+  set ::gate_macro_splits 0
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $gate_master]
   if {$master eq "NULL"} {
@@ -123,5 +177,5 @@ proc clone_clock_gates {} {
       incr index
     }
   }
-  puts "clock_gates: [llength $gates] clock gates, $clones clones added"
+  puts "clock_gates: [llength $gates] clock gates, $clones clones added, $::gate_macro_splits splits at a macro"
 }

@@ -71,6 +71,71 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # ---------------------------------------------------------------------------
+# Tree nets across a macro
+# ---------------------------------------------------------------------------
+# The tree builder clusters sinks without regard to the macros, which
+# obstruct M1 to M4. On run 12 one leaf buffer drove a gate clone on one
+# side of a payload FIFO macro and three on the other; its net went round
+# the macro on M5 and M6, with 148 ps of slew at SS at the clone. The sinks
+# of such a net on the side away from its buffer get a buffer of the same
+# cell at their centre, fed from the first buffer's input.
+set gate_macro_boxes [macro_boxes]
+set macro_splits 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set sinks {}
+  set xs {}
+  set ys {}
+  set upper 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst || [$iterm getIoType] ne "INPUT"} continue
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      set upper 1
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks $iterm
+    lappend xs $x
+    lappend ys $y
+  }
+  # Only the last level of each tree: its sinks are registers, gates and
+  # balancing loads, not tree buffers.
+  if {$upper || [llength $sinks] < 2} continue
+  set split [macro_split $sinks $xs $ys]
+  if {[llength $split] == 0} continue
+  lassign $split axis coordinate
+  lassign [$inst getLocation] x y
+  set driver_side [expr {[set $axis] < $coordinate}]
+  set far {}
+  set far_x 0
+  set far_y 0
+  foreach iterm $sinks x $xs y $ys {
+    if {([set $axis] < $coordinate) != $driver_side} {
+      lappend far $iterm
+      incr far_x $x
+      incr far_y $y
+    }
+  }
+  if {[llength $far] == 0} continue
+  set buffer [odb::dbInst_create $block [$inst getMaster] "clkbuf_macro_$macro_splits"]
+  set net [odb::dbNet_create $block "clknet_macro_$macro_splits"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %-24s %d of %d sinks across a macro moved to %s" \
+    [$inst getName] [llength $far] [llength $sinks] [$buffer getName]]
+  incr macro_splits
+}
+puts "cts: $macro_splits tree nets split at a macro"
+
+# ---------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ---------------------------------------------------------------------------
 # Each SRAM gets a leaf buffer of its own beside its clock pins, driven from

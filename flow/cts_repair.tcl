@@ -49,6 +49,13 @@ repair_timing -setup -skip_last_gasp -max_passes 4 -repair_tns 50
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 15
 
+# Setup and hold repair resize cells and add buffers, which left 210 pins
+# over the slew limit on placement parasitics in run 12. Slew and load are
+# repaired once more with the same margin. A repair on a wire model with
+# 1.5 times the platform's resistance took 70 ps of setup here and crowded
+# global routing (run 13 trial), so the platform's model is kept.
+repair_design -slew_margin 20 -cap_margin 20
+
 detailed_placement
 if {[catch {check_placement -verbose} message] || [catch {check_macros} message]} {
   write_db $build_dir/4_cts_failed.odb

@@ -40,11 +40,45 @@ global_route -congestion_iterations 20 -allow_congestion -verbose \
   -congestion_report_file $reports/5_global_route_congestion.rpt
 set overflow_first [overflow_of [utl::teeStringEnd]]
 
-# No electrical repair is made on global-route parasitics: on run 9's
-# database, repair_design there had not finished its first iteration after
-# 12 minutes, inside the router's incremental mode or outside it. Slew and
-# capacitance are repaired with a margin after the tree and again in the
-# ECO stage on extracted parasitics.
+# ---------------------------------------------------------------------------
+# Slew, load and setup repair on global-route parasitics
+# ---------------------------------------------------------------------------
+# Routed nets go round the SRAM macros, which obstruct M1 to M4, and run 12
+# left 2,042 pins over the slew limit on global-route parasitics against
+# 210 on placement parasitics. Slew and load are repaired here on the
+# routed wires, then setup in func mode, as sign-off times it: on run 12's
+# database this took the pins over to 844 and setup TNS from -23.5 to
+# -3.4 ns, where slew repair alone had cost 170 ps of setup in repeaters.
+# Repair inside the router's incremental mode stopped with GRT-0183 on a
+# root net with its non-default rule, so the design is legalized and then
+# routed again from the start.
+set slew_first [sta::max_slew_violation_count]
+set setup_first 0
+set tns_first 0
+set overflow_second $overflow_first
+if {$overflow_first == 0} {
+  set ::SIGNOFF_MODE func
+  read_constraints
+  estimate_parasitics -global_routing
+  set slew_first [sta::max_slew_violation_count]
+  set setup_first [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns_first [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -skip_last_gasp -max_passes 4 -repair_tns 50
+  detailed_placement
+  if {[catch {check_placement -verbose} message]} {
+    write_db $build_dir/5_1_grt_failed.odb
+    error $message
+  }
+  utl::teeStringBegin
+  global_route -congestion_iterations 20 -allow_congestion -verbose \
+    -congestion_report_file $reports/5_global_route_second_congestion.rpt
+  set overflow_second [overflow_of [utl::teeStringEnd]]
+
+  # Hold below is repaired in the flow mode.
+  unset ::SIGNOFF_MODE
+  read_constraints
+}
 
 # ---------------------------------------------------------------------------
 # Hold repair on global-route parasitics
@@ -53,11 +87,11 @@ set overflow_first [overflow_of [utl::teeStringEnd]]
 # -21 ps (run 11), so hold is repaired again here, with the test inputs free
 # as in the flow mode. The buffers are legalized and their nets routed in
 # the router's incremental mode.
-set overflow $overflow_first
+set overflow $overflow_second
 estimate_parasitics -global_routing
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set hold_buffers 0
-if {$overflow_first == 0} {
+if {$overflow_second == 0} {
   set cells_before [llength [$block getInsts]]
   repair_timing -hold -hold_margin 10
   set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
@@ -83,6 +117,10 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 set summary [open $reports/5_global_route_summary.txt w]
 puts $summary [format "%-40s %d" "overflowed edges, first route" $overflow_first]
+puts $summary [format "%-40s %d" "func mode, slew violations, first route" $slew_first]
+puts $summary [format "%-40s %.1f" "func mode, setup, first route (ps)" $setup_first]
+puts $summary [format "%-40s %.1f" "func mode, TNS, first route (ps)" $tns_first]
+puts $summary [format "%-40s %d" "overflowed edges, second route" $overflow_second]
 puts $summary [format "%-40s %d" "overflowed edges" $overflow]
 puts $summary [format "%-40s %.1f" "flow mode, hold before repair (ps)" $hold_before]
 puts $summary [format "%-40s %d" "hold buffers added" $hold_buffers]
@@ -91,9 +129,18 @@ puts $summary [format "%-40s %d" "capacitance violations" [sta::max_capacitance_
 puts $summary [format "%-40s %.1f" "flow mode, worst setup slack (ps)" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "%-40s %.1f" "flow mode, total negative slack (ps)" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary [format "%-40s %.1f" "flow mode, worst hold slack (ps)" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-close $summary
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -scenes ss \
   -fields {slew cap fanout} -digits 1 > $reports/5_global_route_setup.rpt
+set ::SIGNOFF_MODE func
+read_constraints
+puts $summary [format "%-40s %d" "func mode, slew violations" [sta::max_slew_violation_count]]
+puts $summary [format "%-40s %.1f" "func mode, worst setup slack (ps)" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $summary [format "%-40s %.1f" "func mode, total negative slack (ps)" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+close $summary
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -scenes ss \
+  -fields {slew cap fanout} -digits 1 > $reports/5_global_route_func_setup.rpt
+unset ::SIGNOFF_MODE
+read_constraints
 if {$overflow > 0} {
   error "global_route.tcl: $overflow overflowed edges are left"
 }
