@@ -304,17 +304,16 @@ aging. The figures of run 9 are listed below.
    ``clk`` mean arrival at the registers, to be balanced against   231.1 ps           155.8 ps
    ``clk`` clock tree path in the Liberty model, min rise, fall    161.1, 173.1 ps    113.4, 117.9 ps
    ``clk`` clock tree path in the Liberty model, max rise, fall    287.3, 299.4 ps    214.1, 226.1 ps
-   ``clk`` insertion to the worst sink, late derates (run 12)      343.1 ps           not measured
+   ``clk`` insertion to the worst sink, late derates (run 13)      323.4 ps           not measured
    Port registers, worst distance from the mean (limit 45.5 ps)    40.0 ps            41.4 ps
    ``pclk`` mean arrival at the registers                          133.1 ps           92.4 ps
    ``pclk`` clock tree path in the Liberty model, max rise, fall   142.7, 150.5 ps    115.1, 120.6 ps
    ==============================================================  =================  =================
 
-The other rows are still those of run 9. In run 12 the worst sink is a
-held-beat register of the ingress (``u_ingress.g_buffer[0].g_beat[2]``)
-behind a gate clone whose leaf net breaks the clock slew limit, and the mean
-arrival of ``clk`` is 254.0 ps at SS. The worst sink meets the limit and
-misses the target by 63.1 ps. The project's clock tree check measures
+The other rows are still those of run 9. In run 13 the mean arrival of
+``clk`` at its sinks is 254.0 ps at SS (project check) and 230.1 ps at the
+registers (sign-off). The worst sink meets the limit and misses the target
+by 43.4 ps. The project's clock tree check measures
 the insertion at SS only, so the worst sink at FF is not measured. The port
 registers are ungated and hang from one trunk level, so they lie close to
 the mean arrival at every corner.
@@ -325,25 +324,25 @@ the mean arrival at every corner.
 6.1 Power at SS
 ---------------
 
-The power of run 12 was taken by sign-off at SS on the testbench's sustained
+The power of run 13 was taken by sign-off at SS on the testbench's sustained
 workload of minimum-size packets, 13,770.9 ns at the functional periods
-(976.6 nJ), with extracted parasitics. The activity comes from a
+(987.4 nJ), with extracted parasitics. The activity comes from a
 simulation without cell delays, so glitch power is left out. The split is
 listed below.
 
-.. table:: Power at SS on the workload (run 12)
+.. table:: Power at SS on the workload (run 13)
 
    ==============================  ===========
    Group                           Power
    ==============================  ===========
-   Clock network                   14.5 mW
-   Sequential cells                7.6 mW
+   Clock network                   15.3 mW
+   Sequential cells                7.7 mW
    Combinational cells             7.9 mW
-   SRAM macros                     40.9 mW
-   Total                           70.9 mW
+   SRAM macros                     40.8 mW
+   Total                           71.7 mW
    ==============================  ===========
 
-By kind, the power is 17.5 mW internal, 9.7 mW switching and 4.7 mW
+By kind, the power is 18.2 mW internal, 9.8 mW switching and 4.7 mW
 leakage, and the 39.0 mW of specified macro power (section 6.2) comes on
 top of these.
 
@@ -354,10 +353,10 @@ Sign-off adds the power that the sign-off limits give each macro
 (``power.macro_mw``) to whatever the macro's Liberty gives. The flow gives
 sign-off a copy of each macro's Liberty without internal power, so each
 macro is counted at its specified power, as the table below shows. The
-1.9 mW by which the macro group of section 6.1 exceeds the specified
+1.8 mW by which the macro group of section 6.1 exceeds the specified
 39.0 mW comes from the macros' own Liberty.
 
-.. table:: SRAM power in the run 12 total
+.. table:: SRAM power in the run 13 total
 
    ========================================  =====  ==================
    Macro                                     Count  Specified, each
@@ -379,16 +378,16 @@ Static IR drop inside the block is limited to 3% per rail (18.9 mV at
 0.63 V), judged at SS from the block's M9 supply pins. The block is one
 flat level, so the whole 3% is its own. The chip's drop from the bumps to
 the block's M9 pins comes on top and must be budgeted at chip level. The
-drop of run 12 is listed below. It was taken at the power of section 6.1,
+drop of run 13 is listed below. It was taken at the power of section 6.1,
 with each net fed ideally over its 12 M9 pin shapes.
 
-.. table:: Static IR drop at SS (run 12)
+.. table:: Static IR drop at SS (run 13)
 
    ====  ================  ==================  ==========================================
    Rail  Limit             Drop                Worst place
    ====  ================  ==================  ==========================================
-   VDD   3% (18.9 mV)      2.34% (14.7 mV)     Third header window macro, (144.5, 15.0) um
-   VSS   3% (18.9 mV)      2.91% (18.3 mV)     Third header window macro, (144.5, 15.0) um
+   VDD   3% (18.9 mV)      2.35% (14.8 mV)     Third header window macro, (144.5, 15.0) um
+   VSS   3% (18.9 mV)      2.94% (18.5 mV)     Third header window macro, (144.5, 15.0) um
    ====  ================  ==================  ==========================================
 
 The drop meets the limit on both rails. It is highest at the macros,
@@ -526,22 +525,24 @@ section 2.4.
 8.3 Open sign-off items
 -----------------------
 
-Run 12 is not signed off. Its full sign-off run ended with the items below
+Run 13 is not signed off. Its full sign-off run ended with the items below
 open, and the Liberty models, which hold only the port arcs, do not show
 the internal misses. The record of each is in "xlat_slice Flow Runs" and
-"Run 12: Sign-off with Hold Repair".
+"Run 13: Kept Select Copies and Repair at Global Route".
 
-.. table:: Open items (run 12)
+.. table:: Open items (run 13)
 
    ==============================  ==========================================================
    Item                            Figure
    ==============================  ==========================================================
-   Setup, func, SS                 -81.6 ps, 18 of 39,624 endpoints, TNS -0.39 ns
-   Data slew over 70 ps            2,486 pins at SS, worst 307.2 ps
-   Clock slew over 45 ps           155 of 22,008 clock pins at SS, worst 196.5 ps
-   Clock trunk on M5 to M7         90.15% of 9,817.6 um, against at least 98%
-   Insertion delay target          343.1 ps against 280 ps (the 350 ps limit is met)
-   DRC                             1 marker (V1.S.2)
+   Setup, func, SS                 -45.3 ps, 13 of 39,747 endpoints, TNS -0.25 ns
+   Data slew over 70 ps            931 pins at SS, worst 185.8 ps
+   Clock slew over 45 ps           14 of 18,959 pins at TT (sign-off), worst 80.9 ps;
+                                   206 of 22,193 pins at SS (project check), worst 133.6 ps
+   Clock trunk on M5 to M7         88.17% of 9,929.7 um, against at least 98%
+   Insertion delay target          323.4 ps against 280 ps (the 350 ps limit is met)
+   RTL comparison                  fails on the start states of the kept select copies;
+                                   open as a limit of the sign-off command
    ==============================  ==========================================================
 
 9. Hand-Off Views
@@ -549,7 +550,7 @@ the internal misses. The record of each is in "xlat_slice Flow Runs" and
 
 ``make handoff`` builds the hand-off views from the final database into
 ``build/handoff/``, and ``make signoff`` runs it as one of the project's
-checks. The views are listed below. Those of run 12 have been built from
+checks. The views are listed below. Those of run 13 have been built from
 its final database, and their agreement check passed all 39 of its items.
 
 .. table:: Hand-off views
@@ -583,15 +584,15 @@ the block's own derates, clocks and port budgets, with each port delay
 against the reference register of section 4.2. The kit's extraction rules
 define one corner, so the SS and FF SPEF files hold the same extraction.
 
-The timing and trunk-layer reports of run 12 give the figures below.
+The timing and trunk-layer reports of run 13 give the figures below.
 
-.. table:: Report figures (run 12)
+.. table:: Report figures (run 13)
 
    ======================  ===========================================================
    Report                  Figure
    ======================  ===========================================================
-   ``timing_SS.rpt``       Worst setup slack -81.6 ps, worst hold slack 29.5 ps
-   ``timing_FF.rpt``       Worst setup slack 151.0 ps, worst hold slack 0.3 ps
-   ``trunk_layers.txt``    90.15% of 9,817.6 um of trunk wire on M5 to M7 (``clk``
-                           89.87%, ``pclk`` 98.45%)
+   ``timing_SS.rpt``       Worst setup slack -45.3 ps, worst hold slack 35.6 ps
+   ``timing_FF.rpt``       Worst setup slack 204.1 ps, worst hold slack 4.4 ps
+   ``trunk_layers.txt``    88.17% of 9,929.7 um of trunk wire on M5 to M7 (``clk``
+                           88.10%, ``pclk`` 89.46%)
    ======================  ===========================================================

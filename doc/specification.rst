@@ -634,7 +634,8 @@ internal power removed and timing unchanged.
 
 The clock enters at the south centre and is carried by a buffered trunk on
 M5 to M7, under a double-width, double-spacing rule, to leaf buffers spread
-over the core. Below the leaf buffers, nets use M1 to M4. The SRAM clock
+over the core. Below the leaf buffers, nets take the signal layers, M2 to
+M7, and run mostly on M2 to M4. The SRAM clock
 pins are hung on the register tree rather than on a separate macro tree,
 so that the macros and the registers that talk to them arrive close
 together.
@@ -644,19 +645,30 @@ then pads the other branches to match. With 128 clock gates this took the
 aged insertion to 402 ps. Each clock gate is therefore cloned by placement
 before the tree is built, so that one clone (``ICGx8DC``) drives at most 16
 registers directly, and only the two root nets are given a tree. A clone is
-then one sink of the tree. The built structure of run 10 is listed below.
+then one sink of the tree.
 
-.. table:: Clock trees as built (run 10)
+The SRAM macros obstruct M1 to M4, so a leaf net with sinks on both sides
+of a macro routes round it. On run 12 the worst clock slews (196.5 ps at
+SS) were on such nets. A clone's sinks are therefore never grouped across
+a macro, and after the tree is built, the sinks of a last-level tree net
+that lie across a macro from their buffer are moved to a buffer of the
+same cell beside them, fed from the first buffer's input. The built
+structure of run 13 is listed below.
+
+.. table:: Clock trees as built (run 13)
 
    ==================================  ==========================================
    Item                                Value
    ==================================  ==========================================
    Clock gates, synthesized            118
-   Clones added before the tree        896
-   ``clk`` register tree sinks         4,519 (clones and ungated registers)
-   ``clk`` gate tree sinks             1,014 (gates and their clones)
+   Clones added before the tree        836, with 68 sink groups split at a
+                                       macro
+   ``clk`` register tree sinks         4,573 (clones and ungated registers)
+   ``clk`` gate tree sinks             954 (gates and their clones), up to 4
+                                       to a leaf buffer
    ``pclk`` tree sinks                 96
    Sinks per leaf buffer               at most 20, within 40 um
+   Last-level nets split at a macro    25, one added buffer each
    Tree buffers                        ``BUFx4``, ``BUFx8``, ``BUFx12f``,
                                        ``BUFx16f`` (SLVT), root ``BUFx16f``
    Trunk rule                          double width and spacing on the root

@@ -51,8 +51,14 @@ on extracted parasitics, with hold at FF.
    12   6bd3e6d             detail route  --        --        --         --         0    as global route       12_signoff.rst
    12   6bd3e6d             ECO, finish   -81.6     -0.4      +0.3       --         --   4,600 cells to SLVT   12_signoff.rst
    12   6bd3e6d             sign-off      -81.6     -0.4      +0.3       --         1    routed, fill          12_signoff.rst
+   13   11a9b59             placement     -81.0     -3.4      --         --         --   117,129, 56.2% util.  13_kept_copies.rst
+   13   11a9b59             clock tree    -22.3     -0.2      +14.7      --         --   as placed plus tree   13_kept_copies.rst
+   13   11a9b59             global route  -87.1     -2.3      +10.3      0          --   slew, setup repair    13_kept_copies.rst
+   13   11a9b59             detail route  --        --        --         --         0    as global route       13_kept_copies.rst
+   13   11a9b59             ECO, finish   -45.3     -0.25     +4.4       --         --   1,456 cells to SLVT   13_kept_copies.rst
+   13   11a9b59             sign-off      -45.3     -0.25     +4.4       --         0    routed, fill          13_kept_copies.rst
    ===  ==================  ============  ========  ========  =========  =========  ===  ====================  =======================
 
-Cell area of run 1 includes the 7,203 um2 of macros. The placed cell count
+Global-route rows of runs 9 to 12 give the flow mode, and those of run 13 the func mode, as sign-off times it. Cell area of run 1 includes the 7,203 um2 of macros. The placed cell count
 includes taps and the buffers of repair. Overflow is the final overflow of
 global placement, or the overflowed edges of the trial global route.
