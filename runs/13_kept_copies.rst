@@ -198,10 +198,12 @@ to 323.4 ps.
 
 The CTS log shows where the gate clones' leaf clusters come from: the
 tree builder treats gates and clones as macro sinks and groups them four
-to a buffer within a diameter of 333 um. Setting
-``-macro_clustering_max_diameter`` would keep those clusters off both
-sides of a macro in the builder itself, without added buffers; it was not
-tried in this run.
+to a buffer within a diameter of 333 um. With
+``-macro_clustering_max_diameter 40`` on run 13's placed database (tree
+stage only, after the sign-off run), the builder made the same number of
+clusters (239) and 23 last-level nets still needed a split at a macro,
+against 25: the diameter is not what puts those sinks across a macro, and
+the setting was not kept.
 
 Project checks
 ==============
@@ -263,8 +265,7 @@ Not done
 ========
 
 The repair on the routed database (``make repair``) is still out of the
-chain. The window macros were not moved, the tree builder's macro
-clustering diameter was not set, and no project check compares the
+chain. The window macros were not moved, and no project check compares the
 netlist with the RTL. The IR drop maps of run 12 were not redrawn. The
 integration notes' pin, port timing, Liberty and scan tables are still
 those of run 9.
