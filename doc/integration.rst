@@ -294,25 +294,25 @@ The MAC on the west and the traffic manager on the east balance their clock
 against the block's mean arrival, which is also the reference of every port
 budget. The insertion delay of ``clk`` from the ``clk`` pin to every sink,
 the SRAMs included, has a limit of 350 ps and a target of 280 ps at SS with
-aging. The figures of run 9 are listed below.
+aging. The figures of run 13 are listed below, from sign-off's clock
+figures, the hand-off Liberty models and the project's clock tree check.
 
-.. table:: Clock insertion (run 9)
+.. table:: Clock insertion (run 13)
 
    ==============================================================  =================  =================
    Figure                                                          SS                 FF
    ==============================================================  =================  =================
-   ``clk`` mean arrival at the registers, to be balanced against   231.1 ps           155.8 ps
-   ``clk`` clock tree path in the Liberty model, min rise, fall    161.1, 173.1 ps    113.4, 117.9 ps
-   ``clk`` clock tree path in the Liberty model, max rise, fall    287.3, 299.4 ps    214.1, 226.1 ps
-   ``clk`` insertion to the worst sink, late derates (run 13)      323.4 ps           not measured
-   Port registers, worst distance from the mean (limit 45.5 ps)    40.0 ps            41.4 ps
-   ``pclk`` mean arrival at the registers                          133.1 ps           92.4 ps
-   ``pclk`` clock tree path in the Liberty model, max rise, fall   142.7, 150.5 ps    115.1, 120.6 ps
+   ``clk`` mean arrival at the registers, to be balanced against   230.1 ps           155.3 ps
+   ``clk`` clock tree path in the Liberty model, min rise, fall    166.0, 178.3 ps    118.5, 123.8 ps
+   ``clk`` clock tree path in the Liberty model, max rise, fall    296.4, 319.8 ps    224.5, 245.6 ps
+   ``clk`` insertion to the worst sink, late derates               323.4 ps           not measured
+   Port registers, worst distance from the mean (limit 45.5 ps)    20.2 ps            12.5 ps
+   ``pclk`` mean arrival at the registers                          134.8 ps           94.2 ps
+   ``pclk`` clock tree path in the Liberty model, max rise, fall   152.7, 168.2 ps    121.1, 135.2 ps
    ==============================================================  =================  =================
 
-The other rows are still those of run 9. In run 13 the mean arrival of
-``clk`` at its sinks is 254.0 ps at SS (project check) and 230.1 ps at the
-registers (sign-off). The worst sink meets the limit and misses the target
+The mean arrival over every ``clk`` sink, gates and SRAMs included, is
+254.0 ps at SS (project check). The worst sink meets the limit and misses the target
 by 43.4 ps. The project's clock tree check measures
 the insertion at SS only, so the worst sink at FF is not measured. The port
 registers are ungated and hang from one trunk level, so they lie close to
