@@ -655,6 +655,18 @@ that lie across a macro from their buffer are moved to a buffer of the
 same cell beside them, fed from the first buffer's input. The built
 structure of run 13 is listed below.
 
+The crossbar's coarse stage is clocked late on purpose. Its 280 flops take
+bytes from all four header window and all four payload FIFO macros along
+the south edge, so some of their input paths cross most of the die, while
+the paths that start at them are short. On run 13's final database at SS
+the worst input path missed by 45.3 ps and the worst output path had
+183.7 ps to spare. From run 14 on, the tree stage moves the coarse stage
+flops of each leaf net to two buffers in series (``BUFx4`` then
+``BUFx16f``, SLVT) fed from that leaf net, which adds about 50 ps to their
+clock arrival. Hold repair then covers the short paths into them. This is
+the only deliberate skew in the tree, and it is not a timing exception:
+every path is timed with the propagated clocks.
+
 .. table:: Clock trees as built (run 13)
 
    ==================================  ==========================================

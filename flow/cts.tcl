@@ -232,6 +232,65 @@ dict for {name iterms} $macro_pins {
   incr count
   puts [format "cts: %-36s on its own leaf buffer, fed from the net of %s" $name [$best getName]]
 }
+
+# ---------------------------------------------------------------------------
+# Late clock for the crossbar's coarse stage
+# ---------------------------------------------------------------------------
+# The coarse stage takes bytes from all four header window and all four
+# payload FIFO macros, which stand along the whole south edge, so some of
+# its inputs cross most of the die. On run 13's final database at SS its
+# worst input path missed by 45.3 ps (from g_window[0]'s read data), while
+# every path from it had 183.7 ps to spare. Its flops are moved from their
+# leaf nets to two buffers in series, fed from the same leaf net, which
+# clock them about 50 ps later. Timing repair and hold repair come after.
+set skew_first [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set skew_last  [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set coarse_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match {u_builder.u_crossbar.coarse_stage*} [$inst getName]]} continue
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "cts.tcl: coarse stage flop [$inst getName] has no clock net"
+  }
+  dict lappend coarse_leaves [[$iterm getNet] getName] $iterm
+}
+if {[dict size $coarse_leaves] == 0} {
+  error "cts.tcl: no coarse stage flops found for the late clock"
+}
+set skew_count 0
+set skew_flops 0
+dict for {net_name iterms} $coarse_leaves {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+  set first [odb::dbInst_create $block $skew_first "clkbuf_late_${skew_count}_a"]
+  set last  [odb::dbInst_create $block $skew_last  "clkbuf_late_${skew_count}_b"]
+  set middle [odb::dbNet_create $block "clknet_late_${skew_count}_a"]
+  set output [odb::dbNet_create $block "clknet_late_${skew_count}_b"]
+  $middle setSigType CLOCK
+  $output setSigType CLOCK
+  [$first findITerm A] connect [$block findNet $net_name]
+  [$first findITerm Y] connect $middle
+  [$last findITerm A] connect $middle
+  [$last findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  foreach inst [list $first $last] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  incr skew_flops [llength $iterms]
+  incr skew_count
+}
+puts "cts: $skew_flops coarse stage flops on $skew_count late clock buffer pairs"
 global_connect
 detailed_placement
 

@@ -4,6 +4,7 @@
 
 module byte_crossbar (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         advance,
 
   input  logic [4:0]   rotate,
@@ -24,25 +25,28 @@ module byte_crossbar (
   // -------------------------------------------------------------------------
 
   // Each copy is a keep_reg, so that synthesis does not merge the copies
-  // back into one.
+  // back into one. The copies clear on reset, so that the copies of a
+  // select agree from reset on.
   logic [2:0] coarse_select [COARSE_GROUPS];
   logic [1:0] fine_issue    [FINE_GROUPS];
 
   for (genvar g = 0; g < COARSE_GROUPS; g++) begin : g_coarse_copy
-    keep_reg #(.WIDTH(3)) u_copy (
-      .clk (clk),
-      .en  (advance),
-      .d   (rotate[4:2]),
-      .q   (coarse_select[g])
+    keep_reg #(.WIDTH(3), .RESET(1'b1)) u_copy (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .en    (advance),
+      .d     (rotate[4:2]),
+      .q     (coarse_select[g])
     );
   end
 
   for (genvar g = 0; g < FINE_GROUPS; g++) begin : g_fine_issue
-    keep_reg #(.WIDTH(2)) u_copy (
-      .clk (clk),
-      .en  (advance),
-      .d   (rotate[1:0]),
-      .q   (fine_issue[g])
+    keep_reg #(.WIDTH(2), .RESET(1'b1)) u_copy (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .en    (advance),
+      .d     (rotate[1:0]),
+      .q     (fine_issue[g])
     );
   end
 
@@ -76,11 +80,12 @@ module byte_crossbar (
   end
 
   for (genvar g = 0; g < FINE_GROUPS; g++) begin : g_fine_copy
-    keep_reg #(.WIDTH(2)) u_copy (
-      .clk (clk),
-      .en  (advance),
-      .d   (fine_issue[g]),
-      .q   (fine_select[g])
+    keep_reg #(.WIDTH(2), .RESET(1'b1)) u_copy (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .en    (advance),
+      .d     (fine_issue[g]),
+      .q     (fine_select[g])
     );
   end
 

@@ -473,17 +473,21 @@ module header_builder
   // The window select is registered once per 32-bit lane group, since a
   // single select register drove all 256 lane muxes through a buffer tree.
   // Each copy is a keep_reg, so that synthesis does not merge the copies
-  // back into one.
+  // back into one. The copies load on advance from the ungated clock, as
+  // stage 1 does through its gate, so that they launch with the window
+  // macros' read data and not after the gate's delay; they clear on reset,
+  // so that the copies agree from reset on.
   localparam int LOW_GROUPS = 8;
 
   logic low_window [LOW_GROUPS];
 
   for (genvar g = 0; g < LOW_GROUPS; g++) begin : g_low
-    keep_reg #(.WIDTH(1), .ENABLE(1'b0)) u_copy (
-      .clk (stage1_clock),
-      .en  (1'b1),
-      .d   (first_copy),
-      .q   (low_window[g])
+    keep_reg #(.WIDTH(1), .RESET(1'b1)) u_copy (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .en    (advance),
+      .d     (first_copy),
+      .q     (low_window[g])
     );
 
     assign low[32*g +: 32] = low_window[g] ? window_data[32*g +: 32] : previous_high[32*g +: 32];
@@ -493,6 +497,7 @@ module header_builder
 
   byte_crossbar u_crossbar (
     .clk     (clk),
+    .rst_n   (rst_n),
     .advance (advance),
     .rotate  (info.rotate),
     .low     (low),

@@ -555,10 +555,11 @@ module pkt_parser
                                     : address_of({64'd0, next_context_fields.raw}, 24);
 
   keep_reg #(.WIDTH(256), .ENABLE(1'b0)) u_match_request (
-    .clk (request_clock),
-    .en  (1'b1),
-    .d   ({match_dst_next, match_src_next}),
-    .q   ({match_dst, match_src})
+    .clk   (request_clock),
+    .rst_n (rst_n),
+    .en    (1'b1),
+    .d     ({match_dst_next, match_src_next}),
+    .q     ({match_dst, match_src})
   );
 
   always_ff @(posedge request_clock) begin
@@ -844,10 +845,11 @@ module pkt_parser
   // result selects, to halve the load on the stage register. It loads with
   // stage 7, so it always equals stage[7].slot[0].
   keep_reg #(.WIDTH(1)) u_walk_buffer (
-    .clk (clk),
-    .en  (stage_valid[6]),
-    .d   (stage[6].slot[0]),
-    .q   (walk_buffer)
+    .clk   (clk),
+    .rst_n (rst_n),
+    .en    (stage_valid[6]),
+    .d     (stage[6].slot[0]),
+    .q     (walk_buffer)
   );
 
   always_comb begin
@@ -1446,24 +1448,20 @@ module pkt_parser
   // until the next launch or inner pass.
   logic       load_early [CONTEXTS];
   logic       load_late  [CONTEXTS];
-  logic       early_buffer;
   logic [5:0] early_select;
   logic       early_v4;
   logic       early_v6;
   logic [3:0] early_slot;
   logic [2:0] early_descriptor;
-  logic       late_buffer;
   logic [3:0] late_slot;
   logic [2:0] late_descriptor;
 
   always_ff @(posedge clk) begin
-    early_buffer     <= launch_buffer;
     early_select     <= version6 ? early_unit : 6'd0;
     early_v4         <= ~version6;
     early_v6         <= version6;
     early_slot       <= launch_slot;
     early_descriptor <= launch_descriptor;
-    late_buffer      <= late_walker;
     late_slot        <= walker_owner[late_walker];
     late_descriptor  <= walker_descriptor[late_walker];
   end
@@ -1477,9 +1475,47 @@ module pkt_parser
   logic [319:0] late_header;
   logic         early_reuse;
 
-  assign early_window    = buffer_data[early_buffer][1023:384];
-  assign late_window     = buffer_data[late_buffer][1023:384];
-  assign late_upper_unit = outer_upper_unit[late_buffer];
+  // The buffer selects are registered once per 64-bit unit of the window
+  // and once more for the upper-layer unit, since a single select register
+  // drove all 640 bits of each window through a buffer tree into the
+  // contexts' reuse compare. Each copy is a keep_reg, so that synthesis
+  // does not merge the copies back into one; the copies clear on reset, so
+  // that the copies of a select agree from reset on.
+  localparam int WINDOW_UNITS = 10;
+
+  logic early_buffer [WINDOW_UNITS];
+  logic late_buffer  [WINDOW_UNITS + 1];
+
+  for (genvar u = 0; u < WINDOW_UNITS; u++) begin : g_window_unit
+    keep_reg #(.WIDTH(1), .ENABLE(1'b0), .RESET(1'b1)) u_early_copy (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .en    (1'b1),
+      .d     (launch_buffer),
+      .q     (early_buffer[u])
+    );
+
+    keep_reg #(.WIDTH(1), .ENABLE(1'b0), .RESET(1'b1)) u_late_copy (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .en    (1'b1),
+      .d     (late_walker),
+      .q     (late_buffer[u])
+    );
+
+    assign early_window[64*u +: 64] = buffer_data[early_buffer[u]][384 + 64*u +: 64];
+    assign late_window[64*u +: 64]  = buffer_data[late_buffer[u]][384 + 64*u +: 64];
+  end
+
+  keep_reg #(.WIDTH(1), .ENABLE(1'b0), .RESET(1'b1)) u_late_unit_copy (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .en    (1'b1),
+    .d     (late_walker),
+    .q     (late_buffer[WINDOW_UNITS])
+  );
+
+  assign late_upper_unit = outer_upper_unit[late_buffer[WINDOW_UNITS]];
 
   always_comb begin
     late_select = 6'b100000;
