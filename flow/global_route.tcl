@@ -88,10 +88,32 @@ if {$overflow_first == 0} {
 # as in the flow mode. The buffers are legalized and their nets routed in
 # the router's incremental mode.
 set overflow $overflow_second
-estimate_parasitics -global_routing
-set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_second 0
+set setup_second 0
+set slew_repaired 0
+set setup_repaired 0
+set hold_before 0
 set hold_buffers 0
 if {$overflow_second == 0} {
+  # The second route moves nets again: on run 13, 797 pins were over the
+  # slew limit on its parasitics after the repair on the first (1,505
+  # before), and 931 at sign-off. Slew and load are repaired once more on
+  # the second route's wires, then setup in func mode, and the new cells
+  # are routed in the router's incremental mode with the hold buffers.
+  set ::SIGNOFF_MODE func
+  read_constraints
+  estimate_parasitics -global_routing
+  set slew_second [sta::max_slew_violation_count]
+  set setup_second [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -skip_last_gasp -max_passes 2 -repair_tns 20
+  set slew_repaired [sta::max_slew_violation_count]
+  set setup_repaired [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  unset ::SIGNOFF_MODE
+  read_constraints
+
+  estimate_parasitics -global_routing
+  set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set cells_before [llength [$block getInsts]]
   repair_timing -hold -hold_margin 10
   set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
@@ -121,6 +143,10 @@ puts $summary [format "%-40s %d" "func mode, slew violations, first route" $slew
 puts $summary [format "%-40s %.1f" "func mode, setup, first route (ps)" $setup_first]
 puts $summary [format "%-40s %.1f" "func mode, TNS, first route (ps)" $tns_first]
 puts $summary [format "%-40s %d" "overflowed edges, second route" $overflow_second]
+puts $summary [format "%-40s %d" "func mode, slew violations, second route" $slew_second]
+puts $summary [format "%-40s %.1f" "func mode, setup, second route (ps)" $setup_second]
+puts $summary [format "%-40s %d" "func mode, slew violations, repaired" $slew_repaired]
+puts $summary [format "%-40s %.1f" "func mode, setup, repaired (ps)" $setup_repaired]
 puts $summary [format "%-40s %d" "overflowed edges" $overflow]
 puts $summary [format "%-40s %.1f" "flow mode, hold before repair (ps)" $hold_before]
 puts $summary [format "%-40s %d" "hold buffers added" $hold_buffers]
