@@ -79,22 +79,30 @@ recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 13'
 | Power | specified macro power, no double count | 71.7 mW at the sign-off corner, check passes | run 13, `signoff run` | met |
 | Scan shift through every chain | pattern returned on all 8 chains | 8 of 8 chains, 0 mismatches (final netlist) | run 13 | met |
 | Four-state reset simulation | no control output unknown after reset | none unknown (final netlist) | run 13 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 18 of 20 | run 13, `signoff run` | met; 4 survivors that no test of the ports can catch (below) |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 18 of 20 | run 13, `signoff run` | met; 5 survivors in the current draw that no test of the ports can catch (below) |
 | Coverage | 90% of lines and branches | passes (in CI) | run 13, `signoff run` | met |
 | Port budgets, derates, slew limits, uncertainty | limits file | sdc, constrained and exceptions pass | run 13, `signoff run` | met |
 | Derates in the timing reports | shown at SS and FF | 1.113 / 0.95 cells, 1.05 / 0.95 nets, 1.166 / 0.90 macros at both corners | run 13, `scripts/report_derate.tcl` | met |
 
 ### Mutant survivors
 
-Four mutants of the default draw survive, and none of them can be caught by a test of the ports. Sign-off's own
-proof runs under a CPU limit of 20 s on the whole slice and ends undecided on each of them, so none is replaced.
+Five mutants of the default draw survive, and none of them can be caught by a test of the ports. Sign-off's own
+proof runs under a CPU limit of 20 s on the whole slice and ends undecided on 10, 19, 100 and 104. For 17 its log reports
+a combinational miter that is satisfiable. None is replaced.
+
+The arguments below were checked against the twelve bench runs with copies of the bench that are not kept in the
+repository. A trace copy on sign-off's mutated netlist compared every output port in every cycle, with and without
+each of mutants 10, 17, 19 and 104. A probe copy on the RTL counted the spacings that the arguments rely on. The
+shortest spacing of request gate enables was 3 cycles, the shortest spacing of two walks on one walker 6 cycles, and
+the longest time from a walk's start to the end of its inner walk 5 cycles.
 
 | Mutant | Change | Reason |
 |---|---|---|
-| 10 | `pool_trie.sv` line 141, level 2 read enable stuck at 1 | Equivalent at the ports. The extra reads come in cycles with no lookup or access at level 2, and their data only reaches trie results that the parser never takes, because it takes each result a fixed latency after a lookup that it issued. A cycle-by-cycle comparison of every output port over the twelve bench runs, made with a trace copy of the bench that is not kept in the repository, showed no difference. |
-| 17 | `sram_1r1w_128x64.sv` line 23, read enable of the second payload FIFO macro stuck at 1 | Changes `m_axis_tdata` only in bytes whose `tkeep` bit is low and while `m_axis_tvalid` is low, which "xlat_slice Interface and Function", section 2.1, leaves undefined. The same comparison found no other difference. |
+| 10 | `pool_trie.sv` line 141, level 2 read enable stuck at 1 | Equivalent. The extra reads come in cycles with neither a lookup at level 2 nor a granted access. Level 2 read data is used only in the next cycle, by stage 3 of the lookup that read level 2 or by the access that was granted, so no extra read reaches a result or TRIE_RDATA. The comparison showed no difference at any port. |
+| 17 | `clock_gate.sv` line 12, clock pin of the parser's request gate (`u_parser.u_request_gate`) inverted | Equivalent. The match request, the stage 0 view and the inner pass fields behind the gate then load on the falling edge within the cycle in which the enable is high, half a cycle early, with the same data, because that data comes only from registers. The enable (`launch_next` or `recirculate_next`) is never high twice within three cycles. A launch needs a capture age of three cycles after a first beat and ends the capture. An inner pass starts only with no launch or inner pass in its own cycle or the two before, and with no header in capture, so no launch follows within two cycles. Every reader takes these registers in the cycle after they load (stage 0, the matcher) or one cycle later (the early context load), so the earlier load never reaches one. The comparison showed no difference at any port, `m_axis_tdata` included. |
+| 19 | `sram_1r1w_128x64.sv` line 23, read enable of the second payload FIFO macro stuck at 1 | The extra reads replace the held read data only for beats that use no FIFO beat. These are header beats before the first copied beat, whose next beat takes its low half from the window, and beats past the input's end, which end the packet. So they reach `m_axis_tdata` only in bytes whose `tkeep` bit is low and while `m_axis_tvalid` is low, which "xlat_slice Interface and Function", section 2.1, leaves undefined. The comparison found raw `m_axis_tdata` differences only on `tlast` beats and in idle cycles, and none in a defined byte. |
 | 100 | `apb_regs.sv` line 263, carry into the top byte of COUNT_DROP7 stuck at 0 | Needs 2^24 packets with code 7, about 84 million cycles at five beats each. The counters have no preload, and the bench simulates 70,000 to 110,000 cycles a second against its 40 s budget. The errors run takes every counter from code 2 to 14 past 255, which tests the carry into the second byte. |
-| 104 | `header_walker.sv` line 265, walker 1's start ignored by `inner_extension_bytes` | Equivalent. It differs only when a walk starts in the cycle in which the same walker ends an inner walk, and an inner walk ends at most five cycles after its start. The next walk on that walker is for the second packet after, whose first beat comes at least four cycles after the walked packet's last beat and which launches three cycles after its first beat. The walked packet launches at most a cycle after its last beat, so the next walk starts at least six cycles after it. |
+| 104 | `header_walker.sv` line 265, walker 1's start ignored by `inner_extension_bytes` | Equivalent. It differs only when walker 1 starts a walk in the cycle in which it ends an inner walk. A walker takes the launches whose header window slot has bit 0 equal to its number, and slots are taken in packet order, so its walks start at least two launches, or six cycles, apart. An inner walk ends at most five cycles after its start. The inner header must begin by unit 11, so the outer and inner walks cover at most five extension headers between them, at two steps a cycle, with one cycle at the end of the outer walk. |
 
 ### Known weaknesses
 
@@ -102,7 +110,8 @@ These were found by reasoning or by probes outside the bench, and no test or ass
 
 | Weakness | Where | Effect |
 |---|---|---|
-| A new walk takes priority over the end of an inner walk | `header_walker.sv` | The earlier packet's inner results would be lost if both fell in one cycle. Launch spacing keeps them at least six cycles apart today (mutant 104). |
+| A new walk takes priority over the end of an inner walk | `header_walker.sv` | The earlier packet's inner results would be lost if both fell in one cycle. Launch spacing keeps them at least a cycle apart today (mutant 104). |
+| Request gate enable spacing | `pkt_parser.sv` | The early context load reads the stage 0 view a cycle after it loads, and the next request gate enable can come a cycle after that. A change in launch timing could break this with no port test noticing (mutant 17). |
 | Counter carries at 2^16 and 2^24 | `apb_regs.sv` | Never reached by a bench run. COUNT_DROP1 never passes 1 and COUNT_DROP15 never counts. |
 | ICMP context load | `pkt_parser.sv` | Relies on the capture data staying valid for one cycle after the load, with no assertion. |
 | Walker-found ICMPv6 errors | `header_walker.sv`, `pkt_parser.sv` | Not exercised by the bench: no run makes a late context take, and coverage lists `pkt_parser.sv` lines 1530, 1561 and 1611 as not reached. Their latency is 28 cycles. |
