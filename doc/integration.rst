@@ -13,10 +13,10 @@ xlat_slice Integration Notes
 ``xlat_slice`` is delivered as one hard block, one instance for each 200GbE
 port of the gateway chip. It is one flat level that contains 14 ASAP7 SRAM
 macros and the standard cells around them, and it has no pads. The outline
-was fixed at RTL freeze and is listed below as the LEF of run 9 gives it.
+was fixed at RTL freeze and is listed below as the LEF of run 13 gives it.
 The origin is the south-west corner.
 
-.. table:: Outline (run 9)
+.. table:: Outline (run 13)
 
    ===============================  ==========================================
    Item                             Value
@@ -41,11 +41,11 @@ Specification".
 =======
 
 The ports are grouped by interface, and each group sits on one edge. The
-table below gives the pins of run 9's LEF. A span is measured between pin
+table below gives the pins of run 13's LEF. A span is measured between pin
 centres from the south-west corner, along y on the west and east edges and
 along x on the south edge. The north edge carries no pin.
 
-.. table:: Pins (run 9)
+.. table:: Pins (run 13)
 
    =================  ====================================  =====  ====  ==============  ================
    Interface          Ports                                 Edge   Pins  Layer           Span (um)
@@ -76,15 +76,15 @@ path runs from an input port to an output port.
 
 The block takes the two clocks listed below. They are asynchronous to each
 other, and the block synchronizes every crossing between them. The pin
-capacitance is that of run 9's Liberty models.
+capacitance is that of run 13's Liberty models.
 
-.. table:: Clocks (run 9)
+.. table:: Clocks (run 13)
 
    ========  ================  ================  ======================
    Port      Functional        Scan shift        Pin capacitance SS, FF
    ========  ================  ================  ======================
-   ``clk``   1.1 GHz (909 ps)  100 MHz (10 ns)   17.37 fF, 18.35 fF
-   ``pclk``  100 MHz (10 ns)   100 MHz (10 ns)   19.55 fF, 20.05 fF
+   ``clk``   1.1 GHz (909 ps)  100 MHz (10 ns)   17.27 fF, 18.25 fF
+   ``pclk``  100 MHz (10 ns)   100 MHz (10 ns)   18.14 fF, 18.63 fF
    ========  ================  ================  ======================
 
 3.2 Resets
@@ -212,18 +212,18 @@ the pin.
 
 The hand-off constraints resolve the mean arrival to a reference register,
 the one nearest the mean at SS and FF, and give every port delay against
-its clock pin (``-reference_pin``). The references of run 9 are listed
+its clock pin (``-reference_pin``). The references of run 13 are listed
 below.
 
-.. table:: Reference registers (run 9)
+.. table:: Reference registers (run 13)
 
    =====  =====  ====================================================  ========  ========
    Clock  Mode   Reference clock pin                                   SS        FF
    =====  =====  ====================================================  ========  ========
-   clk    func   ``u_ingress.g_buffer[0].g_beat[0].sums[9]$_DFF_P_``   231.1 ps  155.8 ps
-   pclk   func   ``u_apb_cdc.core_write$_DFFE_PP_``                    133.1 ps  92.4 ps
-   clk    shift  ``u_ingress.fifo_data[90]$_DFFE_PP_``                 221.0 ps  149.7 ps
-   pclk   shift  ``u_apb_cdc.core_write$_DFFE_PP_``                    133.1 ps  92.4 ps
+   clk    func   ``u_descriptors.entries[591]$_DFF_P_``                230.1 ps  155.3 ps
+   pclk   func   ``u_apb_cdc.apb_pslverr$_SDFFE_PN0P_``                134.8 ps  94.2 ps
+   clk    shift  ``u_parser.source_lookup_addr[13]$_DFF_P_``           225.5 ps  153.0 ps
+   pclk   shift  ``u_apb_cdc.apb_pslverr$_SDFFE_PN0P_``                134.8 ps  94.2 ps
    =====  =====  ====================================================  ========  ========
 
 Counted from the clock edge at the block's own clock pin, the functional
@@ -232,60 +232,60 @@ mean arrival plus its budget. An output must be at its pin by the next
 edge's mean arrival less its budget. The 27 ps setup uncertainty is taken
 inside the block on top of these.
 
-.. table:: Resolved port times in func mode (run 9)
+.. table:: Resolved port times in func mode (run 13)
 
    ==============================================  =====  ===================  ==========  ==========
    Ports                                           Clock  Time at the pin      SS          FF
    ==============================================  =====  ===================  ==========  ==========
-   ``s_axis_*`` inputs, ``m_axis_tready``          clk    Latest input         641.1 ps    565.8 ps
-   ``m_axis_*`` outputs, ``s_axis_tready``         clk    Output valid by      780.1 ps    704.8 ps
-   ``rst_n``, ``scan_in[6:0]``                     clk    Latest input         640.1 ps    564.8 ps
-   ``scan_out[6:0]``                               clk    Output valid by      731.1 ps    655.8 ps
-   ``apb_*`` inputs                                pclk   Latest input         4,633.1 ps  4,592.4 ps
-   ``apb_*`` outputs                               pclk   Output valid by      5,633.1 ps  5,592.4 ps
-   ``presetn``, ``scan_in[7]``                     pclk   Latest input         542.1 ps    501.4 ps
-   ``scan_out[7]``                                 pclk   Output valid by      9,724.1 ps  9,683.4 ps
+   ``s_axis_*`` inputs, ``m_axis_tready``          clk    Latest input         640.1 ps    565.3 ps
+   ``m_axis_*`` outputs, ``s_axis_tready``         clk    Output valid by      779.1 ps    704.3 ps
+   ``rst_n``, ``scan_in[6:0]``                     clk    Latest input         639.1 ps    564.3 ps
+   ``scan_out[6:0]``                               clk    Output valid by      730.1 ps    655.3 ps
+   ``apb_*`` inputs                                pclk   Latest input         4,634.8 ps  4,594.2 ps
+   ``apb_*`` outputs                               pclk   Output valid by      5,634.8 ps  5,594.2 ps
+   ``presetn``, ``scan_in[7]``                     pclk   Latest input         543.8 ps    503.2 ps
+   ``scan_out[7]``                                 pclk   Output valid by      9,725.8 ps  9,685.2 ps
    ==============================================  =====  ===================  ==========  ==========
 
 4.3 Block side in the timing model
 ----------------------------------
 
 The Liberty models give the block's own side of every port, against the
-clock edge at the block's clock pin. The worst input constraints of run 9
+clock edge at the block's clock pin. The worst input constraints of run 13
 are listed below.
 
-.. table:: Input setup and hold, worst per group (run 9)
+.. table:: Input setup and hold, worst per group (run 13)
 
    =========================================  =====  ========  ========  ========  ========
    Inputs                                     Clock  Setup SS  Hold SS   Setup FF  Hold FF
    =========================================  =====  ========  ========  ========  ========
-   ``s_axis_*`` (295 with arcs)               clk    242.1 ps  129.9 ps  102.8 ps  114.4 ps
-   ``m_axis_tready``                          clk    267.1 ps  84.4 ps   123.1 ps  92.9 ps
-   ``apb_*`` (50 with arcs)                   pclk   251.7 ps  31.5 ps   108.5 ps  55.9 ps
-   ``rst_n``                                  clk    57.0 ps   37.8 ps   -17.4 ps  74.5 ps
-   ``presetn``                                pclk   27.9 ps   35.9 ps   -23.0 ps  63.4 ps
-   ``scan_in[6:0]``                           clk    13.0 ps   172.8 ps  -10.4 ps  159.4 ps
-   ``scan_in[7]``                             pclk   122.1 ps  -47.4 ps  67.2 ps   -18.2 ps
+   ``s_axis_*`` (295 with arcs)               clk    205.0 ps  125.6 ps  83.3 ps   114.4 ps
+   ``m_axis_tready``                          clk    220.8 ps  97.0 ps   103.3 ps  95.8 ps
+   ``apb_*`` (50 with arcs)                   pclk   316.8 ps  31.7 ps   140.3 ps  51.3 ps
+   ``rst_n``                                  clk    -22.7 ps  102.2 ps  -39.5 ps  90.4 ps
+   ``presetn``                                pclk   32.6 ps   32.5 ps   -22.6 ps  63.1 ps
+   ``scan_in[6:0]``                           clk    135.8 ps  108.1 ps  60.7 ps   104.4 ps
+   ``scan_in[7]``                             pclk   149.7 ps  -72.0 ps  68.4 ps   -15.9 ps
    =========================================  =====  ========  ========  ========  ========
 
-The clock-to-output times of run 9 at the 5 fF load are listed below, as
+The clock-to-output times of run 13 at the 5 fF load are listed below, as
 the range over each group.
 
-.. table:: Clock to output at 5 fF (run 9)
+.. table:: Clock to output at 5 fF (run 13)
 
    ===================================  =====  =====================  =====================
    Outputs                              Clock  SS                     FF
    ===================================  =====  =====================  =====================
-   ``m_axis_*``                         clk    359.6 to 446.9 ps      228.6 to 273.4 ps
-   ``s_axis_tready``                    clk    564.8 to 578.7 ps      351.0 to 355.7 ps
-   ``apb_*``                            pclk   247.1 to 324.4 ps      154.0 to 204.1 ps
-   ``scan_out[6:0]``                    clk    434.1 to 854.4 ps      268.9 to 499.9 ps
-   ``scan_out[7]``                      pclk   716.6 to 733.9 ps      406.2 to 409.5 ps
+   ``m_axis_*``                         clk    368.3 to 471.0 ps      231.4 to 288.6 ps
+   ``s_axis_tready``                    clk    550.1 to 553.1 ps      335.6 to 337.6 ps
+   ``apb_*``                            pclk   262.8 to 314.9 ps      166.7 to 193.5 ps
+   ``scan_out[6:0]``                    clk    402.6 to 436.3 ps      253.8 to 272.1 ps
+   ``scan_out[7]``                      pclk   792.3 to 819.0 ps      449.6 to 453.8 ps
    ===================================  =====  =====================  =====================
 
 ``apb_penable`` and ``s_axis_tuser[7:5]`` are not read by the block and
-have no arcs. ``scan_out[0]`` misses its functional budget at SS (section
-8.3), although it serves no function in that mode.
+have no arcs. In run 13 every clock-to-output time lies within the output
+time of section 4.2 at both corners, ``scan_out[0]`` included.
 
 5. Clock Insertion Delay
 ========================
@@ -400,9 +400,9 @@ macro grids.
 The block's supply pins are vertical straps on M9, which the power grid
 script (``flow/pdn.tcl``) draws at 1.6 um width, 1.0 um spacing and
 21.6 um pitch. Each VDD strap lies 2.6 um east of a VSS strap, centre to
-centre. The straps of run 9's LEF are listed below.
+centre. The straps of run 13's LEF are listed below.
 
-.. table:: Supply pins on M9 (run 9)
+.. table:: Supply pins on M9 (run 13)
 
    ====  ======  ======  =======  =======================  =======================
    Net   Straps  Width   Pitch    Centres along x          Extent along y
@@ -438,37 +438,36 @@ after a scan test. The timing models cover the functional mode only, so
 the chip times scan shift on the block's netlist, its SPEF and the shift
 constraints (section 9).
 
-The chains are stitched after the clock tree. Their lengths in run 9 are
+The chains are stitched after the clock tree. Their lengths in run 13 are
 listed below. ``SDFHx1`` has only an inverted output, so every stage
 inverts, and the tester applies each chain's length and its parity.
 
-.. table:: Scan chains (run 9)
+.. table:: Scan chains (run 13)
 
    =====  =====  ======  ======
    Chain  Clock  Flops   Parity
    =====  =====  ======  ======
-   0      clk    2,708   even
-   1      clk    2,708   even
-   2      clk    2,708   even
-   3      clk    2,708   even
-   4      clk    2,708   even
-   5      clk    2,708   even
-   6      clk    2,703   odd
+   0      clk    2,694   even
+   1      clk    2,694   even
+   2      clk    2,694   even
+   3      clk    2,694   even
+   4      clk    2,694   even
+   5      clk    2,694   even
+   6      clk    2,694   even
    7      pclk   92      even
    =====  =====  ======  ======
 
 The nine flip-flops with an asynchronous clear (``s_axis_tready``,
 ``m_axis_tvalid``, ``apb_pready``, the two crossing handshake flops and the
-two stages of each reset synchronizer) are on no chain. In run 9, shift
-setup has 4,848.3 ps of slack at SS, and shift hold misses by 2.5 ps at SS
-and 35.8 ps at FF on the same scan paths as in functional mode (section
-8.3).
+two stages of each reset synchronizer) are on no chain. In run 13, shift
+setup has 4,661.2 ps of slack at SS, and shift hold is met with 35.6 ps of
+slack at SS and 4.4 ps at FF, on the same paths as in functional mode.
 
 7.1 Scan and reset simulations
 ------------------------------
 
 Two simulations of the final netlist are part of ``make signoff``, and
-both passed on run 9. The scan shift simulation traces every chain from
+both passed on run 13. The scan shift simulation traces every chain from
 ``scan_in[k]`` to ``scan_out[k]`` and then shifts a pseudo-random pattern,
 longer than the longest chain, through all eight chains at once in the
 shift mode with both resets held high. ``scan_out[k]`` must return the
@@ -506,10 +505,10 @@ admission of the next packet is held for a second spacing interval after
 it, so a stream made only of ICMP errors runs at half the packet rate. The
 header latency is at most 20 cycles from the first input beat to the first
 output beat, ICMP errors aside, and a gap of ``G`` cycles from the source
-within the first four beats adds at most ``G`` cycles. The figures of run 9's testbench are
-listed below.
+within the first four beats adds at most ``G`` cycles. The figures of the
+testbench on commit 73d04fa are listed below.
 
-.. table:: Throughput and latency (run 9 testbench)
+.. table:: Throughput and latency (testbench on commit 73d04fa)
 
    ==============================================  =======================  ==========
    Figure                                          Specified                Measured
