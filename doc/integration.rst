@@ -269,7 +269,10 @@ are listed below.
    =========================================  =====  ========  ========  ========  ========
 
 The clock-to-output times of run 13 at the 5 fF load are listed below, as
-the range over each group.
+the range over each group. They were read with propagated clocks, which the
+chip must also use with these models: with ideal clocks the timer takes
+the block's insertion delay off each arc (174.5 ps in place of 471.0 ps on
+``m_axis_tdata[119]`` at SS).
 
 .. table:: Clock to output at 5 fF (run 13)
 

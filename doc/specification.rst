@@ -653,7 +653,7 @@ SS) were on such nets. A clone's sinks are therefore never grouped across
 a macro, and after the tree is built, the sinks of a last-level tree net
 that lie across a macro from their buffer are moved to a buffer of the
 same cell beside them, fed from the first buffer's input. The built
-structure of run 13 is listed below.
+structure of run 14 is listed below.
 
 The crossbar's coarse stage is clocked late on purpose. Its 280 flops take
 bytes from all four header window and all four payload FIFO macros along
@@ -667,20 +667,21 @@ clock arrival. Hold repair then covers the short paths into them. This is
 the only deliberate skew in the tree, and it is not a timing exception:
 every path is timed with the propagated clocks.
 
-.. table:: Clock trees as built (run 13)
+.. table:: Clock trees as built (run 14)
 
    ==================================  ==========================================
    Item                                Value
    ==================================  ==========================================
    Clock gates, synthesized            118
-   Clones added before the tree        836, with 68 sink groups split at a
+   Clones added before the tree        846, with 75 sink groups split at a
                                        macro
-   ``clk`` register tree sinks         4,573 (clones and ungated registers)
-   ``clk`` gate tree sinks             954 (gates and their clones), up to 4
+   ``clk`` register tree sinks         4,601 (clones and ungated registers)
+   ``clk`` gate tree sinks             964 (gates and their clones), up to 4
                                        to a leaf buffer
    ``pclk`` tree sinks                 96
    Sinks per leaf buffer               at most 20, within 40 um
-   Last-level nets split at a macro    25, one added buffer each
+   Last-level nets split at a macro    22, one added buffer each
+   Late clock of the coarse stage      280 flops on 19 buffer pairs
    Tree buffers                        ``BUFx4``, ``BUFx8``, ``BUFx12f``,
                                        ``BUFx16f`` (SLVT), root ``BUFx16f``
    Trunk rule                          double width and spacing on the root
