@@ -297,26 +297,27 @@ The MAC on the west and the traffic manager on the east balance their clock
 against the block's mean arrival, which is also the reference of every port
 budget. The insertion delay of ``clk`` from the ``clk`` pin to every sink,
 the SRAMs included, has a limit of 350 ps and a target of 280 ps at SS with
-aging. The figures of run 13 are listed below, from sign-off's clock
+aging. The figures of run 14 are listed below, from sign-off's clock
 figures, the hand-off Liberty models and the project's clock tree check.
 
-.. table:: Clock insertion (run 13)
+.. table:: Clock insertion (run 14)
 
    ==============================================================  =================  =================
    Figure                                                          SS                 FF
    ==============================================================  =================  =================
-   ``clk`` mean arrival at the registers, to be balanced against   230.1 ps           155.3 ps
-   ``clk`` clock tree path in the Liberty model, min rise, fall    166.0, 178.3 ps    118.5, 123.8 ps
-   ``clk`` clock tree path in the Liberty model, max rise, fall    296.4, 319.8 ps    224.5, 245.6 ps
-   ``clk`` insertion to the worst sink, late derates               323.4 ps           not measured
-   Port registers, worst distance from the mean (limit 45.5 ps)    20.2 ps            12.5 ps
-   ``pclk`` mean arrival at the registers                          134.8 ps           94.2 ps
-   ``pclk`` clock tree path in the Liberty model, max rise, fall   152.7, 168.2 ps    121.1, 135.2 ps
+   ``clk`` mean arrival at the registers, to be balanced against   231.4 ps           156.3 ps
+   ``clk`` clock tree path in the Liberty model, min rise, fall    169.0, 181.5 ps    120.2, 125.8 ps
+   ``clk`` clock tree path in the Liberty model, max rise, fall    273.9, 294.6 ps    194.7, 206.5 ps
+   ``clk`` insertion to the worst sink, late derates               301.0 ps           not measured
+   Port registers, worst distance from the mean (limit 45.5 ps)    18.4 ps            13.5 ps
+   ``pclk`` mean arrival at the registers                          129.6 ps           88.2 ps
+   ``pclk`` clock tree path in the Liberty model, max rise, fall   137.0, 149.9 ps    106.4, 117.5 ps
    ==============================================================  =================  =================
 
 The mean arrival over every ``clk`` sink, gates and SRAMs included, is
-254.0 ps at SS (project check). The worst sink meets the limit and misses the target
-by 43.4 ps. The project's clock tree check measures
+255.2 ps at SS (project check). The worst sinks are the crossbar's coarse
+stage flops, which are clocked about 50 ps late on purpose. The worst sink
+meets the limit and misses the target by 21.0 ps. The project's clock tree check measures
 the insertion at SS only, so the worst sink at FF is not measured. The port
 registers are ungated and hang from one trunk level, so they lie close to
 the mean arrival at every corner.
@@ -327,25 +328,25 @@ the mean arrival at every corner.
 6.1 Power at SS
 ---------------
 
-The power of run 13 was taken by sign-off at SS on the testbench's sustained
+The power of run 14 was taken by sign-off at SS on the testbench's sustained
 workload of minimum-size packets, 13,770.9 ns at the functional periods
-(987.4 nJ), with extracted parasitics. The activity comes from a
+(993.6 nJ), with extracted parasitics. The activity comes from a
 simulation without cell delays, so glitch power is left out. The split is
 listed below.
 
-.. table:: Power at SS on the workload (run 13)
+.. table:: Power at SS on the workload (run 14)
 
    ==============================  ===========
    Group                           Power
    ==============================  ===========
-   Clock network                   15.3 mW
+   Clock network                   15.5 mW
    Sequential cells                7.7 mW
-   Combinational cells             7.9 mW
+   Combinational cells             8.1 mW
    SRAM macros                     40.8 mW
-   Total                           71.7 mW
+   Total                           72.2 mW
    ==============================  ===========
 
-By kind, the power is 18.2 mW internal, 9.8 mW switching and 4.7 mW
+By kind, the power is 18.5 mW internal, 9.9 mW switching and 4.7 mW
 leakage, and the 39.0 mW of specified macro power (section 6.2) comes on
 top of these.
 
@@ -359,7 +360,7 @@ macro is counted at its specified power, as the table below shows. The
 1.8 mW by which the macro group of section 6.1 exceeds the specified
 39.0 mW comes from the macros' own Liberty.
 
-.. table:: SRAM power in the run 13 total
+.. table:: SRAM power in the run 14 total
 
    ========================================  =====  ==================
    Macro                                     Count  Specified, each
@@ -381,16 +382,16 @@ Static IR drop inside the block is limited to 3% per rail (18.9 mV at
 0.63 V), judged at SS from the block's M9 supply pins. The block is one
 flat level, so the whole 3% is its own. The chip's drop from the bumps to
 the block's M9 pins comes on top and must be budgeted at chip level. The
-drop of run 13 is listed below. It was taken at the power of section 6.1,
+drop of run 14 is listed below. It was taken at the power of section 6.1,
 with each net fed ideally over its 12 M9 pin shapes.
 
-.. table:: Static IR drop at SS (run 13)
+.. table:: Static IR drop at SS (run 14)
 
    ====  ================  ==================  ==========================================
    Rail  Limit             Drop                Worst place
    ====  ================  ==================  ==========================================
-   VDD   3% (18.9 mV)      2.35% (14.8 mV)     Third header window macro, (144.5, 15.0) um
-   VSS   3% (18.9 mV)      2.94% (18.5 mV)     Third header window macro, (144.5, 15.0) um
+   VDD   3% (18.9 mV)      2.36% (14.9 mV)     Third header window macro, (144.5, 15.0) um
+   VSS   3% (18.9 mV)      2.95% (18.6 mV)     Third header window macro, (144.5, 15.0) um
    ====  ================  ==================  ==========================================
 
 The drop meets the limit on both rails. It is highest at the macros,
@@ -527,24 +528,23 @@ section 2.4.
 8.3 Open sign-off items
 -----------------------
 
-Run 13 is not signed off. Its full sign-off run ended with the items below
+Run 14 is not signed off. Its full sign-off run ended with the items below
 open, and the Liberty models, which hold only the port arcs, do not show
 the internal misses. The record of each is in "xlat_slice Flow Runs" and
-"Run 13: Kept Select Copies and Repair at Global Route".
+"Run 14: Reset Copies and a Late Coarse Stage Clock".
 
-.. table:: Open items (run 13)
+.. table:: Open items (run 14)
 
    ==============================  ==========================================================
    Item                            Figure
    ==============================  ==========================================================
-   Setup, func, SS                 -45.3 ps, 13 of 39,747 endpoints, TNS -0.25 ns
-   Data slew over 70 ps            931 pins at SS, worst 185.8 ps
-   Clock slew over 45 ps           14 of 18,959 pins at TT (sign-off), worst 80.9 ps;
-                                   206 of 22,193 pins at SS (project check), worst 133.6 ps
-   Clock trunk on M5 to M7         88.17% of 9,929.7 um, against at least 98%
-   Insertion delay target          323.4 ps against 280 ps (the 350 ps limit is met)
-   RTL comparison                  fails on the start states of the kept select copies;
-                                   open as a limit of the sign-off command
+   Setup, func, SS                 -92.5 ps, 24 of 39,797 endpoints, TNS -0.71 ns
+   Data slew over 70 ps            340 pins at SS, worst 185.1 ps
+   Clock slew over 45 ps           31 of 18,979 pins at TT (sign-off), worst 85.1 ps;
+                                   193 of 22,308 pins at SS (project check), worst 108.8 ps
+   Clock trunk on M5 to M7         88.49% of 10,217.7 um, against at least 98%
+   Insertion delay target          301.0 ps against 280 ps (the 350 ps limit is met)
+   DRC                             one V1.S.2 marker in the 94 of 468 windows run
    ==============================  ==========================================================
 
 9. Hand-Off Views
@@ -552,7 +552,7 @@ the internal misses. The record of each is in "xlat_slice Flow Runs" and
 
 ``make handoff`` builds the hand-off views from the final database into
 ``build/handoff/``, and ``make signoff`` runs it as one of the project's
-checks. The views are listed below. Those of run 13 have been built from
+checks. The views are listed below. Those of run 14 have been built from
 its final database, and their agreement check passed all 39 of its items.
 
 .. table:: Hand-off views
@@ -586,15 +586,15 @@ the block's own derates, clocks and port budgets, with each port delay
 against the reference register of section 4.2. The kit's extraction rules
 define one corner, so the SS and FF SPEF files hold the same extraction.
 
-The timing and trunk-layer reports of run 13 give the figures below.
+The timing and trunk-layer reports of run 14 give the figures below.
 
-.. table:: Report figures (run 13)
+.. table:: Report figures (run 14)
 
    ======================  ===========================================================
    Report                  Figure
    ======================  ===========================================================
-   ``timing_SS.rpt``       Worst setup slack -45.3 ps, worst hold slack 35.6 ps
-   ``timing_FF.rpt``       Worst setup slack 204.1 ps, worst hold slack 4.4 ps
-   ``trunk_layers.txt``    88.17% of 9,929.7 um of trunk wire on M5 to M7 (``clk``
-                           88.10%, ``pclk`` 89.46%)
+   ``timing_SS.rpt``       Worst setup slack -92.5 ps, worst hold slack 33.6 ps
+   ``timing_FF.rpt``       Worst setup slack 203.7 ps, worst hold slack 5.0 ps
+   ``trunk_layers.txt``    88.49% of 10,217.7 um of trunk wire on M5 to M7 (``clk``
+                           88.21%, ``pclk`` 94.06%)
    ======================  ===========================================================

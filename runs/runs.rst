@@ -57,8 +57,14 @@ on extracted parasitics, with hold at FF.
    13   11a9b59             detail route  --        --        --         --         0    as global route       13_kept_copies.rst
    13   11a9b59             ECO, finish   -45.3     -0.25     +4.4       --         --   1,456 cells to SLVT   13_kept_copies.rst
    13   11a9b59             sign-off      -45.3     -0.25     +4.4       --         0    routed, fill          13_kept_copies.rst
+   14   73d04fa             placement     -119.2    -6.8      --         --         --   117,267, 56.2% util.  14_late_coarse.rst
+   14   73d04fa             clock tree    -69.0     -0.7      +15.0      --         --   as placed plus tree   14_late_coarse.rst
+   14   73d04fa             global route  -62.4     -1.2      +9.5       0          --   two slew repairs      14_late_coarse.rst
+   14   73d04fa             detail route  --        --        --         --         0    as global route       14_late_coarse.rst
+   14   73d04fa             ECO, finish   -92.5     -0.71     +5.0       --         --   844 cells to SLVT     14_late_coarse.rst
+   14   73d04fa             sign-off      -92.5     -0.71     +5.0       --         1    routed, fill          14_late_coarse.rst
    ===  ==================  ============  ========  ========  =========  =========  ===  ====================  =======================
 
-Global-route rows of runs 9 to 12 give the flow mode, and those of run 13 the func mode, as sign-off times it. Cell area of run 1 includes the 7,203 um2 of macros. The placed cell count
+Global-route rows of runs 9 to 12 give the flow mode, and those of runs 13 and 14 the func mode, as sign-off times it. Cell area of run 1 includes the 7,203 um2 of macros. The placed cell count
 includes taps and the buffers of repair. Overflow is the final overflow of
 global placement, or the overflowed edges of the trial global route.

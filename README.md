@@ -7,7 +7,7 @@ port on its own 100 MHz clock loads the translation prefixes and the IPv4 pool t
 is built for ASAP7 at 1.1 GHz (909 ps) with 14 SRAM macros, to be signed off at a long-life grade (SS, 0.63 V, 100 C,
 5% OCV and a 6% aging derate).
 
-![Routed slice, run 13: parser blue, descriptors green, ingress purple, builder orange, matcher olive, APB registers brown, egress pink, trie teal, SRAM macros dark grey (trie root at the west edge, levels 1 to 5 along the north edge, header window and payload FIFO pairs along the south edge), buffers and fill light grey](runs/13_route.png)
+![Routed slice, run 14: parser blue, descriptors green, ingress purple, builder orange, matcher olive, APB registers brown, egress pink, trie teal, SRAM macros dark grey (trie root at the west edge, levels 1 to 5 along the north edge, header window and payload FIFO pairs along the south edge), buffers and fill light grey](runs/14_route.png)
 
 ## Status
 
@@ -27,8 +27,8 @@ worst path, the merged `low_window` select behind nine buffers). Run 13's netlis
 `coarse_select`, 8 `fine_issue` and 8 `fine_select` copies, and the parser's match request and walker buffer copy.
 
 The sixth change since freeze has two reasons from run 13's reports. Sign-off's RTL comparison found the crossbar's
-coarse stage differing in the first cycles, because the select copies had no reset and started from unequal values
-(below): every copy of a select group now clears on the core reset (`RESET` of `rtl/keep_reg.sv`), so the copies
+coarse stage differing in the first cycles, because the select copies had no reset and started from unequal values:
+every copy of a select group now clears on the core reset (`RESET` of `rtl/keep_reg.sv`), so the copies
 agree from reset on. The `low_window` copies load on `advance` from the ungated clock rather than through stage 1's
 clock gate, whose delay made them launch late. And run 13's worst parser path (-29.4 ps at SS) started at the
 capture-buffer select of the context headers, which synthesis had merged with `early_slot[0]` and which drove 640
@@ -36,53 +36,48 @@ mux selects through six buffers into the reuse compare: the early and late buffe
 copy per 64-bit unit of the header window, and one more for the upper-layer unit. Bench, mutants and coverage pass on
 the change (`make function`).
 
-Run 13 (`runs/13_kept_copies.rst`) took the current RTL and flow through every stage to GDS and a full `make
-signoff` (SIGNOFF FAIL, figures in `runs/signoff.csv`). Hold, IR drop, routing, DRC in the windows that the deck ran
-on, LVS, power, mutants, coverage and every function check pass. Still open: setup misses by 45.3 ps at SS on 13
-endpoints (header window read data into the crossbar, parser contexts, two clock gate enables), 14 clock pins and 931
-data pins break the slew limits, and sign-off's RTL comparison fails on the start states of the kept select copies,
-which is a limit of the command (below). Runs 9 to 12 are recorded in `runs/` as well. Every open item is listed in
-`signoff/pending`.
-
-Sign-off's `rtl` check reads the RTL with a script of its own that merges each group of kept copies into one
-register, and its random runs tie that register to one copy only, so the other copies start from other values and
-the crossbar's coarse stage differs in the first cycles. The item is open with a reason starting `tool:`. What stands
-for it is sign-off's own `equiv` (final netlist proved equal to the synthesized one) and `gatesim` (every bench run
-passes on both netlists from random starts); no project check of its own compares the netlist with the RTL yet.
+Run 14 (`runs/14_late_coarse.rst`) took the current RTL (`73d04fa`) and flow (`765c043`) through every stage to GDS
+and a full `make signoff` (SIGNOFF FAIL, figures in `runs/signoff.csv`). Hold, IR drop, routing, LVS, power, the RTL
+comparison (now that the select copies have a reset), mutants, coverage and every function check pass. Still open:
+setup misses by 92.5 ps at SS on 24 endpoints (a walker's upper-layer unit select, header window read data into the
+crossbar, the contexts' reuse compare, three request gate clones), 31 clock pins and 340 data pins break the slew
+limits, and DRC finds one V1.S.2 marker in the windows that the deck ran on. Run 13's setup was better (-45.3 ps);
+run 14's placement put the walkers and the two west window pairs further from their readers. Runs 9 to 13 are
+recorded in `runs/` as well. Every open item is listed in `signoff/pending`.
 
 ## Targets and measured results
 
 The table gives each target of the specification with its measured figure and the run that made it. Runs are
-recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 13's routed layout.
+recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 14's routed layout.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Clock | 909 ps at SS with aging | WNS -45.3 ps, TNS -0.25 ns, 13 of 39,747 endpoints (func, SS, extracted); TT and FF meet | run 13, `signoff run`, `0e9c202` | open |
-| Placed timing before routing | within 5% of the period (-45 ps) | -81.0 ps (func) | run 13 placement, `11a9b59` | open |
-| Hold | no violation at any corner | +35.6 ps at SS, +19.7 ps at TT, +4.4 ps at FF | run 13, `signoff run`, `0e9c202` | met |
+| Clock | 909 ps at SS with aging | WNS -92.5 ps, TNS -0.71 ns, 24 of 39,797 endpoints (func, SS, extracted); TT and FF meet (run 13: -45.3 ps) | run 14, `signoff run`, `73d04fa`, `765c043` | open |
+| Placed timing before routing | within 5% of the period (-45 ps) | -119.2 ps (func; run 13 -81.0 ps) | run 14 placement, `73d04fa` | open |
+| Hold | no violation at any corner | +33.6 ps at SS, +18.0 ps at TT, +5.0 ps at FF | run 14, `signoff run`, `765c043` | met |
 | Throughput, minimum-size packets | at most 3.0 cycles per packet | 3.00 | bench workload, 37b2370 | met |
 | Header latency | at most 20 cycles | at most 18 | bench, 37b2370 | met |
 | ICMP error stream | half rate (stated) | 7.04 cycles per packet | bench icmp, 37b2370 | as stated |
-| Size | about 50,000 placed cells | 91,031 synthesized, 117,839 placed (header bytes held in flip-flops) | runs 10 and 11, `cef1bf1` | open |
-| Sign-off size ceiling | at most 100,050 synthesized cells | 85,976 (buffers and ties aside) | run 13, `signoff run` | met |
+| Size | about 50,000 placed cells | 92,118 synthesized, 117,267 placed (header bytes held in flip-flops) | run 14, `73d04fa` | open |
+| Sign-off size ceiling | at most 100,050 synthesized cells | 86,049 (buffers and ties aside) | run 14, `signoff run` | met |
 | Starting utilization | 52% | 50.37% on the fixed outline | runs 10 and 11 floorplan, `cef1bf1` | met |
 | Outline | aspect 1.5 to 1.8, long side east-west | die 253.58 x 169.02 um (aspect 1.50), core 247.54 x 166.86 um | run 9 floorplan | met; proposed for the limits |
-| SLVT share | at most 32% of cells | 10.66% | run 13 final layout, `scripts/check_layout.py` | met |
-| Clock insertion delay | at most 350 ps (target 280) | 323.4 ps worst (extracted, SS, registers and SRAMs) | run 13, `scripts/check_clock_tree.py` | met; target missed |
-| Clock slew | 45 ps | 206 of 22,193 clock pins over 45 ps at SS, worst 133.6 ps (own check); 14 pins over at TT, worst 80.9 ps (`signoff run`) | run 13 | open |
-| Data slew | 70 ps | 931 pins over at SS, worst 185.8 ps; 476 at TT, 371 at FF | run 13, `signoff run` | open |
-| Clock trunk on M5 to M7 | at least 98% of trunk length | 88.17% of 9,929.7 um (run 12: 90.15%) | run 13, `scripts/check_clock_tree.py` | open |
-| Global route | no overflow | 0 overflowed edges, both routes | run 13, `0e9c202` | met |
-| Detailed route | no violation | 0 violations after 8 rounds | run 13 | met |
-| DRC and LVS | clean | DRC: 0 markers in the 94 of the 468 windows that the deck ran on, beyond the 46,384 in rules that stock blocks break (run 12 had one V1.S.2 marker); LVS passes | run 13, `signoff run` | met in the windows run |
-| Static IR drop | at most 3% per rail at SS | 2.35% VDD, 2.94% VSS, at the third header window | run 13, `signoff run` | met |
-| Power | specified macro power, no double count | 71.7 mW at the sign-off corner, check passes | run 13, `signoff run` | met |
-| Scan shift through every chain | pattern returned on all 8 chains | 8 of 8 chains, 0 mismatches (final netlist) | run 13 | met |
-| Four-state reset simulation | no control output unknown after reset | none unknown (final netlist) | run 13 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 18 of 20 | run 13, `signoff run` | met; 5 survivors in the current draw that no test of the ports can catch (below) |
-| Coverage | 90% of lines and branches | passes (in CI) | run 13, `signoff run` | met |
-| Port budgets, derates, slew limits, uncertainty | limits file | sdc, constrained and exceptions pass | run 13, `signoff run` | met |
-| Derates in the timing reports | shown at SS and FF | 1.113 / 0.95 cells, 1.05 / 0.95 nets, 1.166 / 0.90 macros at both corners | run 13, `scripts/report_derate.tcl` | met |
+| SLVT share | at most 32% of cells | 11.02% | run 14 final layout, `scripts/check_layout.py` | met |
+| Clock insertion delay | at most 350 ps (target 280) | 301.0 ps worst, at the coarse stage behind its late buffers (extracted, SS, registers and SRAMs) | run 14, `scripts/check_clock_tree.py` | met; target missed |
+| Clock slew | 45 ps | 193 of 22,308 clock pins over 45 ps at SS, worst 108.8 ps (own check); 31 pins over at TT, worst 85.1 ps (`signoff run`) | run 14 | open |
+| Data slew | 70 ps | 340 pins over at SS, worst 185.1 ps; 162 at TT, 141 at FF (run 13: 931, 476, 371) | run 14, `signoff run` | open |
+| Clock trunk on M5 to M7 | at least 98% of trunk length | 88.49% of 10,217.7 um (run 13: 88.17%) | run 14, `scripts/check_clock_tree.py` | open |
+| Global route | no overflow | 0 overflowed edges in every route | run 14, `765c043` | met |
+| Detailed route | no violation | 0 violations after 8 rounds | run 14 | met |
+| DRC and LVS | clean | DRC: one V1.S.2 marker at (195.91, 44.45) um in the 94 of the 468 windows that the deck ran on, beyond the 47,557 in rules that stock blocks break (run 13 had none there); LVS passes | run 14, `signoff run` | open |
+| Static IR drop | at most 3% per rail at SS | 2.36% VDD, 2.95% VSS, at the third header window | run 14, `signoff run` | met |
+| Power | specified macro power, no double count | 72.2 mW at the sign-off corner, check passes | run 14, `signoff run` | met |
+| Scan shift through every chain | pattern returned on all 8 chains | 8 of 8 chains, 0 mismatches (final netlist) | run 14 | met |
+| Four-state reset simulation | no control output unknown after reset | none unknown (final netlist) | run 14 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 18 of 20 | run 14, `signoff run` | met; 5 survivors in the current draw that no test of the ports can catch (below) |
+| Coverage | 90% of lines and branches | passes (in CI) | run 14, `signoff run` | met |
+| Port budgets, derates, slew limits, uncertainty | limits file | sdc, constrained and exceptions pass | run 14, `signoff run` | met |
+| Derates in the timing reports | shown at SS and FF | 1.113 / 0.95 cells, 1.05 / 0.95 nets, 1.166 / 0.90 macros at both corners | run 14, `scripts/report_derate.tcl` | met |
 
 ### Mutant survivors
 
@@ -117,7 +112,6 @@ These were found by reasoning or by probes outside the bench, and no test or ass
 | Walker-found ICMPv6 errors | `header_walker.sv`, `pkt_parser.sv` | Not exercised by the bench: no run makes a late context take, and coverage lists `pkt_parser.sv` lines 1530, 1561 and 1611 as not reached. Their latency is 28 cycles. |
 | Early ICMPv6 error with every context busy | `pkt_parser.sv` | Leaves untranslated. |
 | ICMPv6 errors whose outer extension chain exceeds 40 bytes | specification | Behaviour not specified. |
-| Kept select copies have no reset | `keep_reg.sv` users in `header_builder.sv`, `byte_crossbar.sv`, `pkt_parser.sv` | After power-up the copies of one select disagree until their first load. They load with every `advance` a stage ahead of the data that they steer, so no valid beat should use an unloaded copy; no assertion checks this, and sign-off's RTL comparison fails on it (see Status). |
 
 ## Building and testing
 
@@ -139,7 +133,7 @@ Stage targets, each restarting from the saved database of the stage before and r
 changes: `grade`, `synth`, `floorplan`, `global-place`, `place`, `ports` (port buffers), `tree` (clock gate clones,
 clock trees, SRAM clock hookup), `stitch` (scan chains by clock leaf), `cts` (repair after the tree),
 `global-route` (slew, load and setup repair on global-route parasitics, a second route, hold repair), `route`, `eco` (setup by Vt swap on extracted parasitics), `finish` (fill, final views, extraction), `gds`. `repair` (hold, slew and load on the routed database, with a reroute of the changed nets) stands outside the chain, since its detailed route ran out of memory on run 12. `make signoff` builds everything and runs
-`signoff run` and every check below. It runs outside CI. On run 13, at 8 threads, synthesis took 2 minutes, placement 15, repair after the tree 9, global routing with its repairs 25, detailed routing 78 with a peak of 39.0 GB, and the sign-off run 37 (41 on run 12). On run 9 placement took 25 minutes, repair after the tree
+`signoff run` and every check below. It runs outside CI. On run 14, at 8 threads, synthesis took 2 minutes, placement 17, repair after the tree 8, global routing with its repairs 35, detailed routing 82 with a peak of 39.4 GB, and the sign-off run 44 (37 on run 13). On run 9 placement took 25 minutes, repair after the tree
 16, detailed routing 101 minutes on 14 threads with a peak of 41.8 GB, and the sign-off run 55 minutes.
 
 The project's own checks:
@@ -157,7 +151,7 @@ The project's own checks:
 
 `make handoff` builds the hand-off views from the final database into `build/handoff/`, and `make signoff` runs it
 as one of the project's checks. `scripts/check_views.py` then compares the views with each other (ports and
-directions in LEF, Liberty and netlist, pins on their specified edges and layers). The views of run 13 are built from
+directions in LEF, Liberty and netlist, pins on their specified edges and layers). The views of run 14 are built from
 its final database, which is not signed off.
 
 | View | Files |
