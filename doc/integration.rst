@@ -13,10 +13,10 @@ xlat_slice Integration Notes
 ``xlat_slice`` is delivered as one hard block, one instance for each 200GbE
 port of the gateway chip. It is one flat level that contains 14 ASAP7 SRAM
 macros and the standard cells around them, and it has no pads. The outline
-was fixed at RTL freeze and is listed below as the LEF of run 13 gives it.
+was fixed at RTL freeze and is listed below as the LEF of run 14 gives it.
 The origin is the south-west corner.
 
-.. table:: Outline (run 13)
+.. table:: Outline (run 14)
 
    ===============================  ==========================================
    Item                             Value
@@ -41,11 +41,11 @@ Specification".
 =======
 
 The ports are grouped by interface, and each group sits on one edge. The
-table below gives the pins of run 13's LEF. A span is measured between pin
+table below gives the pins of run 14's LEF. A span is measured between pin
 centres from the south-west corner, along y on the west and east edges and
 along x on the south edge. The north edge carries no pin.
 
-.. table:: Pins (run 13)
+.. table:: Pins (run 14)
 
    =================  ====================================  =====  ====  ==============  ================
    Interface          Ports                                 Edge   Pins  Layer           Span (um)
@@ -76,15 +76,15 @@ path runs from an input port to an output port.
 
 The block takes the two clocks listed below. They are asynchronous to each
 other, and the block synchronizes every crossing between them. The pin
-capacitance is that of run 13's Liberty models.
+capacitance is that of run 14's Liberty models.
 
-.. table:: Clocks (run 13)
+.. table:: Clocks (run 14)
 
    ========  ================  ================  ======================
    Port      Functional        Scan shift        Pin capacitance SS, FF
    ========  ================  ================  ======================
-   ``clk``   1.1 GHz (909 ps)  100 MHz (10 ns)   17.27 fF, 18.25 fF
-   ``pclk``  100 MHz (10 ns)   100 MHz (10 ns)   18.14 fF, 18.63 fF
+   ``clk``   1.1 GHz (909 ps)  100 MHz (10 ns)   17.72 fF, 18.70 fF
+   ``pclk``  100 MHz (10 ns)   100 MHz (10 ns)   18.34 fF, 18.84 fF
    ========  ================  ================  ======================
 
 3.2 Resets
@@ -212,18 +212,18 @@ the pin.
 
 The hand-off constraints resolve the mean arrival to a reference register,
 the one nearest the mean at SS and FF, and give every port delay against
-its clock pin (``-reference_pin``). The references of run 13 are listed
+its clock pin (``-reference_pin``). The references of run 14 are listed
 below.
 
-.. table:: Reference registers (run 13)
+.. table:: Reference registers (run 14)
 
    =====  =====  ====================================================  ========  ========
    Clock  Mode   Reference clock pin                                   SS        FF
    =====  =====  ====================================================  ========  ========
-   clk    func   ``u_descriptors.entries[591]$_DFF_P_``                230.1 ps  155.3 ps
-   pclk   func   ``u_apb_cdc.apb_pslverr$_SDFFE_PN0P_``                134.8 ps  94.2 ps
-   clk    shift  ``u_parser.source_lookup_addr[13]$_DFF_P_``           225.5 ps  153.0 ps
-   pclk   shift  ``u_apb_cdc.apb_pslverr$_SDFFE_PN0P_``                134.8 ps  94.2 ps
+   clk    func   ``u_parser.g_v4_word[3].value[3]$_DFF_P_``            231.4 ps  156.3 ps
+   pclk   func   ``u_apb_cdc.core_addr[15]$_DFFE_PP_``                 129.6 ps  88.2 ps
+   clk    shift  ``u_ingress.buffer_extra_slot[6]$_SDFFE_PN0P_``       228.6 ps  155.6 ps
+   pclk   shift  ``u_apb_cdc.core_addr[15]$_DFFE_PP_``                 129.6 ps  88.2 ps
    =====  =====  ====================================================  ========  ========
 
 Counted from the clock edge at the block's own clock pin, the functional
@@ -232,62 +232,62 @@ mean arrival plus its budget. An output must be at its pin by the next
 edge's mean arrival less its budget. The 27 ps setup uncertainty is taken
 inside the block on top of these.
 
-.. table:: Resolved port times in func mode (run 13)
+.. table:: Resolved port times in func mode (run 14)
 
    ==============================================  =====  ===================  ==========  ==========
    Ports                                           Clock  Time at the pin      SS          FF
    ==============================================  =====  ===================  ==========  ==========
-   ``s_axis_*`` inputs, ``m_axis_tready``          clk    Latest input         640.1 ps    565.3 ps
-   ``m_axis_*`` outputs, ``s_axis_tready``         clk    Output valid by      779.1 ps    704.3 ps
-   ``rst_n``, ``scan_in[6:0]``                     clk    Latest input         639.1 ps    564.3 ps
-   ``scan_out[6:0]``                               clk    Output valid by      730.1 ps    655.3 ps
-   ``apb_*`` inputs                                pclk   Latest input         4,634.8 ps  4,594.2 ps
-   ``apb_*`` outputs                               pclk   Output valid by      5,634.8 ps  5,594.2 ps
-   ``presetn``, ``scan_in[7]``                     pclk   Latest input         543.8 ps    503.2 ps
-   ``scan_out[7]``                                 pclk   Output valid by      9,725.8 ps  9,685.2 ps
+   ``s_axis_*`` inputs, ``m_axis_tready``          clk    Latest input         641.4 ps    566.3 ps
+   ``m_axis_*`` outputs, ``s_axis_tready``         clk    Output valid by      780.4 ps    705.3 ps
+   ``rst_n``, ``scan_in[6:0]``                     clk    Latest input         640.4 ps    565.3 ps
+   ``scan_out[6:0]``                               clk    Output valid by      731.4 ps    656.3 ps
+   ``apb_*`` inputs                                pclk   Latest input         4,629.6 ps  4,588.2 ps
+   ``apb_*`` outputs                               pclk   Output valid by      5,629.6 ps  5,588.2 ps
+   ``presetn``, ``scan_in[7]``                     pclk   Latest input         538.6 ps    497.2 ps
+   ``scan_out[7]``                                 pclk   Output valid by      9,720.6 ps  9,679.2 ps
    ==============================================  =====  ===================  ==========  ==========
 
 4.3 Block side in the timing model
 ----------------------------------
 
 The Liberty models give the block's own side of every port, against the
-clock edge at the block's clock pin. The worst input constraints of run 13
+clock edge at the block's clock pin. The worst input constraints of run 14
 are listed below.
 
-.. table:: Input setup and hold, worst per group (run 13)
+.. table:: Input setup and hold, worst per group (run 14)
 
-   =========================================  =====  ========  ========  ========  ========
-   Inputs                                     Clock  Setup SS  Hold SS   Setup FF  Hold FF
-   =========================================  =====  ========  ========  ========  ========
-   ``s_axis_*`` (295 with arcs)               clk    205.0 ps  125.6 ps  83.3 ps   114.4 ps
-   ``m_axis_tready``                          clk    220.8 ps  97.0 ps   103.3 ps  95.8 ps
-   ``apb_*`` (50 with arcs)                   pclk   316.8 ps  31.7 ps   140.3 ps  51.3 ps
-   ``rst_n``                                  clk    -22.7 ps  102.2 ps  -39.5 ps  90.4 ps
-   ``presetn``                                pclk   32.6 ps   32.5 ps   -22.6 ps  63.1 ps
-   ``scan_in[6:0]``                           clk    135.8 ps  108.1 ps  60.7 ps   104.4 ps
-   ``scan_in[7]``                             pclk   149.7 ps  -72.0 ps  68.4 ps   -15.9 ps
-   =========================================  =====  ========  ========  ========  ========
+   =========================================  =====  =========  =========  =========  =========
+   Inputs                                     Clock  Setup SS   Hold SS    Setup FF   Hold FF
+   =========================================  =====  =========  =========  =========  =========
+   ``s_axis_*`` (295 with arcs)               clk    217.6 ps   122.3 ps   96.4 ps    113.7 ps
+   ``m_axis_tready``                          clk    224.9 ps   98.6 ps    102.2 ps   95.0 ps
+   ``apb_*`` (50 with arcs)                   pclk   273.5 ps   37.2 ps    125.1 ps   46.4 ps
+   ``rst_n``                                  clk    39.9 ps    57.9 ps    -0.8 ps    63.4 ps
+   ``presetn``                                pclk   46.8 ps    16.1 ps    -9.7 ps    48.2 ps
+   ``scan_in[6:0]``                           clk    187.5 ps   109.3 ps   84.1 ps    105.4 ps
+   ``scan_in[7]``                             pclk   267.0 ps   -170.4 ps  141.5 ps   -80.4 ps
+   =========================================  =====  =========  =========  =========  =========
 
-The clock-to-output times of run 13 at the 5 fF load are listed below, as
+The clock-to-output times of run 14 at the 5 fF load are listed below, as
 the range over each group. They were read with propagated clocks, which the
 chip must also use with these models: with ideal clocks the timer takes
-the block's insertion delay off each arc (174.5 ps in place of 471.0 ps on
-``m_axis_tdata[119]`` at SS).
+the block's insertion delay off each arc (180.9 ps in place of 454.8 ps on
+``m_axis_tdata[82]`` at SS).
 
-.. table:: Clock to output at 5 fF (run 13)
+.. table:: Clock to output at 5 fF (run 14)
 
    ===================================  =====  =====================  =====================
    Outputs                              Clock  SS                     FF
    ===================================  =====  =====================  =====================
-   ``m_axis_*``                         clk    368.3 to 471.0 ps      231.4 to 288.6 ps
-   ``s_axis_tready``                    clk    550.1 to 553.1 ps      335.6 to 337.6 ps
-   ``apb_*``                            pclk   262.8 to 314.9 ps      166.7 to 193.5 ps
-   ``scan_out[6:0]``                    clk    402.6 to 436.3 ps      253.8 to 272.1 ps
-   ``scan_out[7]``                      pclk   792.3 to 819.0 ps      449.6 to 453.8 ps
+   ``m_axis_*``                         clk    359.5 to 454.8 ps      229.5 to 276.6 ps
+   ``s_axis_tready``                    clk    583.5 to 587.0 ps      351.9 to 354.6 ps
+   ``apb_*``                            pclk   255.8 to 325.1 ps      158.7 to 202.3 ps
+   ``scan_out[6:0]``                    clk    406.0 to 435.5 ps      254.3 to 270.7 ps
+   ``scan_out[7]``                      pclk   816.8 to 843.5 ps      460.8 to 465.4 ps
    ===================================  =====  =====================  =====================
 
 ``apb_penable`` and ``s_axis_tuser[7:5]`` are not read by the block and
-have no arcs. In run 13 every clock-to-output time lies within the output
+have no arcs. In run 14 every clock-to-output time lies within the output
 time of section 4.2 at both corners, ``scan_out[0]`` included.
 
 5. Clock Insertion Delay
@@ -404,9 +404,9 @@ macro grids.
 The block's supply pins are vertical straps on M9, which the power grid
 script (``flow/pdn.tcl``) draws at 1.6 um width, 1.0 um spacing and
 21.6 um pitch. Each VDD strap lies 2.6 um east of a VSS strap, centre to
-centre. The straps of run 13's LEF are listed below.
+centre. The straps of run 14's LEF are listed below.
 
-.. table:: Supply pins on M9 (run 13)
+.. table:: Supply pins on M9 (run 14)
 
    ====  ======  ======  =======  =======================  =======================
    Net   Straps  Width   Pitch    Centres along x          Extent along y
@@ -442,36 +442,36 @@ after a scan test. The timing models cover the functional mode only, so
 the chip times scan shift on the block's netlist, its SPEF and the shift
 constraints (section 9).
 
-The chains are stitched after the clock tree. Their lengths in run 13 are
+The chains are stitched after the clock tree. Their lengths in run 14 are
 listed below. ``SDFHx1`` has only an inverted output, so every stage
 inverts, and the tester applies each chain's length and its parity.
 
-.. table:: Scan chains (run 13)
+.. table:: Scan chains (run 14)
 
    =====  =====  ======  ======
    Chain  Clock  Flops   Parity
    =====  =====  ======  ======
-   0      clk    2,694   even
-   1      clk    2,694   even
-   2      clk    2,694   even
-   3      clk    2,694   even
-   4      clk    2,694   even
-   5      clk    2,694   even
-   6      clk    2,694   even
+   0      clk    2,697   odd
+   1      clk    2,697   odd
+   2      clk    2,697   odd
+   3      clk    2,697   odd
+   4      clk    2,697   odd
+   5      clk    2,697   odd
+   6      clk    2,696   even
    7      pclk   92      even
    =====  =====  ======  ======
 
 The nine flip-flops with an asynchronous clear (``s_axis_tready``,
 ``m_axis_tvalid``, ``apb_pready``, the two crossing handshake flops and the
-two stages of each reset synchronizer) are on no chain. In run 13, shift
-setup has 4,661.2 ps of slack at SS, and shift hold is met with 35.6 ps of
-slack at SS and 4.4 ps at FF, on the same paths as in functional mode.
+two stages of each reset synchronizer) are on no chain. In run 14, shift
+setup has 4,573.7 ps of slack at SS, and shift hold is met with 33.6 ps of
+slack at SS and 5.0 ps at FF, on the same paths as in functional mode.
 
 7.1 Scan and reset simulations
 ------------------------------
 
 Two simulations of the final netlist are part of ``make signoff``, and
-both passed on run 13. The scan shift simulation traces every chain from
+both passed on run 14. The scan shift simulation traces every chain from
 ``scan_in[k]`` to ``scan_out[k]`` and then shifts a pseudo-random pattern,
 longer than the longest chain, through all eight chains at once in the
 shift mode with both resets held high. ``scan_out[k]`` must return the
