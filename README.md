@@ -110,6 +110,7 @@ These were found by reasoning or by probes outside the bench, and no test or ass
 | Counter carries at 2^16 and 2^24 | `apb_regs.sv` | Never reached by a bench run. COUNT_DROP1 never passes 1 and COUNT_DROP15 never counts. |
 | ICMP context load | `pkt_parser.sv` | Relies on the capture data staying valid for one cycle after the load, with no assertion. |
 | Walker-found ICMPv6 errors | `header_walker.sv`, `pkt_parser.sv` | Not exercised by the bench: no run makes a late context take, and coverage lists `pkt_parser.sv` lines 1530, 1561 and 1611 as not reached. Their latency is 28 cycles. |
+| ICMP error stream rate | specification, bench `icmp` run | The icmp run measures 7.04 cycles per error. The specification states half the packet rate without naming the packet size it is measured against; half of the 3.0-cycle minimum spacing would be 6.0 cycles. |
 | Early ICMPv6 error with every context busy | `pkt_parser.sv` | Leaves untranslated. |
 | ICMPv6 errors whose outer extension chain exceeds 40 bytes | specification | Behaviour not specified. |
 
