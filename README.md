@@ -111,6 +111,7 @@ These were found by reasoning or by probes outside the bench, and no test or ass
 | ICMP context load | `pkt_parser.sv` | Relies on the capture data staying valid for one cycle after the load, with no assertion. |
 | Walker-found ICMPv6 errors | `header_walker.sv`, `pkt_parser.sv` | Not exercised by the bench: no run makes a late context take, and coverage lists `pkt_parser.sv` lines 1530, 1561 and 1611 as not reached. Their latency is 28 cycles. |
 | ICMP error stream rate | specification, bench `icmp` run | The icmp run measures 7.04 cycles per error. The specification states half the packet rate without naming the packet size it is measured against; half of the 3.0-cycle minimum spacing would be 6.0 cycles. |
+| Hand-off port reference | `flow/handoff_sdc.tcl`, hand-off views | In run 14's hand-off timing report at SS the reference clock pins arrive at 255.6 ps (`clk`) and 140.2 ps (`pclk`) with the late derates, against the mean arrivals of 231.4 and 129.6 ps that the integration notes list, so a timer using the hand-off SDC sees inputs due about 24 ps later than the resolved-times table gives. The shift SDC's `clk` mean (228.6 ps) also differs from sign-off's shift figure (231.4 ps). Not traced. |
 | Early ICMPv6 error with every context busy | `pkt_parser.sv` | Leaves untranslated. |
 | ICMPv6 errors whose outer extension chain exceeds 40 bytes | specification | Behaviour not specified. |
 
