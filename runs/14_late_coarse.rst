@@ -210,6 +210,8 @@ Not done
 ========
 
 The repair on the routed database (``make repair``) is still out of the
-chain. The DRC marker was not traced, and the other 374 windows were not
-run. The window macros were not moved. No new bench check was added for
+chain. The DRC marker touches the V1 of ``clknet_leaf_175_clk`` at
+(195.921, 44.469) um, where the leaf reaches the clock pin of
+``u_builder.u_stage2_gate.u_icg_clone1``; the via on its other corner was
+not identified, no fix was made, and the other 374 windows were not run. The window macros were not moved. No new bench check was added for
 the five mutant survivors; the README gives the argument for each.
