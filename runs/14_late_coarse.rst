@@ -149,8 +149,17 @@ walkers (-119.2 ps placed, against -81.0 ps).
 
 The next fixes, by the paths above: copies of the walk position for the
 unit selects, the reuse compare made per window unit ahead of the select,
-and the window macro pairs moved east under the builder, judged at
-placement and global route.
+and shorter window read paths.
+
+A floorplan trial after the sign-off run packed the four window and FIFO
+pairs against the test pins at their smallest gap (8 um), which moved
+``g_window[0]`` from x = 37.4 to 81.7 um, and placed run 14's netlist with
+the committed scripts. Placement read -137.5 ps and -27.14 ns (602 parser,
+122 ingress and 10 admission endpoints), against -119.2 ps and -6.77 ns on
+the committed floorplan: the ingress and parser lost the room west of the
+pairs. The trial was stopped after the tree stage and not kept, so the
+window read paths were not judged at global route. Their fix is left to
+the RTL (a read-data register beside each macro) or to a smaller move.
 
 Slew and clocks
 ===============
