@@ -26,7 +26,7 @@ mapping; the Makefile then flattens the mapped netlist. This is the fifth change
 worst path, the merged `low_window` select behind nine buffers). Run 13's netlist holds 8 `low_window`, 9
 `coarse_select`, 8 `fine_issue` and 8 `fine_select` copies, and the parser's match request and walker buffer copy.
 
-The sixth change since freeze has two reasons from run 13's reports. Sign-off's RTL comparison found the crossbar's
+The sixth change since freeze (`73d04fa`) has two reasons from run 13's reports. Sign-off's RTL comparison found the crossbar's
 coarse stage differing in the first cycles, because the select copies had no reset and started from unequal values:
 every copy of a select group now clears on the core reset (`RESET` of `rtl/keep_reg.sv`), so the copies
 agree from reset on. The `low_window` copies load on `advance` from the ungated clock rather than through stage 1's
@@ -34,7 +34,7 @@ clock gate, whose delay made them launch late. And run 13's worst parser path (-
 capture-buffer select of the context headers, which synthesis had merged with `early_slot[0]` and which drove 640
 mux selects through six buffers into the reuse compare: the early and late buffer selects are now registered in one
 copy per 64-bit unit of the header window, and one more for the upper-layer unit. Bench, mutants and coverage pass on
-the change (`make function`).
+the change (`make function`), and run 14's RTL comparison passes.
 
 Run 14 (`runs/14_late_coarse.rst`) took the current RTL (`73d04fa`) and flow (`765c043`) through every stage to GDS
 and a full `make signoff` (SIGNOFF FAIL, figures in `runs/signoff.csv`). Hold, IR drop, routing, LVS, power, the RTL
