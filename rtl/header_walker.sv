@@ -131,6 +131,8 @@ module header_walker
 
   // The first two steps are taken in the start cycle itself
   walk_t walk_now;
+  walk_t walk_next;
+  logic  walk_load;
 
   assign walk_now    = start ? begin_walk : walk;
   assign first_step  = walk_step(walk_now);
@@ -186,7 +188,29 @@ module header_walker
   logic [7:0]  inner_next_header;
 
   assign upper_unit        = walk.position;
-  assign upper_data        = (upper_unit == 5'd16) ? extra_unit : unit_data(upper_unit);
+
+  // The upper-layer header select is driven by copies of the walk position,
+  // one per 16-bit slice of the header, since the single position register
+  // drove all 64 bits of the 17-unit select through a buffer tree (the
+  // worst setup path of run 14). Each copy is a keep_reg that loads with
+  // the walk register and clears with it on reset, so that it always holds
+  // the same value as walk.position.
+  localparam int UPPER_SLICES = 4;
+
+  logic [4:0] upper_position [UPPER_SLICES];
+
+  for (genvar s = 0; s < UPPER_SLICES; s++) begin : g_upper_slice
+    keep_reg #(.WIDTH(5), .ENABLE(1'b1), .RESET(1'b1)) u_position_copy (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .en    (walk_load),
+      .d     (walk_next.position),
+      .q     (upper_position[s])
+    );
+
+    assign upper_data[16*s +: 16] = (upper_position[s] == 5'd16) ? extra_unit[16*s +: 16]
+                                                                  : data[64*upper_position[s][3:0] + 16*s +: 16];
+  end
   // The error type test comes from the capture's per-unit flags, to keep
   // the data select off the hand-over path
   assign icmp_error_type   = (walk.next_header == 8'd58)
@@ -258,18 +282,47 @@ module header_walker
   // Sequencing
   // -------------------------------------------------------------------------
 
+  // The walk register loads the two steps of a start or walk cycle, or the
+  // inner header's start as the outer walk ends
+  always_comb begin
+    walk_load = 1'b0;
+    walk_next = second_step;
+    if (start) begin
+      walk_load = 1'b1;
+    end else begin
+      case (phase)
+        PHASE_OUTER, PHASE_INNER: begin
+          walk_load = 1'b1;
+        end
+        PHASE_OUTER_END: begin
+          if (inner_start_now) begin
+            walk_load = 1'b1;
+            walk_next = inner_start;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk <= '0;
+    end else if (walk_load) begin
+      walk <= walk_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase              <= PHASE_IDLE;
-      walk               <= '0;
     end else if (start) begin
       phase                <= phase_t'(second_step.finished ? PHASE_OUTER_END : PHASE_OUTER);
-      walk                 <= second_step;
       readable_units       <= readable;
     end else begin
       case (phase)
         PHASE_OUTER, PHASE_INNER: begin
-          walk <= second_step;
           if (second_step.finished) begin
             phase <= phase_t'((phase == PHASE_OUTER) ? PHASE_OUTER_END : PHASE_INNER_END);
           end
@@ -287,7 +340,6 @@ module header_walker
           outer_icmp_error     <= icmp_error_type & ~walk.chain_fail & ~walk.truncated;
           upper_missing        <= (upper_unit == 5'd16) & ~extra_valid;
           if (inner_start_now) begin
-            walk               <= inner_start;
             phase              <= PHASE_INNER;
           end else begin
             inner_fragment   <= 1'b0;

@@ -1469,8 +1469,6 @@ module pkt_parser
   // Header selects, units 6 to 11 of the buffer
   logic [639:0] early_window;
   logic [639:0] late_window;
-  logic [4:0]   late_upper_unit;
-  logic [5:0]   late_select;
   logic [319:0] early_header;
   logic [319:0] late_header;
   logic         early_reuse;
@@ -1478,13 +1476,19 @@ module pkt_parser
   // The buffer selects are registered once per 64-bit unit of the window
   // and once more for the upper-layer unit, since a single select register
   // drove all 640 bits of each window through a buffer tree into the
-  // contexts' reuse compare. Each copy is a keep_reg, so that synthesis
-  // does not merge the copies back into one; the copies clear on reset, so
-  // that the copies of a select agree from reset on.
+  // contexts' reuse compare. The late header's unit select is decoded once
+  // per 64-bit unit of the header, from a copy of its own, since one copy
+  // drove all 320 bits of the late header (run 14). Each copy is a
+  // keep_reg, so that synthesis does not merge the copies back into one;
+  // the copies clear on reset, so that the copies of a select agree from
+  // reset on.
   localparam int WINDOW_UNITS = 10;
+  localparam int HEADER_UNITS = 5;
 
-  logic early_buffer [WINDOW_UNITS];
-  logic late_buffer  [WINDOW_UNITS + 1];
+  logic       early_buffer     [WINDOW_UNITS];
+  logic       late_buffer      [WINDOW_UNITS];
+  logic       late_unit_buffer [HEADER_UNITS];
+  logic [5:0] late_select      [HEADER_UNITS];
 
   for (genvar u = 0; u < WINDOW_UNITS; u++) begin : g_window_unit
     keep_reg #(.WIDTH(1), .ENABLE(1'b0), .RESET(1'b1)) u_early_copy (
@@ -1507,21 +1511,25 @@ module pkt_parser
     assign late_window[64*u +: 64]  = buffer_data[late_buffer[u]][384 + 64*u +: 64];
   end
 
-  keep_reg #(.WIDTH(1), .ENABLE(1'b0), .RESET(1'b1)) u_late_unit_copy (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .en    (1'b1),
-    .d     (late_walker),
-    .q     (late_buffer[WINDOW_UNITS])
-  );
+  for (genvar h = 0; h < HEADER_UNITS; h++) begin : g_late_unit
+    logic [4:0] late_upper_unit;
 
-  assign late_upper_unit = outer_upper_unit[late_buffer[WINDOW_UNITS]];
+    keep_reg #(.WIDTH(1), .ENABLE(1'b0), .RESET(1'b1)) u_late_unit_copy (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .en    (1'b1),
+      .d     (late_walker),
+      .q     (late_unit_buffer[h])
+    );
 
-  always_comb begin
-    late_select = 6'b100000;
-    for (int u = 0; u < 5; u++) begin
-      if (late_upper_unit == 5'(u + 5)) begin
-        late_select = 6'(1 << u);
+    assign late_upper_unit = outer_upper_unit[late_unit_buffer[h]];
+
+    always_comb begin
+      late_select[h] = 6'b100000;
+      for (int u = 0; u < 5; u++) begin
+        if (late_upper_unit == 5'(u + 5)) begin
+          late_select[h] = 6'(1 << u);
+        end
       end
     end
   end
@@ -1532,11 +1540,23 @@ module pkt_parser
     late_header  = '0;
     for (int u = 0; u < 6; u++) begin
       early_header = early_header | ({320{early_select[u]}} & early_window[64*u +: 320]);
-      late_header  = late_header | ({320{late_select[u]}} & late_window[64*u +: 320]);
+      for (int h = 0; h < HEADER_UNITS; h++) begin
+        late_header[64*h +: 64] = late_header[64*h +: 64] | ({64{late_select[h][u]}} & late_window[64*(u + h) +: 64]);
+      end
     end
   end
 
-  assign early_reuse = early_v6 ? (early_header[191:64] == start_view[319:192]) : (start_view[351:320] == start_view[159:128]);
+  // The reuse compare is made at each of the six header starts and then
+  // selected, so that the 128-bit compare does not wait for the six-way
+  // header select. For an IPv6 packet early_select is one-hot (early_unit
+  // always is), so this equals comparing the selected header's addresses.
+  logic [5:0] early_match;
+
+  for (genvar u = 0; u < 6; u++) begin : g_reuse_match
+    assign early_match[u] = (early_window[64*u + 64 +: 128] == start_view[319:192]);
+  end
+
+  assign early_reuse = early_v6 ? |(early_select & early_match) : (start_view[351:320] == start_view[159:128]);
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
     logic early_take;
