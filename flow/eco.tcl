@@ -120,6 +120,73 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 end_step repair_setup
 
+# Slew: the driver of every net with a pin over its slew limit at SS takes
+# the SLVT flavor, whose stronger drive sharpens the edge on the same wire,
+# for a few rounds. On run 14 the routed design had 340 pins over the limit
+# against 238 on global-route parasitics, on nets that the detailed router
+# took round the south macro row with up to three times their
+# global-route length. A driver is left alone where its hold slack is under
+# 15 ps, so that the swaps do not open a hold miss at FF. Registers, clock
+# gates and macros are not swapped, as for setup.
+proc slew_violator_pins {report} {
+  set file [open $report r]
+  set pins {}
+  foreach line [split [read $file] "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^(\S+)\s+-?[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin]} {
+      close $file
+      error "eco.tcl: slew report line not understood: $line"
+    }
+    lappend pins $pin
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+
+set slew_swaps 0
+set slew_hold_kept 0
+for {set round 1} {$round <= 3} {incr round} {
+  report_check_types -max_slew -violators -scenes ss > $reports/5_3_eco_slew_round.rpt
+  set pins [slew_violator_pins $reports/5_3_eco_slew_round.rpt]
+  if {[llength $pins] == 0} break
+  set targets [dict create]
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "eco.tcl: slew report pin $name not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      error "eco.tcl: slew report pin $name has no net"
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set iterm [sta::sta_to_db_pin $driver]
+      if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {_ASAP7_75t_(L|R)$} $master] || [regexp {^(ICG|SDF|DFF)} $master]} continue
+      set hold [sta::time_sta_ui [get_property $driver slack_min]]
+      if {![string is double -strict $hold]} {
+        error "eco.tcl: no hold slack at [get_full_name $driver]: $hold"
+      }
+      if {$hold < 15.0} {
+        incr slew_hold_kept
+        continue
+      }
+      dict set targets [$inst getName] $inst
+    }
+  }
+  set swapped 0
+  dict for {name inst} $targets {
+    incr swapped [swap_to_slvt $inst]
+  }
+  incr slew_swaps $swapped
+  puts [format "eco.tcl: slew round %d, %d pins over, %d drivers to SLVT" $round [llength $pins] $swapped]
+  if {$swapped == 0} break
+}
+file delete $reports/5_3_eco_slew_round.rpt
+end_step repair_slew
+
 # Hold is not repaired here. Swaps to RVT on failing hold paths were tried
 # on run 10's placement, each kept only where the timer showed a gain, and
 # the worst hold slack still went from -21.7 to -32.4 ps over 309 swaps.
@@ -167,4 +234,6 @@ end_step extract_after
 
 write_summary $reports/5_3_eco_summary.txt "extracted parasitics" $before $after [list \
   [list "SLVT share of cells (%)" "%10.1f %10.1f" $slvt_before $slvt_after] \
-  [list "cells swapped to SLVT for setup" "%10d" $setup_swaps]]
+  [list "cells swapped to SLVT for setup" "%10d" $setup_swaps] \
+  [list "net drivers swapped to SLVT for slew" "%10d" $slew_swaps] \
+  [list "slew drivers kept for hold slack" "%10d" $slew_hold_kept]]
