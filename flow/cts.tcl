@@ -80,6 +80,7 @@ clock_tree_synthesis \
 # of such a net on the side away from its buffer get a buffer of the same
 # cell at their centre, fed from the first buffer's input.
 set gate_macro_boxes [macro_boxes]
+set dbu_cts [$block getDbUnitsPerMicron]
 set macro_splits 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
@@ -134,6 +135,49 @@ foreach inst [$block getInsts] {
   incr macro_splits
 }
 puts "cts: $macro_splits tree nets split at a macro"
+
+# ---------------------------------------------------------------------------
+# Leaf buffers far from their sinks
+# ---------------------------------------------------------------------------
+# On run 14 the pclk buffer clkbuf_3_1_0_pclk stood at (47.7, 38.6) um and
+# drove its 21 sinks, the APB-side registers of u_apb_cdc, at x 26 to 34 um
+# and y 2 to 10 um, in the channel between the west macro and the first
+# south macro; its net crossed the corner of that macro, with 85.1 ps of
+# slew at TT at the registers (limit 45 ps). A last-level buffer whose
+# sinks' centre lies more than 15 um from it is moved to that centre, so
+# that the long wire is its input net, which carries one load, and not its
+# output net. Detailed placement legalizes the move below.
+set leaf_moves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set upper 0
+  set count 0
+  set sx 0
+  set sy 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst || [$iterm getIoType] ne "INPUT"} continue
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      set upper 1
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+    incr count
+  }
+  if {$upper || $count == 0} continue
+  set cx [expr {$sx / $count}]
+  set cy [expr {$sy / $count}]
+  lassign [$inst getLocation] x y
+  set distance [expr {(abs($x - $cx) + abs($y - $cy)) / double($dbu_cts)}]
+  if {$distance <= 15.0} continue
+  $inst setLocation $cx $cy
+  $inst setPlacementStatus PLACED
+  puts [format "cts: %-24s moved %.1f um to the centre of its %d sinks" [$inst getName] $distance $count]
+  incr leaf_moves
+}
+puts "cts: $leaf_moves leaf buffers moved to their sinks"
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins on the register tree
@@ -241,10 +285,21 @@ dict for {name iterms} $macro_pins {
 # its inputs cross most of the die. On run 13's final database at SS its
 # worst input path missed by 45.3 ps (from g_window[0]'s read data), while
 # every path from it had 183.7 ps to spare. Its flops are moved from their
-# leaf nets to two buffers in series, fed from the same leaf net, which
-# clock them about 50 ps later. Timing repair and hold repair come after.
-set skew_first [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-set skew_last  [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+# leaf nets to a chain of buffers, fed from the same leaf net, which clocks
+# them later. Run 14 used two buffers (BUFx4, BUFx16f, about 40 ps at SS):
+# its worst input path still missed by 83.1 ps (g_window[1]) and its worst
+# output path had 118.9 ps to spare, with the coarse stage the worst
+# insertion delay at 301.0 ps. A third buffer (one more BUFx4, about 20 ps)
+# is added, and no more, to keep the insertion delay well under its limit
+# of 350 ps. Timing repair and hold repair come after.
+set skew_masters {}
+foreach name {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "cts.tcl: no master $name for the late clock"
+  }
+  lappend skew_masters $master
+}
 set coarse_leaves {}
 foreach inst [$block getInsts] {
   if {![string match {u_builder.u_crossbar.coarse_stage*} [$inst getName]]} continue
@@ -269,28 +324,28 @@ dict for {net_name iterms} $coarse_leaves {
   }
   set x [expr {$x / [llength $iterms]}]
   set y [expr {$y / [llength $iterms]}]
-  set first [odb::dbInst_create $block $skew_first "clkbuf_late_${skew_count}_a"]
-  set last  [odb::dbInst_create $block $skew_last  "clkbuf_late_${skew_count}_b"]
-  set middle [odb::dbNet_create $block "clknet_late_${skew_count}_a"]
-  set output [odb::dbNet_create $block "clknet_late_${skew_count}_b"]
-  $middle setSigType CLOCK
-  $output setSigType CLOCK
-  [$first findITerm A] connect [$block findNet $net_name]
-  [$first findITerm Y] connect $middle
-  [$last findITerm A] connect $middle
-  [$last findITerm Y] connect $output
+  set input [$block findNet $net_name]
+  set index 0
+  foreach master $skew_masters {
+    set suffix [string index "abcdefgh" $index]
+    set buffer [odb::dbInst_create $block $master "clkbuf_late_${skew_count}_${suffix}"]
+    set output [odb::dbNet_create $block "clknet_late_${skew_count}_${suffix}"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set input $output
+    incr index
+  }
   foreach iterm $iterms {
     $iterm disconnect
-    $iterm connect $output
-  }
-  foreach inst [list $first $last] {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+    $iterm connect $input
   }
   incr skew_flops [llength $iterms]
   incr skew_count
 }
-puts "cts: $skew_flops coarse stage flops on $skew_count late clock buffer pairs"
+puts "cts: $skew_flops coarse stage flops on $skew_count late clock buffer chains of [llength $skew_masters]"
 global_connect
 detailed_placement
 
