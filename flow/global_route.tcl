@@ -92,6 +92,9 @@ set slew_second 0
 set setup_second 0
 set slew_repaired 0
 set setup_repaired 0
+set slew_third 0
+set slew_third_setup 0
+set setup_third 0
 set hold_before 0
 set hold_buffers 0
 if {$overflow_second == 0} {
@@ -109,6 +112,20 @@ if {$overflow_second == 0} {
   repair_timing -setup -skip_last_gasp -max_passes 2 -repair_tns 20
   set slew_repaired [sta::max_slew_violation_count]
   set setup_repaired [sta::time_sta_ui [sta::worst_slack_cmd max]]
+
+  # One more round of the same two repairs. On run 14's final global-route
+  # database, repair_design alone took the slew violators from 238 to 87
+  # (81 of those left are clock pins, which it does not take, two are the
+  # clock ports and four are clock gate scan enables) at a cost of 30 ps of
+  # setup, and the setup repair after it took setup from -62.4 to -42.0 ps
+  # with 119 violators left, 38 of them on data pins; hold stayed at
+  # +10.1 ps. A slew margin of 25% instead of 10% left the same 87 and
+  # cost 62 ps of setup, so the margin stays at 10%.
+  repair_design -slew_margin 10 -cap_margin 10
+  set slew_third [sta::max_slew_violation_count]
+  repair_timing -setup -skip_last_gasp -max_passes 2 -repair_tns 20
+  set slew_third_setup [sta::max_slew_violation_count]
+  set setup_third [sta::time_sta_ui [sta::worst_slack_cmd max]]
   unset ::SIGNOFF_MODE
   read_constraints
 
@@ -147,6 +164,9 @@ puts $summary [format "%-40s %d" "func mode, slew violations, second route" $sle
 puts $summary [format "%-40s %.1f" "func mode, setup, second route (ps)" $setup_second]
 puts $summary [format "%-40s %d" "func mode, slew violations, repaired" $slew_repaired]
 puts $summary [format "%-40s %.1f" "func mode, setup, repaired (ps)" $setup_repaired]
+puts $summary [format "%-40s %d" "func mode, slew violations, third slew" $slew_third]
+puts $summary [format "%-40s %d" "func mode, slew violations, third setup" $slew_third_setup]
+puts $summary [format "%-40s %.1f" "func mode, setup, third repair (ps)" $setup_third]
 puts $summary [format "%-40s %d" "overflowed edges" $overflow]
 puts $summary [format "%-40s %.1f" "flow mode, hold before repair (ps)" $hold_before]
 puts $summary [format "%-40s %d" "hold buffers added" $hold_buffers]
