@@ -660,12 +660,24 @@ bytes from all four header window and all four payload FIFO macros along
 the south edge, so some of their input paths cross most of the die, while
 the paths that start at them are short. On run 13's final database at SS
 the worst input path missed by 45.3 ps and the worst output path had
-183.7 ps to spare. From run 14 on, the tree stage moves the coarse stage
-flops of each leaf net to two buffers in series (``BUFx4`` then
-``BUFx16f``, SLVT) fed from that leaf net, which adds about 50 ps to their
-clock arrival. Hold repair then covers the short paths into them. This is
-the only deliberate skew in the tree, and it is not a timing exception:
+183.7 ps to spare. In run 14 the tree stage moved the coarse stage flops
+of each leaf net to two buffers in series (``BUFx4`` then ``BUFx16f``,
+SLVT) fed from that leaf net, about 40 ps at SS; its worst input path
+still missed by 83.1 ps and its worst output path had 118.9 ps to spare.
+From run 15 on the chain has three buffers (``BUFx4``, ``BUFx4``,
+``BUFx16f``), about 20 ps more, and no more than that, so that the
+coarse stage, already the latest sinks, stays well under the insertion
+limit. Hold repair then covers the short paths into them. This is the
+only deliberate skew in the tree, and it is not a timing exception:
 every path is timed with the propagated clocks.
+
+A last-level tree buffer whose sinks' centre lies more than 15 um from it
+is moved to that centre before legalization, so that the long wire is its
+input net, with one load, rather than its output net. On run 14 the
+``pclk`` buffer of the APB-side registers of ``u_apb_cdc`` stood 50.7 um
+from them, across the corner of a macro, with 85.1 ps of clock slew at TT
+at the registers; on run 14's placement the rule moves five buffers, four
+of them on ``pclk``.
 
 .. table:: Clock trees as built (run 14)
 

@@ -36,6 +36,15 @@ mux selects through six buffers into the reuse compare: the early and late buffe
 copy per 64-bit unit of the header window, and one more for the upper-layer unit. Bench, mutants and coverage pass on
 the change (`make function`), and run 14's RTL comparison passes.
 
+The seventh change since freeze (`32ec521`) has its reasons in run 14's sign-off timing report, whose three worst
+parser paths it answers. The walk position register drove all 64 bits of the 17-unit upper-layer header select
+through a buffer tree (-92.5 ps, the worst path): four copies of the position (`keep_reg`, loaded and cleared with the
+walk register) now drive 16 bits each. The late header's unit select is decoded from five copies of the walker select,
+one per 64-bit unit of the header, instead of one (-25.5 ps). The context reuse compare is made at each of the six
+header starts and then selected, instead of after the six-way header select (-38.2 ps); `early_select` is one-hot for
+an IPv6 packet, so the two forms are equal. Bench, mutants and coverage pass on the change (`make function`,
+latency at most 18, 3.00 cycles per packet).
+
 Run 14 (`runs/14_late_coarse.rst`) took the current RTL (`73d04fa`) and flow (`765c043`) through every stage to GDS
 and a full `make signoff` (SIGNOFF FAIL, figures in `runs/signoff.csv`). Hold, IR drop, routing, LVS, power, the RTL
 comparison (now that the select copies have a reset), mutants, coverage and every function check pass. Still open:
