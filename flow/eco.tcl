@@ -87,7 +87,20 @@ proc swap_to_slvt {inst} {
   return 1
 }
 
+# A cell is left alone where its hold slack is under 15 ps, for setup as for
+# slew below. On run 15 the setup swaps without this margin took the worst
+# hold slack at FF from +3.3 to -1.9 ps.
+set hold_margin 15.0
+proc hold_slack {pin} {
+  set hold [sta::time_sta_ui [get_property $pin slack_min]]
+  if {![string is double -strict $hold]} {
+    error "eco.tcl: no hold slack at [get_full_name $pin]: $hold"
+  }
+  return $hold
+}
+
 set setup_swaps 0
+set setup_hold_kept [dict create]
 for {set round 1} {$round <= 4} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
     -slack_max 0 -scenes ss]
@@ -106,6 +119,10 @@ for {set round 1} {$round <= 4} {incr round} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {![regexp {_ASAP7_75t_(L|R)$} $master] || [regexp {^(ICG|SDF|DFF)} $master]} continue
+      if {[hold_slack $pin] < $hold_margin} {
+        dict set setup_hold_kept [$inst getName] 1
+        continue
+      }
       dict set targets [$inst getName] $inst
     }
   }
@@ -126,8 +143,8 @@ end_step repair_setup
 # against 238 on global-route parasitics, on nets that the detailed router
 # took round the south macro row with up to three times their
 # global-route length. A driver is left alone where its hold slack is under
-# 15 ps, so that the swaps do not open a hold miss at FF. Registers, clock
-# gates and macros are not swapped, as for setup.
+# the hold margin, so that the swaps do not open a hold miss at FF. Registers,
+# clock gates and macros are not swapped, as for setup.
 proc slew_violator_pins {report} {
   set file [open $report r]
   set pins {}
@@ -165,11 +182,7 @@ for {set round 1} {$round <= 3} {incr round} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {![regexp {_ASAP7_75t_(L|R)$} $master] || [regexp {^(ICG|SDF|DFF)} $master]} continue
-      set hold [sta::time_sta_ui [get_property $driver slack_min]]
-      if {![string is double -strict $hold]} {
-        error "eco.tcl: no hold slack at [get_full_name $driver]: $hold"
-      }
-      if {$hold < 15.0} {
+      if {[hold_slack $driver] < $hold_margin} {
         incr slew_hold_kept
         continue
       }
@@ -210,7 +223,7 @@ set swap_file [open $build_dir/5_3_eco_swaps.txt w]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ne [dict get $masters_before [$inst getName]]} {
-    puts $swap_file "[$inst getName] $master"
+    puts $swap_file [list [$inst getName] $master]
   }
 }
 close $swap_file
@@ -235,5 +248,6 @@ end_step extract_after
 write_summary $reports/5_3_eco_summary.txt "extracted parasitics" $before $after [list \
   [list "SLVT share of cells (%)" "%10.1f %10.1f" $slvt_before $slvt_after] \
   [list "cells swapped to SLVT for setup" "%10d" $setup_swaps] \
+  [list "setup cells kept for hold slack" "%10d" [dict size $setup_hold_kept]] \
   [list "net drivers swapped to SLVT for slew" "%10d" $slew_swaps] \
   [list "slew drivers kept for hold slack" "%10d" $slew_hold_kept]]
