@@ -119,16 +119,26 @@ for {set round 1} {$round <= 4} {incr round} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {![regexp {_ASAP7_75t_(L|R)$} $master] || [regexp {^(ICG|SDF|DFF)} $master]} continue
-      if {[hold_slack $pin] < $hold_margin} {
-        dict set setup_hold_kept [$inst getName] 1
-        continue
-      }
-      dict set targets [$inst getName] $inst
+      dict set targets [$inst getName] [list $inst $pin]
     }
   }
+
+  # Hold slack is read only once the paths are gathered, since a hold
+  # query updates the timing graph under the path objects, and before any
+  # swap, which replaces the pins of its cell.
+  set kept {}
+  dict for {name target} $targets {
+    if {[hold_slack [lindex $target 1]] < $hold_margin} {
+      lappend kept $name
+    }
+  }
+  foreach name $kept {
+    dict unset targets $name
+    dict set setup_hold_kept $name 1
+  }
   set swapped 0
-  dict for {name inst} $targets {
-    incr swapped [swap_to_slvt $inst]
+  dict for {name target} $targets {
+    incr swapped [swap_to_slvt [lindex $target 0]]
   }
   incr setup_swaps $swapped
   puts [format "eco.tcl: setup round %d, %d failing paths, %d cells to SLVT, WNS %.1f ps" $round \
