@@ -87,16 +87,22 @@ proc swap_to_slvt {inst} {
   return 1
 }
 
-# A cell is left alone where its hold slack is under 15 ps, for setup as for
-# slew below. On run 15 the setup swaps without this margin took the worst
-# hold slack at FF from +3.3 to -1.9 ps.
+# A cell is left alone where a hold path at FF under 15 ps of slack runs
+# through it, for setup as for slew below. On run 15 the setup swaps took
+# the worst hold slack at FF from +3.3 to -1.9 ps. A margin on the pin
+# property slack_min held back no cell there, although the FF hold paths
+# under it ran through swapped cells, so the pins of the hold paths at FF
+# are gathered instead, the worst path to each endpoint.
 set hold_margin 15.0
-proc hold_slack {pin} {
-  set hold [sta::time_sta_ui [get_property $pin slack_min]]
-  if {![string is double -strict $hold]} {
-    error "eco.tcl: no hold slack at [get_full_name $pin]: $hold"
+proc hold_pins {margin} {
+  set pins [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $margin -scenes ff] {
+    foreach point [get_property $path points] {
+      dict set pins [get_full_name [get_property $point pin]] 1
+    }
   }
-  return $hold
+  return $pins
 }
 
 set setup_swaps 0
@@ -123,12 +129,13 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
 
-  # Hold slack is read only once the paths are gathered, since a hold
-  # query updates the timing graph under the path objects, and before any
-  # swap, which replaces the pins of its cell.
+  # Hold paths are found only once the setup paths are gathered, since a
+  # hold search updates the timing graph under the path objects, and before
+  # any swap, which replaces the pins of its cell.
+  set on_hold_paths [hold_pins $hold_margin]
   set kept {}
   dict for {name target} $targets {
-    if {[hold_slack [lindex $target 1]] < $hold_margin} {
+    if {[dict exists $on_hold_paths [get_full_name [lindex $target 1]]]} {
       lappend kept $name
     }
   }
@@ -152,9 +159,9 @@ end_step repair_setup
 # for a few rounds. On run 14 the routed design had 340 pins over the limit
 # against 238 on global-route parasitics, on nets that the detailed router
 # took round the south macro row with up to three times their
-# global-route length. A driver is left alone where its hold slack is under
-# the hold margin, so that the swaps do not open a hold miss at FF. Registers,
-# clock gates and macros are not swapped, as for setup.
+# global-route length. A driver on a hold path under the margin at FF is
+# left alone, so that the swaps do not open a hold miss. Registers, clock
+# gates and macros are not swapped, as for setup.
 proc slew_violator_pins {report} {
   set file [open $report r]
   set pins {}
@@ -176,6 +183,7 @@ for {set round 1} {$round <= 3} {incr round} {
   report_check_types -max_slew -violators -scenes ss > $reports/5_3_eco_slew_round.rpt
   set pins [slew_violator_pins $reports/5_3_eco_slew_round.rpt]
   if {[llength $pins] == 0} break
+  set on_hold_paths [hold_pins $hold_margin]
   set targets [dict create]
   foreach name $pins {
     set pin [get_pins -quiet $name]
@@ -192,7 +200,7 @@ for {set round 1} {$round <= 3} {incr round} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {![regexp {_ASAP7_75t_(L|R)$} $master] || [regexp {^(ICG|SDF|DFF)} $master]} continue
-      if {[hold_slack $driver] < $hold_margin} {
+      if {[dict exists $on_hold_paths [get_full_name $driver]]} {
         incr slew_hold_kept
         continue
       }
