@@ -653,7 +653,7 @@ SS) were on such nets. A clone's sinks are therefore never grouped across
 a macro, and after the tree is built, the sinks of a last-level tree net
 that lie across a macro from their buffer are moved to a buffer of the
 same cell beside them, fed from the first buffer's input. The built
-structure of run 14 is listed below.
+structure of run 15 is listed below.
 
 The crossbar's coarse stage is clocked late on purpose. Its 280 flops take
 bytes from all four header window and all four payload FIFO macros along
@@ -669,7 +669,11 @@ From run 15 on the chain has three buffers (``BUFx4``, ``BUFx4``,
 coarse stage, already the latest sinks, stays well under the insertion
 limit. Hold repair then covers the short paths into them. This is the
 only deliberate skew in the tree, and it is not a timing exception:
-every path is timed with the propagated clocks.
+every path is timed with the propagated clocks. On run 15 the window
+macros' own clocks, each behind a ``BUFx12f`` leaf buffer fed from the net
+above a register leaf, arrived later than the coarse stage (316.7 against
+254.1 ps at SS on the worst path), so the late clock did not give these
+paths the time intended, and the worst of them missed by 164.8 ps.
 
 A last-level tree buffer whose sinks' centre lies more than 15 um from it
 is moved to that centre before legalization, so that the long wire is its
@@ -677,23 +681,26 @@ input net, with one load, rather than its output net. On run 14 the
 ``pclk`` buffer of the APB-side registers of ``u_apb_cdc`` stood 50.7 um
 from them, across the corner of a macro, with 85.1 ps of clock slew at TT
 at the registers; on run 14's placement the rule moves five buffers, four
-of them on ``pclk``.
+of them on ``pclk``. On run 15's placement it moved seven, six of them on
+``pclk``.
 
-.. table:: Clock trees as built (run 14)
+.. table:: Clock trees as built (run 15)
 
    ==================================  ==========================================
    Item                                Value
    ==================================  ==========================================
    Clock gates, synthesized            118
-   Clones added before the tree        846, with 75 sink groups split at a
-                                       macro
-   ``clk`` register tree sinks         4,601 (clones and ungated registers)
-   ``clk`` gate tree sinks             964 (gates and their clones), up to 4
+   Clones added before the tree        876, with 102 sink groups split at
+                                       a macro
+   ``clk`` register tree sinks         4,645 (clones and ungated registers)
+   ``clk`` gate tree sinks             994 (gates and their clones), up to 4
                                        to a leaf buffer
    ``pclk`` tree sinks                 96
    Sinks per leaf buffer               at most 20, within 40 um
-   Last-level nets split at a macro    22, one added buffer each
-   Late clock of the coarse stage      280 flops on 19 buffer pairs
+   Last-level nets split at a macro    32, one added buffer each
+   Leaf buffers moved to their sinks   7
+   Late clock of the coarse stage      280 flops on 18 chains of three
+                                       buffers
    Tree buffers                        ``BUFx4``, ``BUFx8``, ``BUFx12f``,
                                        ``BUFx16f`` (SLVT), root ``BUFx16f``
    Trunk rule                          double width and spacing on the root

@@ -63,8 +63,14 @@ on extracted parasitics, with hold at FF.
    14   73d04fa             detail route  --        --        --         --         0    as global route       14_late_coarse.rst
    14   73d04fa             ECO, finish   -92.5     -0.71     +5.0       --         --   844 cells to SLVT     14_late_coarse.rst
    14   73d04fa             sign-off      -92.5     -0.71     +5.0       --         1    routed, fill          14_late_coarse.rst
+   15   32ec521             placement     -58.7     -1.2      --         --         --   120,227, 57.0% util.  15_walk_copies.rst
+   15   32ec521             clock tree    -92.9     -0.3      +14.2      --         --   as placed plus tree   15_walk_copies.rst
+   15   32ec521             global route  -141.6    -2.1      +10.0      0          --   three slew repairs    15_walk_copies.rst
+   15   32ec521             detail route  --        --        --         --         0    as global route       15_walk_copies.rst
+   15   32ec521             ECO, finish   -164.8    -2.39     +0.3       --         --   1,126 cells to SLVT   15_walk_copies.rst
+   15   32ec521             sign-off      -164.8    -2.39     +0.3       --         0    routed, fill          15_walk_copies.rst
    ===  ==================  ============  ========  ========  =========  =========  ===  ====================  =======================
 
-Global-route rows of runs 9 to 12 give the flow mode, and those of runs 13 and 14 the func mode, as sign-off times it. Cell area of run 1 includes the 7,203 um2 of macros. The placed cell count
+Global-route rows of runs 9 to 12 give the flow mode, and those of runs 13 to 15 the func mode, as sign-off times it. Cell area of run 1 includes the 7,203 um2 of macros. The placed cell count
 includes taps and the buffers of repair. Overflow is the final overflow of
 global placement, or the overflowed edges of the trial global route.

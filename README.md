@@ -7,7 +7,7 @@ port on its own 100 MHz clock loads the translation prefixes and the IPv4 pool t
 is built for ASAP7 at 1.1 GHz (909 ps) with 14 SRAM macros, to be signed off at a long-life grade (SS, 0.63 V, 100 C,
 5% OCV and a 6% aging derate).
 
-![Routed slice, run 14: parser blue, descriptors green, ingress purple, builder orange, matcher olive, APB registers brown, egress pink, trie teal, SRAM macros dark grey (trie root at the west edge, levels 1 to 5 along the north edge, header window and payload FIFO pairs along the south edge), buffers and fill light grey](runs/14_route.png)
+![Routed slice, run 15: parser blue, descriptors green, ingress purple, builder orange, matcher olive, APB registers brown, egress pink, trie teal, SRAM macros dark grey (trie root at the west edge, levels 1 to 5 along the north edge, header window and payload FIFO pairs along the south edge), buffers and fill light grey](runs/15_route.png)
 
 ## Status
 
@@ -45,58 +45,61 @@ header starts and then selected, instead of after the six-way header select (-38
 an IPv6 packet, so the two forms are equal. Bench, mutants and coverage pass on the change (`make function`,
 latency at most 18, 3.00 cycles per packet).
 
-Run 14 (`runs/14_late_coarse.rst`) took the current RTL (`73d04fa`) and flow (`765c043`) through every stage to GDS
-and a full `make signoff` (SIGNOFF FAIL, figures in `runs/signoff.csv`). Hold, IR drop, routing, LVS, power, the RTL
-comparison (now that the select copies have a reset), mutants, coverage and every function check pass. Still open:
-setup misses by 92.5 ps at SS on 24 endpoints (a walker's upper-layer unit select, header window read data into the
-crossbar, the contexts' reuse compare, three request gate clones), 31 clock pins and 340 data pins break the slew
-limits, and DRC finds one V1.S.2 marker in the windows that the deck ran on. Run 13's setup was better (-45.3 ps);
-run 14's placement put the walkers and the two west window pairs further from their readers. Runs 9 to 13 are
-recorded in `runs/` as well. Every open item is listed in `signoff/pending`.
+Run 15 (`runs/15_walk_copies.rst`) took the RTL of the seventh change (`32ec521`) and the flow of `dfe53fe` through
+every stage to GDS and a full `make signoff` (SIGNOFF FAIL, figures in `runs/signoff.csv`). Hold, IR drop, routing,
+DRC in the windows that the deck ran on, LVS, power, the RTL comparison, mutants, coverage and every function check
+pass. Still open: setup misses by 164.8 ps at SS on 51 endpoints, nearly all of it in the header window read paths
+into the crossbar's coarse stage, whose macros were clocked about 60 ps later than the coarse stage in this run;
+247 data pins and 7 clock pins break the slew limits at SS and TT; and one port register is 55.2 ps from the mean
+clock arrival against 45.45 ps. Placement was better than run 14's (-58.7 against -119.2 ps) and the walk position
+copies removed run 14's worst path. Runs 9 to 14 are recorded in `runs/` as well. Every open item is listed in
+`signoff/pending`.
 
 ## Targets and measured results
 
 The table gives each target of the specification with its measured figure and the run that made it. Runs are
-recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 14's routed layout.
+recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 15's routed layout.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Clock | 909 ps at SS with aging | WNS -92.5 ps, TNS -0.71 ns, 24 of 39,797 endpoints (func, SS, extracted); TT and FF meet (run 13: -45.3 ps) | run 14, `signoff run`, `73d04fa`, `765c043` | open |
-| Placed timing before routing | within 5% of the period (-45 ps) | -119.2 ps (func; run 13 -81.0 ps) | run 14 placement, `73d04fa` | open |
-| Hold | no violation at any corner | +33.6 ps at SS, +18.0 ps at TT, +5.0 ps at FF | run 14, `signoff run`, `765c043` | met |
+| Clock | 909 ps at SS with aging | WNS -164.8 ps, TNS -2.39 ns, 51 of 39,907 endpoints (func, SS, extracted); TT and FF meet (run 14: -92.5 ps) | run 15, `signoff run`, `32ec521`, `dfe53fe` | open |
+| Placed timing before routing | within 5% of the period (-45 ps) | -58.7 ps (func; run 14 -119.2 ps) | run 15 placement, `32ec521` | open |
+| Hold | no violation at any corner | +33.1 ps at SS, +15.9 ps at TT, +0.3 ps at FF | run 15, `signoff run`, `dfe53fe` | met |
 | Throughput, minimum-size packets | at most 3.0 cycles per packet | 3.00 | bench workload, 37b2370 | met |
 | Header latency | at most 20 cycles | at most 18 | bench, 37b2370 | met |
 | ICMP error stream | half rate (stated) | 7.04 cycles per packet | bench icmp, 37b2370 | as stated |
-| Size | about 50,000 placed cells | 92,118 synthesized, 117,267 placed (header bytes held in flip-flops) | run 14, `73d04fa` | open |
-| Sign-off size ceiling | at most 100,050 synthesized cells | 86,049 (buffers and ties aside) | run 14, `signoff run` | met |
-| Starting utilization | 52% | 50.37% on the fixed outline | runs 10 and 11 floorplan, `cef1bf1` | met |
+| Size | about 50,000 placed cells | 93,693 synthesized, 120,227 placed (header bytes held in flip-flops) | run 15, `32ec521` | open |
+| Sign-off size ceiling | at most 100,050 synthesized cells | 93,679 by sign-off's count | run 15, `signoff run` | met |
+| Starting utilization | 52% | 51.21% on the fixed outline (runs 10 and 11: 50.37%) | run 15 floorplan, `scripts/check_layout.py` | met |
 | Outline | aspect 1.5 to 1.8, long side east-west | die 253.58 x 169.02 um (aspect 1.50), core 247.54 x 166.86 um | run 9 floorplan | met; proposed for the limits |
-| SLVT share | at most 32% of cells | 11.02% | run 14 final layout, `scripts/check_layout.py` | met |
-| Clock insertion delay | at most 350 ps (target 280) | 301.0 ps worst, at the coarse stage behind its late buffers (extracted, SS, registers and SRAMs) | run 14, `scripts/check_clock_tree.py` | met; target missed |
-| Clock slew | 45 ps | 193 of 22,308 clock pins over 45 ps at SS, worst 108.8 ps (own check); 31 pins over at TT, worst 85.1 ps (`signoff run`) | run 14 | open |
-| Data slew | 70 ps | 340 pins over at SS, worst 185.1 ps; 162 at TT, 141 at FF (run 13: 931, 476, 371) | run 14, `signoff run` | open |
-| Clock trunk on M5 to M7 | at least 98% of trunk length | 88.49% of 10,217.7 um (run 13: 88.17%) | run 14, `scripts/check_clock_tree.py` | open |
-| Global route | no overflow | 0 overflowed edges in every route | run 14, `765c043` | met |
-| Detailed route | no violation | 0 violations after 8 rounds | run 14 | met |
-| DRC and LVS | clean | DRC: one V1.S.2 marker at (195.91, 44.45) um in the 94 of the 468 windows that the deck ran on, beyond the 47,557 in rules that stock blocks break (run 13 had none there); LVS passes | run 14, `signoff run` | open |
-| Static IR drop | at most 3% per rail at SS | 2.36% VDD, 2.95% VSS, at the third header window | run 14, `signoff run` | met |
-| Power | specified macro power, no double count | 72.2 mW at the sign-off corner, check passes | run 14, `signoff run` | met |
-| Scan shift through every chain | pattern returned on all 8 chains | 8 of 8 chains, 0 mismatches (final netlist) | run 14 | met |
-| Four-state reset simulation | no control output unknown after reset | none unknown (final netlist) | run 14 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 18 of 20 | run 14, `signoff run` | met; 5 survivors in the current draw that no test of the ports can catch (below) |
-| Coverage | 90% of lines and branches | passes (in CI) | run 14, `signoff run` | met |
-| Port budgets, derates, slew limits, uncertainty | limits file | sdc, constrained and exceptions pass | run 14, `signoff run` | met |
-| Derates in the timing reports | shown at SS and FF | 1.113 / 0.95 cells, 1.05 / 0.95 nets, 1.166 / 0.90 macros at both corners | run 14, `scripts/report_derate.tcl` | met |
+| SLVT share | at most 32% of cells | 12.51% | run 15 final layout, `scripts/check_layout.py` | met |
+| Clock insertion delay | at most 350 ps (target 280) | 333.7 ps worst, at first ingress buffer registers; mean 259.2 ps over every `clk` sink (extracted, SS, registers and SRAMs) | run 15, `scripts/check_clock_tree.py` | met; target missed |
+| Clock slew | 45 ps | 254 of 22,477 clock pins over 45 ps at SS, worst 189.0 ps (own check); 7 pins over at TT, worst 95.5 ps (`signoff run`) | run 15 | open |
+| Data slew | 70 ps | 247 pins over at SS, worst 206.8 ps; 126 at TT, 113 at FF (run 14: 340, 162, 141) | run 15, `signoff run` | open |
+| Clock trunk on M5 to M7 | at least 98% of trunk length | 88.26% of 10,756.5 um (run 14: 88.49%) | run 15, `scripts/check_clock_tree.py` | open |
+| Global route | no overflow | 0 overflowed edges in every route | run 15, `ea3df76` | met |
+| Detailed route | no violation | 0 violations after 8 rounds | run 15 | met |
+| DRC and LVS | clean | DRC: no marker in the 94 of the 468 windows that the deck ran on, beyond the 47,579 in rules that stock blocks break (run 14 had one V1.S.2 marker); LVS passes | run 15, `signoff run` | met in the windows run |
+| Static IR drop | at most 3% per rail at SS | 2.36% VDD, 2.98% VSS (VSS worst at a clock buffer beside the third header window) | run 15, `signoff run` | met |
+| Power | specified macro power, no double count | 73.6 mW at the sign-off corner, check passes | run 15, `signoff run` | met |
+| Scan shift through every chain | pattern returned on all 8 chains | 8 of 8 chains, 0 mismatches (final netlist) | run 15 | met |
+| Four-state reset simulation | no control output unknown after reset | none unknown (final netlist) | run 15 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 18 of 20 | run 15, `signoff run` | met; 5 survivors in the current draw that no test of the ports can catch (below) |
+| Coverage | 90% of lines and branches | passes (in CI) | run 15, `signoff run` | met |
+| Port budgets, derates, slew limits, uncertainty | limits file | sdc, constrained and exceptions pass | run 15, `signoff run` | met |
+| Derates in the timing reports | shown at SS and FF | 1.113 / 0.95 cells, 1.05 / 0.95 nets, 1.166 / 0.90 macros at both corners | run 15, `scripts/report_derate.tcl` | met |
 
 ### Mutant survivors
 
-Five mutants of the default draw survive, and none of them can be caught by a test of the ports. Sign-off's own
-proof runs under a CPU limit of 20 s on the whole slice and ends undecided on 10, 19, 100 and 104. For 17 its log reports
-a combinational miter that is satisfiable. None is replaced.
+Five mutants of the default draw survive, and none of them can be caught by a test of the ports. The draw on run 15's
+RTL numbers them 10, 17, 19, 99 and 103; on run 14's RTL the last two were 100 and 104, with the same changes (the
+walker's line moved from 265 to 320 with the seventh change). Sign-off's own proof runs under a CPU limit of 20 s on
+the whole slice, and on run 14 it ended undecided on 10, 19, 100 and 104; for 17 its log reported a combinational
+miter that is satisfiable. Its outcome on run 15 was not read. None is replaced.
 
 The arguments below were checked against the twelve bench runs with copies of the bench that are not kept in the
 repository. A trace copy on sign-off's mutated netlist compared every output port in every cycle, with and without
-each of mutants 10, 17, 19 and 104. A probe copy on the RTL counted the spacings that the arguments rely on. The
+each of mutants 10, 17, 19 and 104 (now 103). A probe copy on the RTL counted the spacings that the arguments rely on. The
 shortest spacing of request gate enables was 3 cycles, the shortest spacing of two walks on one walker 6 cycles, and
 the longest time from a walk's start to the end of its inner walk 5 cycles.
 
@@ -105,8 +108,8 @@ the longest time from a walk's start to the end of its inner walk 5 cycles.
 | 10 | `pool_trie.sv` line 141, level 2 read enable stuck at 1 | Equivalent. The extra reads come in cycles with neither a lookup at level 2 nor a granted access. Level 2 read data is used only in the next cycle, by stage 3 of the lookup that read level 2 or by the access that was granted, so no extra read reaches a result or TRIE_RDATA. The comparison showed no difference at any port. |
 | 17 | `clock_gate.sv` line 12, clock pin of the parser's request gate (`u_parser.u_request_gate`) inverted | Equivalent. The match request, the stage 0 view and the inner pass fields behind the gate then load on the falling edge within the cycle in which the enable is high, half a cycle early, with the same data, because that data comes only from registers. The enable (`launch_next` or `recirculate_next`) is never high twice within three cycles. A launch needs a capture age of three cycles after a first beat and ends the capture. An inner pass starts only with no launch or inner pass in its own cycle or the two before, and with no header in capture, so no launch follows within two cycles. Every reader takes these registers in the cycle after they load (stage 0, the matcher) or one cycle later (the early context load), so the earlier load never reaches one. The comparison showed no difference at any port, `m_axis_tdata` included. |
 | 19 | `sram_1r1w_128x64.sv` line 23, read enable of the second payload FIFO macro stuck at 1 | The extra reads replace the held read data only for beats that use no FIFO beat. These are header beats before the first copied beat, whose next beat takes its low half from the window, and beats past the input's end, which end the packet. So they reach `m_axis_tdata` only in bytes whose `tkeep` bit is low and while `m_axis_tvalid` is low, which "xlat_slice Interface and Function", section 2.1, leaves undefined. The comparison found raw `m_axis_tdata` differences only on `tlast` beats and in idle cycles, and none in a defined byte. |
-| 100 | `apb_regs.sv` line 263, carry into the top byte of COUNT_DROP7 stuck at 0 | Needs 2^24 packets with code 7, about 84 million cycles at five beats each. The counters have no preload, and the bench simulates 70,000 to 110,000 cycles a second against its 40 s budget. The errors run takes every counter from code 2 to 14 past 255, which tests the carry into the second byte. |
-| 104 | `header_walker.sv` line 265, walker 1's start ignored by `inner_extension_bytes` | Equivalent. It differs only when walker 1 starts a walk in the cycle in which it ends an inner walk. A walker takes the launches whose header window slot has bit 0 equal to its number, and slots are taken in packet order, so its walks start at least two launches, or six cycles, apart. An inner walk ends at most five cycles after its start. The inner header must begin by unit 11, so the outer and inner walks cover at most five extension headers between them, at two steps a cycle, with one cycle at the end of the outer walk. |
+| 99 | `apb_regs.sv` line 263, carry into the top byte of COUNT_DROP7 stuck at 0 | Needs 2^24 packets with code 7, about 84 million cycles at five beats each. The counters have no preload, and the bench simulates 70,000 to 110,000 cycles a second against its 40 s budget. The errors run takes every counter from code 2 to 14 past 255, which tests the carry into the second byte. |
+| 103 | `header_walker.sv` line 320, walker 1's start ignored by `inner_extension_bytes` | Equivalent. It differs only when walker 1 starts a walk in the cycle in which it ends an inner walk. A walker takes the launches whose header window slot has bit 0 equal to its number, and slots are taken in packet order, so its walks start at least two launches, or six cycles, apart. An inner walk ends at most five cycles after its start. The inner header must begin by unit 11, so the outer and inner walks cover at most five extension headers between them, at two steps a cycle, with one cycle at the end of the outer walk. |
 
 ### Known weaknesses
 
@@ -114,7 +117,7 @@ These were found by reasoning or by probes outside the bench, and no test or ass
 
 | Weakness | Where | Effect |
 |---|---|---|
-| A new walk takes priority over the end of an inner walk | `header_walker.sv` | The earlier packet's inner results would be lost if both fell in one cycle. Launch spacing keeps them at least a cycle apart today (mutant 104). |
+| A new walk takes priority over the end of an inner walk | `header_walker.sv` | The earlier packet's inner results would be lost if both fell in one cycle. Launch spacing keeps them at least a cycle apart today (mutant 103). |
 | Request gate enable spacing | `pkt_parser.sv` | The early context load reads the stage 0 view a cycle after it loads, and the next request gate enable can come a cycle after that. A change in launch timing could break this with no port test noticing (mutant 17). |
 | Counter carries at 2^16 and 2^24 | `apb_regs.sv` | Never reached by a bench run. COUNT_DROP1 never passes 1 and COUNT_DROP15 never counts. |
 | ICMP context load | `pkt_parser.sv` | Relies on the capture data staying valid for one cycle after the load, with no assertion. |
@@ -144,7 +147,7 @@ Stage targets, each restarting from the saved database of the stage before and r
 changes: `grade`, `synth`, `floorplan`, `global-place`, `place`, `ports` (port buffers), `tree` (clock gate clones,
 clock trees, SRAM clock hookup), `stitch` (scan chains by clock leaf), `cts` (repair after the tree),
 `global-route` (slew, load and setup repair on global-route parasitics, a second route, hold repair), `route`, `eco` (setup by Vt swap on extracted parasitics), `finish` (fill, final views, extraction), `gds`. `repair` (hold, slew and load on the routed database, with a reroute of the changed nets) stands outside the chain, since its detailed route ran out of memory on run 12. `make signoff` builds everything and runs
-`signoff run` and every check below. It runs outside CI. On run 14, at 8 threads, synthesis took 2 minutes, placement 17, repair after the tree 8, global routing with its repairs 35, detailed routing 82 with a peak of 39.4 GB, and the sign-off run 44 (37 on run 13). On run 9 placement took 25 minutes, repair after the tree
+`signoff run` and every check below. It runs outside CI. On run 15, at 8 threads, synthesis took 2 minutes, placement 12, repair after the tree 5, global routing with its three repairs 46, detailed routing 74 with a peak of 40.4 GB, the ECO stage 5, finishing 4, and the sign-off run 40 (44 on run 14). On run 9 placement took 25 minutes, repair after the tree
 16, detailed routing 101 minutes on 14 threads with a peak of 41.8 GB, and the sign-off run 55 minutes.
 
 The project's own checks:
@@ -162,7 +165,7 @@ The project's own checks:
 
 `make handoff` builds the hand-off views from the final database into `build/handoff/`, and `make signoff` runs it
 as one of the project's checks. `scripts/check_views.py` then compares the views with each other (ports and
-directions in LEF, Liberty and netlist, pins on their specified edges and layers). The views of run 14 are built from
+directions in LEF, Liberty and netlist, pins on their specified edges and layers). The views of run 15 are built from
 its final database, which is not signed off.
 
 | View | Files |
