@@ -824,7 +824,6 @@ module pkt_parser
   // Stage 7: walk results, ICMP mapping, fragment fields, lengths
   // -------------------------------------------------------------------------
 
-  logic         walk_buffer;
   context_t     stage7_context;
   logic [63:0]  icmp_in;
   logic         icmp_mapped;
@@ -841,15 +840,44 @@ module pkt_parser
 
   assign stage7_context = contexts[stage[7].error_context];
 
-  // A copy of the stage 7 buffer bit, kept by keep_reg, drives the walker
-  // result selects, to halve the load on the stage register. It loads with
-  // stage 7, so it always equals stage[7].slot[0].
-  keep_reg #(.WIDTH(1)) u_walk_buffer (
+  // The walker result selects are driven by copies of the stage 7 buffer
+  // bit, one per 16-bit slice of the upper-layer header, one for the
+  // fragment header and one for the narrow fields, since a single copy
+  // drove them all through a buffer tree into stage 8. Each copy is a
+  // keep_reg that loads with stage 7, so it always equals stage[7].slot[0].
+  localparam int UPPER_SLICES = 4;
+
+  logic upper_walk_buffer [UPPER_SLICES];
+  logic fragment_walk_buffer;
+  logic field_walk_buffer;
+
+  for (genvar s = 0; s < UPPER_SLICES; s++) begin : g_upper_slice
+    keep_reg #(.WIDTH(1)) u_walk_copy (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .en    (stage_valid[6]),
+      .d     (stage[6].slot[0]),
+      .q     (upper_walk_buffer[s])
+    );
+
+    assign icmp_in[16*s +: 16] = stage[7].v6 ? walk_upper_header[upper_walk_buffer[s]][16*s +: 16]
+                                             : stage[7].upper_header[16*s +: 16];
+  end
+
+  keep_reg #(.WIDTH(1)) u_fragment_walk_copy (
     .clk   (clk),
     .rst_n (rst_n),
     .en    (stage_valid[6]),
     .d     (stage[6].slot[0]),
-    .q     (walk_buffer)
+    .q     (fragment_walk_buffer)
+  );
+
+  keep_reg #(.WIDTH(1)) u_field_walk_copy (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .en    (stage_valid[6]),
+    .d     (stage[6].slot[0]),
+    .q     (field_walk_buffer)
   );
 
   always_comb begin
@@ -857,12 +885,10 @@ module pkt_parser
       v6_fragment_present = stage7_context.inner_fragment;
       v6_fragment_source  = stage7_context.inner_fragment_header;
     end else begin
-      v6_fragment_present = outer_fragment[walk_buffer];
-      v6_fragment_source  = outer_fragment_header[walk_buffer];
+      v6_fragment_present = outer_fragment[field_walk_buffer];
+      v6_fragment_source  = outer_fragment_header[fragment_walk_buffer];
     end
   end
-
-  assign icmp_in = stage[7].v6 ? walk_upper_header[walk_buffer] : stage[7].upper_header;
 
   icmp_xlat u_icmp (
     .to_v6      (stage[7].v4),
@@ -906,10 +932,10 @@ module pkt_parser
   logic        outer_first;
   logic [7:0]  outer_protocol_now;
 
-  assign outer_extension    = outer_extension_bytes[walk_buffer];
-  assign inner_extension    = stage[7].inner ? stage7_context.inner_extension_bytes : inner_extension_bytes[walk_buffer];
-  assign outer_protocol_now = stage[7].v6 ? outer_upper_protocol[walk_buffer] : stage[7].protocol;
-  assign outer_first        = stage[7].v6 ? (~outer_fragment[walk_buffer] | (v6_offset == 13'd0)) : (stage[7].offset == 13'd0);
+  assign outer_extension    = outer_extension_bytes[field_walk_buffer];
+  assign inner_extension    = stage[7].inner ? stage7_context.inner_extension_bytes : inner_extension_bytes[field_walk_buffer];
+  assign outer_protocol_now = stage[7].v6 ? outer_upper_protocol[field_walk_buffer] : stage[7].protocol;
+  assign outer_first        = stage[7].v6 ? (~outer_fragment[field_walk_buffer] | (v6_offset == 13'd0)) : (stage[7].offset == 13'd0);
   assign outer_icmp         = stage[7].v6 ? (outer_protocol_now == 8'd58) : (outer_protocol_now == 8'd1);
 
   always_comb begin
@@ -947,16 +973,16 @@ module pkt_parser
 
       if (stage[7].v6) begin
         stage_next[8].extension_bytes         = outer_extension;
-        stage_next[8].fragment                = outer_fragment[walk_buffer];
+        stage_next[8].fragment                = outer_fragment[field_walk_buffer];
         stage_next[8].fragment_identification = v6_identification;
         stage_next[8].fragment_flags_offset   = v6_flags_offset;
-        stage_next[8].fail[CODE_EXT_CHAIN]    = outer_chain_fail[walk_buffer];
-        stage_next[8].fail[CODE_LENGTH]       = stage[7].fail[CODE_LENGTH] | outer_truncated[walk_buffer];
+        stage_next[8].fail[CODE_EXT_CHAIN]    = outer_chain_fail[field_walk_buffer];
+        stage_next[8].fail[CODE_LENGTH]       = stage[7].fail[CODE_LENGTH] | outer_truncated[field_walk_buffer];
         if (stage[7].has_context) begin
-          stage_next[8].fail[CODE_EXT_CHAIN] = outer_chain_fail[walk_buffer] | inner_chain_fail[walk_buffer];
-          stage_next[8].fail[CODE_LENGTH]    = stage[7].fail[CODE_LENGTH] | outer_truncated[walk_buffer] | inner_truncated[walk_buffer];
+          stage_next[8].fail[CODE_EXT_CHAIN] = outer_chain_fail[field_walk_buffer] | inner_chain_fail[field_walk_buffer];
+          stage_next[8].fail[CODE_LENGTH]    = stage[7].fail[CODE_LENGTH] | outer_truncated[field_walk_buffer] | inner_truncated[field_walk_buffer];
         end
-        if (outer_icmp && outer_fragment[walk_buffer] && (v6_more || v6_offset != 13'd0)) begin
+        if (outer_icmp && outer_fragment[field_walk_buffer] && (v6_more || v6_offset != 13'd0)) begin
           stage_next[8].fail[CODE_ICMP_FRAGMENT] = 1'b1;
         end
       end else begin
@@ -972,7 +998,7 @@ module pkt_parser
         if (!icmp_mapped) begin
           stage_next[8].fail[CODE_ICMP_TYPE] = 1'b1;
         end
-        if (stage[7].v6 && !stage[7].has_context && outer_icmp_error[walk_buffer]) begin
+        if (stage[7].v6 && !stage[7].has_context && outer_icmp_error[field_walk_buffer]) begin
           stage_next[8].fail[CODE_ICMP_TYPE] = 1'b1;
         end
         if (stage[7].has_context) begin
@@ -984,7 +1010,7 @@ module pkt_parser
           end
         end
       end
-      if (stage[7].v6 && outer_icmp && outer_first && upper_missing[walk_buffer]) begin
+      if (stage[7].v6 && outer_icmp && outer_first && upper_missing[field_walk_buffer]) begin
         stage_next[8].fail[CODE_LENGTH] = 1'b1;
       end
 
