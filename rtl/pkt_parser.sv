@@ -844,7 +844,8 @@ module pkt_parser
   // bit, one per 16-bit slice of the upper-layer header, one for the
   // fragment header and one for the narrow fields, since a single copy
   // drove them all through a buffer tree into stage 8. Each copy is a
-  // keep_reg that loads with stage 7, so it always equals stage[7].slot[0].
+  // keep_reg that loads with stage 7, so it equals stage[7].slot[0] from the
+  // first load on, and all copies clear on the core reset so that they agree.
   localparam int UPPER_SLICES = 4;
 
   logic upper_walk_buffer [UPPER_SLICES];
@@ -852,7 +853,7 @@ module pkt_parser
   logic field_walk_buffer;
 
   for (genvar s = 0; s < UPPER_SLICES; s++) begin : g_upper_slice
-    keep_reg #(.WIDTH(1)) u_walk_copy (
+    keep_reg #(.WIDTH(1), .RESET(1'b1)) u_walk_copy (
       .clk   (clk),
       .rst_n (rst_n),
       .en    (stage_valid[6]),
@@ -864,7 +865,7 @@ module pkt_parser
                                              : stage[7].upper_header[16*s +: 16];
   end
 
-  keep_reg #(.WIDTH(1)) u_fragment_walk_copy (
+  keep_reg #(.WIDTH(1), .RESET(1'b1)) u_fragment_walk_copy (
     .clk   (clk),
     .rst_n (rst_n),
     .en    (stage_valid[6]),
@@ -872,7 +873,7 @@ module pkt_parser
     .q     (fragment_walk_buffer)
   );
 
-  keep_reg #(.WIDTH(1)) u_field_walk_copy (
+  keep_reg #(.WIDTH(1), .RESET(1'b1)) u_field_walk_copy (
     .clk   (clk),
     .rst_n (rst_n),
     .en    (stage_valid[6]),
