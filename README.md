@@ -45,6 +45,14 @@ header starts and then selected, instead of after the six-way header select (-38
 an IPv6 packet, so the two forms are equal. Bench, mutants and coverage pass on the change (`make function`,
 latency at most 18, 3.00 cycles per packet).
 
+The eighth change since freeze (`fd84403`, `371c669`) has its reason in run 15's placement and ECO timing reports:
+the worst placed path (-58.7 ps, 41 parser endpoints) and the stage 7 paths after routing (-60.9 ps) start at the
+single copy of the stage 7 walk buffer bit, whose select net runs through about ten buffers (about 400 ps) to the
+walker result muxes. Six copies now share those selects, one per 16-bit slice of the upper-layer header, one for the
+fragment header and one for the narrow fields, and every copy clears on the core reset as the other select copies do.
+Bench, mutants and coverage pass on the change (`make function`, latency at most 18, 3.00 cycles per packet), and
+synthesis keeps each copy (93,693 to 94,050 cells). It has not yet been through the flow: run 15 used `32ec521`.
+
 Run 15 (`runs/15_walk_copies.rst`) took the RTL of the seventh change (`32ec521`) and the flow of `dfe53fe` through
 every stage to GDS and a full `make signoff` (SIGNOFF FAIL, figures in `runs/signoff.csv`). Hold, IR drop, routing,
 DRC in the windows that the deck ran on, LVS, power, the RTL comparison, mutants, coverage and every function check
