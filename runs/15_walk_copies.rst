@@ -202,8 +202,13 @@ to the registers of the first ingress buffer (333.7 ps); the mean over
 every ``clk`` sink is 259.2 ps. The worst clock pin slews at SS are at the
 input of ``clkbuf_macro_3`` (189.0 ps, the buffer behind the port skew
 above) and at the inputs of four leaf buffers, ``clkbuf_leaf_237_clk`` to
-``clkbuf_leaf_240_clk`` (173.9 to 187.6 ps). Their upper net was not
-traced in this run. The trunk has 418 nets (390 in run 14), with 1,262.5 um
+``clkbuf_leaf_240_clk`` (173.9 to 187.6 ps). All five hang from one
+net, ``clknet_5_5_0_clk``, the gate tree's level 5 net in the channels
+between the south macros: its driver at (105.9, 19.7) um feeds six leaf
+buffers and ``clkbuf_macro_3`` within a box of about 30 by 29 um, over
+163.4 um of routed wire. One net of the tree thus gives the worst clock
+slews and the port skew; splitting it, or keeping its loads out of the
+macro channels, is the next fix. The trunk has 418 nets (390 in run 14), with 1,262.5 um
 of its 10,756.5 um on M2 to M4.
 
 The hand-off views were built from the final database and passed their
@@ -237,9 +242,8 @@ Not done
 
 The eighth change since freeze (copies of the stage 7 walk buffer bit) was
 made after this run and has not been through the flow. The clock paths of
-the window macros, the upper net of ``clkbuf_leaf_237_clk`` to
-``clkbuf_leaf_240_clk`` and the input net of ``clkbuf_macro_3`` were read
-on the final database only as far as given above; no fix was tried. The
+the window macros and the net ``clknet_5_5_0_clk`` were read on the final
+database only as far as given above; no fix was tried. The
 integration notes still give run 14's figures, since run 15's views were
 not compared with them. The DRC deck ran on 94 of the 468 windows, and the
 other 374 were not run. Hold at FF meets by 0.3 ps, with no margin.
