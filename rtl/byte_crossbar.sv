@@ -59,14 +59,35 @@ module byte_crossbar (
 
   assign joined = {high, low};
 
-  for (genvar i = 0; i < 35; i++) begin : g_coarse
+  // Each output byte is an AND-OR of its eight candidate bytes under a
+  // one-hot decode of its group's select, not a priority chain. The
+  // candidates of one output byte lie in up to five macros along the south
+  // edge; as a chain of if statements, synthesis strung the mux through
+  // every candidate in turn, so the read data of a window macro
+  // crossed the die through seven gates and seventeen wire buffers before
+  // the coarse stage (run 15, worst setup path, -164.8 ps at SS). An AND-OR
+  // lets the OR tree be placed by the register.
+  logic [7:0] coarse_hot [COARSE_GROUPS];
+
+  for (genvar g = 0; g < COARSE_GROUPS; g++) begin : g_coarse_hot
     always_comb begin
-      coarse[8*i +: 8] = 8'd0;
       for (int s = 0; s < 8; s++) begin
-        if (coarse_select[i / 4] == 3'(s) && (4 * s + i) < 64) begin
-          coarse[8*i +: 8] = joined[8*(4*s+i) +: 8];
+        coarse_hot[g][s] = (coarse_select[g] == 3'(s));
+      end
+    end
+  end
+
+  // The OR of each output bit is one reduction over its candidates, which
+  // synthesis builds as a balanced tree.
+  for (genvar i = 0; i < 35; i++) begin : g_coarse
+    for (genvar k = 0; k < 8; k++) begin : g_bit
+      logic [7:0] candidate;
+      always_comb begin
+        for (int s = 0; s < 8; s++) begin
+          candidate[s] = ((4 * s + i) < 64) ? coarse_hot[i / 4][s] & joined[8*((4*s+i) % 64) + k] : 1'b0;
         end
       end
+      assign coarse[8*i + k] = |candidate;
     end
   end
 
