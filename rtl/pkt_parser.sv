@@ -1577,10 +1577,27 @@ module pkt_parser
   // selected, so that the 128-bit compare does not wait for the six-way
   // header select. For an IPv6 packet early_select is one-hot (early_unit
   // always is), so this equals comparing the selected header's addresses.
+  //
+  // Each compare reads the buffer through a buffer select copy of its own.
+  // On run 15 the compare took its window bits from the header select's
+  // copies, whose mux outputs also feed all four contexts' raw header, so
+  // the mux stood between the two and its outputs crossed the parser
+  // through six wire buffers into the compare (-105.7 ps at SS, from
+  // g_window_unit[4]'s copy into the contexts' reuse bit).
   logic [5:0] early_match;
 
   for (genvar u = 0; u < 6; u++) begin : g_reuse_match
-    assign early_match[u] = (early_window[64*u + 64 +: 128] == start_view[319:192]);
+    logic reuse_buffer;
+
+    keep_reg #(.WIDTH(1), .ENABLE(1'b0), .RESET(1'b1)) u_reuse_copy (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .en    (1'b1),
+      .d     (launch_buffer),
+      .q     (reuse_buffer)
+    );
+
+    assign early_match[u] = (buffer_data[reuse_buffer][384 + 64*u + 64 +: 128] == start_view[319:192]);
   end
 
   assign early_reuse = early_v6 ? |(early_select & early_match) : (start_view[351:320] == start_view[159:128]);
