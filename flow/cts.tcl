@@ -79,13 +79,25 @@ clock_tree_synthesis \
 # the macro on M5 and M6, with 148 ps of slew at SS at the clone. The sinks
 # of such a net on the side away from its buffer get a buffer of the same
 # cell at their centre, fed from the first buffer's input.
+#
+# The same holds one level up. On run 15 the buffer clkbuf_5_5_0_clk stood
+# at (105.9, 19.7) um, west of the payload FIFO macro g_fifo[1], and drove
+# one leaf buffer beside it and six on the macro's east side (x 121 to
+# 136 um); its net took 163.4 um of wire, and the leaves behind it had the
+# worst clock slews and the worst port skew of the run (55.2 ps at
+# u_builder.previous_high[73]). The leaf nets are split first, and then
+# the nets of tree buffers, whose sinks then include the buffers added for
+# the leaves. A net driven from a clock port is left as built.
 set gate_macro_boxes [macro_boxes]
 set dbu_cts [$block getDbUnitsPerMicron]
 set macro_splits 0
+foreach level {leaf upper} {
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
   set output [[$inst findITerm Y] getNet]
   if {$output eq "NULL"} continue
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL" || [llength [$input getBTerms]] > 0} continue
   set sinks {}
   set xs {}
   set ys {}
@@ -100,9 +112,9 @@ foreach inst [$block getInsts] {
     lappend xs $x
     lappend ys $y
   }
-  # Only the last level of each tree: its sinks are registers, gates and
-  # balancing loads, not tree buffers.
-  if {$upper || [llength $sinks] < 2} continue
+  # The last level of each tree has registers, gates and balancing loads
+  # as sinks, not tree buffers.
+  if {($level eq "leaf") == $upper || [llength $sinks] < 2} continue
   set split [macro_split $sinks $xs $ys]
   if {[llength $split] == 0} continue
   lassign $split axis coordinate
@@ -130,9 +142,10 @@ foreach inst [$block getInsts] {
   }
   $buffer setLocation [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %-24s %d of %d sinks across a macro moved to %s" \
-    [$inst getName] [llength $far] [llength $sinks] [$buffer getName]]
+  puts [format "cts: %-24s %d of %d sinks across a macro moved to %s (%s level)" \
+    [$inst getName] [llength $far] [llength $sinks] [$buffer getName] $level]
   incr macro_splits
+}
 }
 puts "cts: $macro_splits tree nets split at a macro"
 
