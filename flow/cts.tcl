@@ -150,6 +150,73 @@ foreach inst [$block getInsts] {
 puts "cts: $macro_splits tree nets split at a macro"
 
 # ---------------------------------------------------------------------------
+# Tree nets with many buffer loads
+# ---------------------------------------------------------------------------
+# On run 15 the nets of the tree's last branching level drove up to 17 leaf
+# buffers over up to 116 um (clknet_5_7_0_clk_regs: 224.5 um routed,
+# 84.0 fF, 72.7 ps of slew at its driver at SS); 64 of the 247 pins over
+# the 70 ps slew limit at SS were inputs of tree buffers on such nets.
+# Placement parasitics read them under 37 ps. A tree net with more than
+# eight buffer loads is cut in two along its longer side, and the half
+# away from its driver gets a buffer of the same cell at its centre, fed
+# from the driver's input.
+set fanout_limit 8
+set fanout_splits 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL" || [llength [$input getBTerms]] > 0} continue
+  set sinks {}
+  set leaf 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst || [$iterm getIoType] ne "INPUT"} continue
+    if {![string match clkbuf_* [[$iterm getInst] getName]]} {
+      set leaf 1
+      break
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $x $y $iterm]
+  }
+  if {$leaf || [llength $sinks] <= $fanout_limit} continue
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set low  [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  # The half whose centre lies further from the driver moves
+  set driver_at [lindex [$inst getLocation] $index]
+  set low_centre  [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $low  {lindex $sink $index}]]] / [llength $low]}]
+  set high_centre [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $high {lindex $sink $index}]]] / [llength $high]}]
+  set far [expr {abs($low_centre - $driver_at) > abs($high_centre - $driver_at) ? $low : $high}]
+  set buffer [odb::dbInst_create $block [$inst getMaster] "clkbuf_fanout_$fanout_splits"]
+  set net [odb::dbNet_create $block "clknet_fanout_$fanout_splits"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  set far_x 0
+  set far_y 0
+  foreach sink $far {
+    lassign $sink x y iterm
+    $iterm disconnect
+    $iterm connect $net
+    incr far_x $x
+    incr far_y $y
+  }
+  $buffer setLocation [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %-24s %d of %d buffer loads moved to %s" \
+    [$inst getName] [llength $far] [llength $sinks] [$buffer getName]]
+  incr fanout_splits
+}
+puts "cts: $fanout_splits tree nets split for their buffer loads"
+
+# ---------------------------------------------------------------------------
 # Leaf buffers far from their sinks
 # ---------------------------------------------------------------------------
 # On run 14 the pclk buffer clkbuf_3_1_0_pclk stood at (47.7, 38.6) um and
