@@ -53,6 +53,18 @@ fragment header and one for the narrow fields, and every copy clears on the core
 Bench, mutants and coverage pass on the change (`make function`, latency at most 18, 3.00 cycles per packet), and
 synthesis keeps each copy (93,693 to 94,050 cells). It has not yet been through the flow: run 15 used `32ec521`.
 
+The ninth and tenth changes since freeze have their reasons in run 15's sign-off timing report, whose two worst
+groups they answer. Ninth (`b186f2f`): the crossbar's coarse stage mux was a chain of `if` statements, which
+synthesis strung through each candidate byte in turn; the candidates of one output byte lie in up to five macros
+along the south edge, so a window macro's read data crossed the die through seven gates and seventeen wire buffers
+(-164.8 ps, 24 endpoints). Each output bit is now one OR reduction over its candidates under a one-hot decode of its
+group's select; on the unplaced netlist the worst window read path into the coarse stage went from nine gate levels to
+seven. Tenth (`edbb332`): each of the six context reuse compares reads the capture buffer through a `keep_reg` copy
+of the launch buffer select of its own, with a reset, instead of through the header select's copies, whose mux
+outputs also feed the four contexts' raw header (-105.7 ps, 6 endpoints). Both forms are equal from reset on, since
+every copy loads the same value on every edge. Bench, mutants and coverage pass on the eighth to tenth changes
+together (`make function`: bench 16 of 16, latency at most 18, 3.00 cycles per packet, the same five survivors).
+
 Run 15 (`runs/15_walk_copies.rst`) took the RTL of the seventh change (`32ec521`) and the flow of `dfe53fe` through
 every stage to GDS and a full `make signoff` (SIGNOFF FAIL, figures in `runs/signoff.csv`). Hold, IR drop, routing,
 DRC in the windows that the deck ran on, LVS, power, the RTL comparison, mutants, coverage and every function check
