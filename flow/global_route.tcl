@@ -24,6 +24,13 @@ read_constraints
 # and leaf nets take the signal layers.
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+# The macros obstruct M1 to M4, so M6 is the only horizontal layer over
+# them. Run 16's first route left 297 overflowed edges, 252 of them on M6,
+# all around and over the payload FIFO macro g_fifo[1] in the middle of the
+# south edge (x 100 to 120 um, y 0 to 40 um), where the crossbar's byte
+# candidates cross east to west. M6 keeps its full capacity (28 to 32% used
+# over the die in runs 15 and 16).
+set_global_routing_layer_adjustment M6 0.0
 
 # Run 9 stopped after 5 congestion rounds with 85 overflowed edges; the
 # rounds now go on to 20, and the stage fails if any overflow is left.
