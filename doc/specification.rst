@@ -652,8 +652,14 @@ of a macro routes round it. On run 12 the worst clock slews (196.5 ps at
 SS) were on such nets. A clone's sinks are therefore never grouped across
 a macro, and after the tree is built, the sinks of a last-level tree net
 that lie across a macro from their buffer are moved to a buffer of the
-same cell beside them, fed from the first buffer's input. The built
-structure of run 15 is listed below.
+same cell beside them, fed from the first buffer's input. From run 16 on
+the same split is made on the nets of tree buffers, after the leaf nets,
+and a tree net with more than eight buffer loads is cut in two along its
+longer side, the half away from its driver getting a buffer of the same
+cell at its centre: on run 15 the level 5 nets drove up to 17 leaf
+buffers over up to 116 um, and 64 of the 247 pins over the data slew
+limit at SS were tree buffer inputs on such nets. The built structure of
+run 16 is listed below.
 
 The crossbar's coarse stage is clocked late on purpose. Its 280 flops take
 bytes from all four header window and all four payload FIFO macros along
@@ -673,7 +679,10 @@ every path is timed with the propagated clocks. On run 15 the window
 macros' own clocks, each behind a ``BUFx12f`` leaf buffer fed from the net
 above a register leaf, arrived later than the coarse stage (316.7 against
 254.1 ps at SS on the worst path), so the late clock did not give these
-paths the time intended, and the worst of them missed by 164.8 ps.
+paths the time intended, and the worst of them missed by 164.8 ps. That
+miss came from the coarse select, a priority chain strung through every
+candidate byte along the south edge; with the select as an AND-OR (ninth
+change since freeze) no coarse stage path missed on run 16.
 
 A last-level tree buffer whose sinks' centre lies more than 15 um from it
 is moved to that centre before legalization, so that the long wire is its
@@ -682,24 +691,29 @@ input net, with one load, rather than its output net. On run 14 the
 from them, across the corner of a macro, with 85.1 ps of clock slew at TT
 at the registers; on run 14's placement the rule moves five buffers, four
 of them on ``pclk``. On run 15's placement it moved seven, six of them on
-``pclk``.
+``pclk``, and on run 16's placement seven as well. It moves leaf buffers
+only: on run 16 the level 5 buffer of ``clknet_5_5_0_clk`` stood west of
+the FIFO macro ``g_fifo[1]`` with all seven of its loads east of it, and
+its leaves had the worst clock slews and the worst port register skew.
 
-.. table:: Clock trees as built (run 15)
+.. table:: Clock trees as built (run 16)
 
    ==================================  ==========================================
    Item                                Value
    ==================================  ==========================================
    Clock gates, synthesized            118
-   Clones added before the tree        876, with 102 sink groups split at
+   Clones added before the tree        871, with 98 sink groups split at
                                        a macro
-   ``clk`` register tree sinks         4,645 (clones and ungated registers)
-   ``clk`` gate tree sinks             994 (gates and their clones), up to 4
+   ``clk`` register tree sinks         4,656 (clones and ungated registers)
+   ``clk`` gate tree sinks             989 (gates and their clones), up to 4
                                        to a leaf buffer
    ``pclk`` tree sinks                 96
    Sinks per leaf buffer               at most 20, within 40 um
-   Last-level nets split at a macro    32, one added buffer each
+   Tree nets split at a macro          27 last-level and 41 upper-level
+                                       nets, one added buffer each
+   Tree nets cut for their loads       11, one added buffer each
    Leaf buffers moved to their sinks   7
-   Late clock of the coarse stage      280 flops on 18 chains of three
+   Late clock of the coarse stage      280 flops on 21 chains of three
                                        buffers
    Tree buffers                        ``BUFx4``, ``BUFx8``, ``BUFx12f``,
                                        ``BUFx16f`` (SLVT), root ``BUFx16f``

@@ -69,8 +69,14 @@ on extracted parasitics, with hold at FF.
    15   32ec521             detail route  --        --        --         --         0    as global route       15_walk_copies.rst
    15   32ec521             ECO, finish   -164.8    -2.39     +0.3       --         --   1,126 cells to SLVT   15_walk_copies.rst
    15   32ec521             sign-off      -164.8    -2.39     +0.3       --         0    routed, fill          15_walk_copies.rst
+   16   edbb332             placement     -89.7     -2.0      --         --         --   124,947, 58.1% util.  16_coarse_and_or.rst
+   16   edbb332             clock tree    -68.2     -1.2      +14.2      --         --   as placed plus tree   16_coarse_and_or.rst
+   16   edbb332             global route  -110.6    -0.8      +10.1      0          --   M6 at full capacity   16_coarse_and_or.rst
+   16   edbb332             detail route  --        --        --         --         0    as global route       16_coarse_and_or.rst
+   16   edbb332             ECO, finish   -93.3     -0.49     +5.3       --         --   541 cells to SLVT     16_coarse_and_or.rst
+   16   edbb332             sign-off      -93.3     -0.49     +5.3       --         2    routed, fill          16_coarse_and_or.rst
    ===  ==================  ============  ========  ========  =========  =========  ===  ====================  =======================
 
-Global-route rows of runs 9 to 12 give the flow mode, and those of runs 13 to 15 the func mode, as sign-off times it. Cell area of run 1 includes the 7,203 um2 of macros. The placed cell count
+Global-route rows of runs 9 to 12 give the flow mode, and those of runs 13 to 16 the func mode, as sign-off times it. Cell area of run 1 includes the 7,203 um2 of macros. The placed cell count
 includes taps and the buffers of repair. Overflow is the final overflow of
 global placement, or the overflowed edges of the trial global route.
