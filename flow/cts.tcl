@@ -91,6 +91,7 @@ clock_tree_synthesis \
 set gate_macro_boxes [macro_boxes]
 set dbu_cts [$block getDbUnitsPerMicron]
 set macro_splits 0
+set driver_moves 0
 foreach level {leaf upper} {
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
@@ -116,9 +117,39 @@ foreach inst [$block getInsts] {
   # as sinks, not tree buffers.
   if {($level eq "leaf") == $upper || [llength $sinks] < 2} continue
   set split [macro_split $sinks $xs $ys]
-  if {[llength $split] == 0} continue
-  lassign $split axis coordinate
   lassign [$inst getLocation] x y
+  if {[llength $split] == 0} {
+    # A tree buffer whose loads all lie across a macro from it moves to
+    # their centre, so that the wire round the macro is its input net,
+    # with one load, and not its output net (run 16: clkbuf_5_5_0_clk at
+    # (105.9, 17.6) um, west of g_fifo[1], with all seven of its loads
+    # east of it over 146.3 um of net, and the worst port register skew,
+    # 81.3 ps against 45.45 ps). Moving every tree buffer to its loads'
+    # centre instead took the mean insertion at SS from about 268 to
+    # 332 ps on run 17's tree, with 269 ps of slew at buffer inputs.
+    if {!$upper} continue
+    set split [macro_split [concat $sinks $inst] [concat $xs $x] [concat $ys $y]]
+    if {[llength $split] == 0} continue
+    lassign $split axis coordinate
+    set driver_side [expr {[set $axis] < $coordinate}]
+    set near 0
+    foreach sx $xs sy $ys {
+      set point [expr {$axis eq "x" ? $sx : $sy}]
+      if {($point < $coordinate) == $driver_side} {
+        incr near
+      }
+    }
+    if {$near > 0} continue
+    set cx [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setLocation $cx $cy
+    $inst setPlacementStatus PLACED
+    puts [format "cts: %-24s moved across a macro to the centre of its %d loads (%.1f um)" \
+      [$inst getName] [llength $sinks] [expr {(abs($x - $cx) + abs($y - $cy)) / double($dbu_cts)}]]
+    incr driver_moves
+    continue
+  }
+  lassign $split axis coordinate
   set driver_side [expr {[set $axis] < $coordinate}]
   set far {}
   set far_x 0
@@ -147,7 +178,7 @@ foreach inst [$block getInsts] {
   incr macro_splits
 }
 }
-puts "cts: $macro_splits tree nets split at a macro"
+puts "cts: $macro_splits tree nets split at a macro, $driver_moves tree buffers moved across a macro"
 
 # ---------------------------------------------------------------------------
 # Tree nets with many buffer loads

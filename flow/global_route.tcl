@@ -102,6 +102,8 @@ set setup_repaired 0
 set slew_third 0
 set slew_third_setup 0
 set setup_third 0
+set slew_flow_before 0
+set slew_flow 0
 set hold_before 0
 set hold_buffers 0
 if {$overflow_second == 0} {
@@ -135,6 +137,16 @@ if {$overflow_second == 0} {
   set setup_third [sta::time_sta_ui [sta::worst_slack_cmd max]]
   unset ::SIGNOFF_MODE
   read_constraints
+
+  # The repairs above run in func mode, where scan_en is held at 0, so the
+  # scan enable nets are constant and their slew is not checked. Sign-off
+  # checks slew in both modes: on run 16, 73 of the 264 pins over the
+  # limit at SS were scan enable pins of the ingress held-beat registers.
+  # Slew and load are repaired once more with the test inputs free.
+  estimate_parasitics -global_routing
+  set slew_flow_before [sta::max_slew_violation_count]
+  repair_design -slew_margin 10 -cap_margin 10
+  set slew_flow [sta::max_slew_violation_count]
 
   estimate_parasitics -global_routing
   set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -174,6 +186,8 @@ puts $summary [format "%-40s %.1f" "func mode, setup, repaired (ps)" $setup_repa
 puts $summary [format "%-40s %d" "func mode, slew violations, third slew" $slew_third]
 puts $summary [format "%-40s %d" "func mode, slew violations, third setup" $slew_third_setup]
 puts $summary [format "%-40s %.1f" "func mode, setup, third repair (ps)" $setup_third]
+puts $summary [format "%-40s %d" "flow mode, slew violations, before" $slew_flow_before]
+puts $summary [format "%-40s %d" "flow mode, slew violations, repaired" $slew_flow]
 puts $summary [format "%-40s %d" "overflowed edges" $overflow]
 puts $summary [format "%-40s %.1f" "flow mode, hold before repair (ps)" $hold_before]
 puts $summary [format "%-40s %d" "hold buffers added" $hold_buffers]
