@@ -124,9 +124,9 @@ foreach inst [$block getInsts] {
     # with one load, and not its output net (run 16: clkbuf_5_5_0_clk at
     # (105.9, 17.6) um, west of g_fifo[1], with all seven of its loads
     # east of it over 146.3 um of net, and the worst port register skew,
-    # 81.3 ps against 45.45 ps). Moving every tree buffer to its loads'
-    # centre instead took the mean insertion at SS from about 268 to
-    # 332 ps on run 17's tree, with 269 ps of slew at buffer inputs.
+    # 81.3 ps against 45.45 ps). A move of every tree buffer to its
+    # loads' centre was tried on run 17 and dropped, since each moved
+    # buffer put a long branch on its parent's net.
     if {!$upper} continue
     set split [macro_split [concat $sinks $inst] [concat $xs $x] [concat $ys $y]]
     if {[llength $split] == 0} continue
