@@ -659,7 +659,7 @@ longer side, the half away from its driver getting a buffer of the same
 cell at its centre: on run 15 the level 5 nets drove up to 17 leaf
 buffers over up to 116 um, and 64 of the 247 pins over the data slew
 limit at SS were tree buffer inputs on such nets. The built structure of
-run 16 is listed below.
+run 17 is listed below.
 
 The crossbar's coarse stage is clocked late on purpose. Its 280 flops take
 bytes from all four header window and all four payload FIFO macros along
@@ -692,11 +692,18 @@ from them, across the corner of a macro, with 85.1 ps of clock slew at TT
 at the registers; on run 14's placement the rule moves five buffers, four
 of them on ``pclk``. On run 15's placement it moved seven, six of them on
 ``pclk``, and on run 16's placement seven as well. It moves leaf buffers
-only: on run 16 the level 5 buffer of ``clknet_5_5_0_clk`` stood west of
-the FIFO macro ``g_fifo[1]`` with all seven of its loads east of it, and
-its leaves had the worst clock slews and the worst port register skew.
+only, since a moved upper-level buffer puts a long branch on its parent's
+net (run 17's first tree, with every tree buffer moved, read a mean
+insertion of 331.8 ps against 316.5 ps on the placement estimate). A tree
+buffer whose loads all lie across a macro from it is moved to their
+centre, however far. On run 16 the level 5 buffer of
+``clknet_5_5_0_clk`` stood west of the FIFO macro ``g_fifo[1]`` with all
+seven of its loads east of it, and its leaves had the worst clock slews
+and the worst port register skew (81.3 ps at SS). From run 17 on that
+buffer is moved 30.0 um east, and the port register skew at SS fell to
+57.9 ps.
 
-.. table:: Clock trees as built (run 16)
+.. table:: Clock trees as built (run 17)
 
    ==================================  ==========================================
    Item                                Value
@@ -713,6 +720,7 @@ its leaves had the worst clock slews and the worst port register skew.
                                        nets, one added buffer each
    Tree nets cut for their loads       11, one added buffer each
    Leaf buffers moved to their sinks   7
+   Tree buffers moved across a macro   1
    Late clock of the coarse stage      280 flops on 21 chains of three
                                        buffers
    Tree buffers                        ``BUFx4``, ``BUFx8``, ``BUFx12f``,

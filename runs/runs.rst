@@ -75,8 +75,14 @@ on extracted parasitics, with hold at FF.
    16   edbb332             detail route  --        --        --         --         0    as global route       16_coarse_and_or.rst
    16   edbb332             ECO, finish   -93.3     -0.49     +5.3       --         --   541 cells to SLVT     16_coarse_and_or.rst
    16   edbb332             sign-off      -93.3     -0.49     +5.3       --         2    routed, fill          16_coarse_and_or.rst
+   17   edbb332             placement     -89.7     -2.0      --         --         --   124,947, 58.1% util.  17_macro_move.rst
+   17   edbb332             clock tree    -68.2     -1.8      +14.8      --         --   as placed plus tree   17_macro_move.rst
+   17   edbb332             global route  -124.5    -1.2      +10.0      0          --   scan enable repair    17_macro_move.rst
+   17   edbb332             detail route  --        --        --         --         0    as global route       17_macro_move.rst
+   17   edbb332             ECO, finish   -122.3    -0.68     +1.3       --         --   608 cells to SLVT     17_macro_move.rst
+   17   edbb332             sign-off      -122.3    -0.68     +1.3       --         1    routed, fill          17_macro_move.rst
    ===  ==================  ============  ========  ========  =========  =========  ===  ====================  =======================
 
-Global-route rows of runs 9 to 12 give the flow mode, and those of runs 13 to 16 the func mode, as sign-off times it. Cell area of run 1 includes the 7,203 um2 of macros. The placed cell count
+Global-route rows of runs 9 to 12 give the flow mode, and those of runs 13 to 17 the func mode, as sign-off times it. Cell area of run 1 includes the 7,203 um2 of macros. The placed cell count
 includes taps and the buffers of repair. Overflow is the final overflow of
 global placement, or the overflowed edges of the trial global route.

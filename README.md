@@ -7,7 +7,7 @@ port on its own 100 MHz clock loads the translation prefixes and the IPv4 pool t
 is built for ASAP7 at 1.1 GHz (909 ps) with 14 SRAM macros, to be signed off at a long-life grade (SS, 0.63 V, 100 C,
 5% OCV and a 6% aging derate).
 
-![Routed slice, run 16: parser blue, descriptors green, ingress purple, builder orange, matcher olive, APB registers brown, egress pink, trie teal, SRAM macros dark grey (trie root at the west edge, levels 1 to 5 along the north edge, header window and payload FIFO pairs along the south edge), buffers and fill light grey](runs/16_route.png)
+![Routed slice, run 17: parser blue, descriptors green, ingress purple, builder orange, matcher olive, APB registers brown, egress pink, trie teal, SRAM macros dark grey (trie root at the west edge, levels 1 to 5 along the north edge, header window and payload FIFO pairs along the south edge), buffers and fill light grey](runs/17_route.png)
 
 ## Status
 
@@ -65,49 +65,52 @@ outputs also feed the four contexts' raw header (-105.7 ps, 6 endpoints). Both f
 every copy loads the same value on every edge. Bench, mutants and coverage pass on the eighth to tenth changes
 together (`make function`: bench 16 of 16, latency at most 18, 3.00 cycles per packet, the same five survivors).
 
-Run 16 (`runs/16_coarse_and_or.rst`) took the RTL of the eighth to tenth changes (`edbb332`) and the flow of
-`1c2cf71` through every stage to GDS and a full `make signoff` (SIGNOFF FAIL, figures in `runs/signoff.csv`). Hold,
-IR drop, routing, LVS, power, the RTL comparison, mutants, coverage and every function check pass. No crossbar path
-misses any more. Still open: setup misses by 93.3 ps at SS on 16 endpoints (run 15: 164.8 ps on 51), from the ingress
-launch slot into the walk position copies and from the reuse compare copies into the contexts; 264 data pins and 4
-clock pins break the slew limits at SS and TT; one port register is 81.3 ps from the mean clock arrival against
-45.45 ps, behind a tree net whose driver stands on the far side of a FIFO macro from its loads; and the DRC deck found
-two V1.S.2 markers in the windows it ran on. Placement read -89.7 ps against the -45 ps goal. Runs 9 to 15 are
-recorded in `runs/` as well. Every open item is listed in `signoff/pending`.
+Run 17 (`runs/17_macro_move.rst`) took the same RTL (`edbb332`) and the flow of `4b55e8e` through every stage to
+GDS and a full `make signoff` (SIGNOFF FAIL, figures in `runs/signoff.csv`). The flow moves a tree buffer whose loads
+all lie across a macro from it to their centre, and repairs slew once more at global route with the test inputs free.
+Hold, IR drop, routing, LVS, power, the RTL comparison, mutants, coverage and every function check pass, and the clock
+insertion delay is within its 350 ps limit at every sink again (335.5 ps). Still open: setup misses by 122.3 ps at SS
+on 15 endpoints (run 16: 93.3 ps on 16), worst from a reuse compare copy into the contexts, with 72.7 ps of clock skew
+between a tree branch loaded by the macro and fanout splits and one without; 226 data pins (worst the scan enable pins
+of the ingress held-beat registers, whose net detours round two south-edge macros) and 9 clock pins break the slew
+limits at SS and TT; the worst port register skew fell from 81.3 to 57.9 ps against 45.45 ps, now at a coarse stage
+flop whose late clock is deliberate; and the DRC deck found one V1.S.2 marker in the windows it ran on. Placement read
+-89.7 ps against the -45 ps goal. Runs 9 to 16 are recorded in `runs/` as well. Every open item is listed in
+`signoff/pending`.
 
 ## Targets and measured results
 
 The table gives each target of the specification with its measured figure and the run that made it. Runs are
-recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 16's routed layout.
+recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 17's routed layout.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Clock | 909 ps at SS with aging | WNS -93.3 ps, TNS -0.49 ns, 16 of 39,912 endpoints (func, SS, extracted); TT and FF meet (run 15: -164.8 ps) | run 16, `signoff run`, `edbb332`, `1c2cf71` | open |
-| Placed timing before routing | within 5% of the period (-45 ps) | -89.7 ps (func; run 15 -58.7 ps) | run 16 placement, `edbb332` | open |
-| Hold | no violation at any corner | +32.9 ps at SS, +17.4 ps at TT, +5.3 ps at FF | run 16, `signoff run`, `1c2cf71` | met |
+| Clock | 909 ps at SS with aging | WNS -122.3 ps, TNS -0.68 ns, 15 of 39,912 endpoints (func, SS, extracted); TT and FF meet (run 16: -93.3 ps) | run 17, `signoff run`, `edbb332`, `4b55e8e` | open |
+| Placed timing before routing | within 5% of the period (-45 ps) | -89.7 ps (func; run 15 -58.7 ps) | runs 16 and 17 placement, `edbb332` | open |
+| Hold | no violation at any corner | +35.5 ps at SS, +16.4 ps at TT, +1.3 ps at FF | run 17, `signoff run`, `4b55e8e` | met |
 | Throughput, minimum-size packets | at most 3.0 cycles per packet | 3.00 | bench workload, 37b2370 | met |
 | Header latency | at most 20 cycles | at most 18 | bench, 37b2370 | met |
 | ICMP error stream | half rate (stated) | 7.04 cycles per packet | bench icmp, 37b2370 | as stated |
-| Size | about 50,000 placed cells | 95,491 synthesized, 124,947 placed (header bytes held in flip-flops) | run 16, `edbb332` | open |
-| Sign-off size ceiling | at most 100,050 synthesized cells | 95,491 by sign-off's count | run 16, `signoff run` | met |
-| Starting utilization | 52% | 51.56% on the fixed outline (run 15: 51.21%) | run 16 floorplan, `scripts/check_layout.py` | met |
+| Size | about 50,000 placed cells | 95,491 synthesized, 124,947 placed (header bytes held in flip-flops) | runs 16 and 17, `edbb332` | open |
+| Sign-off size ceiling | at most 100,050 synthesized cells | 95,491 by sign-off's count | run 17, `signoff run` | met |
+| Starting utilization | 52% | 51.56% on the fixed outline (run 15: 51.21%) | run 17 floorplan, `scripts/check_layout.py` | met |
 | Outline | aspect 1.5 to 1.8, long side east-west | die 253.58 x 169.02 um (aspect 1.50), core 247.54 x 166.86 um | run 9 floorplan | met; proposed for the limits |
-| SLVT share | at most 32% of cells | 11.19% | run 16 final layout, `scripts/check_layout.py` | met |
-| Clock insertion delay | at most 350 ps (target 280) | 360.2 ps worst, at the second ingress buffer's held-beat registers, 386 of 19,046 sinks over 350 ps; mean 267.9 ps over every `clk` sink (extracted, SS, registers and SRAMs); run 15: 333.7 ps | run 16, `scripts/check_clock_tree.py` | open |
-| Clock slew | 45 ps | 125 of 22,582 clock pins over 45 ps at SS, worst 189.2 ps (own check); 4 pins over at TT, worst 50.8 ps (`signoff run`) | run 16 | open |
-| Data slew | 70 ps | 264 pins over at SS, worst 348.6 ps; 140 at TT, 114 at FF (run 15: 247, 126, 113) | run 16, `signoff run` | open |
-| Clock trunk on M5 to M7 | at least 98% of trunk length | 88.40% of 11,153.0 um (run 15: 88.26%) | run 16, `scripts/check_clock_tree.py` | open |
-| Global route | no overflow | 0 overflowed edges in every route, with M6 at full capacity (297 in the first try) | run 16, `1c2cf71` | met |
-| Detailed route | no violation | 0 violations after 9 rounds | run 16 | met |
-| DRC and LVS | clean | DRC: two V1.S.2 markers in the 94 of the 468 windows that the deck ran on, beyond the 48,436 in rules that stock blocks break (run 15 had none); LVS passes | run 16, `signoff run` | DRC open, LVS met |
-| Static IR drop | at most 3% per rail at SS | 2.39% VDD, 2.98% VSS | run 16, `signoff run` | met |
-| Power | specified macro power, no double count | 73.7 mW at the sign-off corner, check passes | run 16, `signoff run` | met |
-| Scan shift through every chain | pattern returned on all 8 chains | 8 of 8 chains, 0 mismatches (final netlist) | run 16 | met |
-| Four-state reset simulation | no control output unknown after reset | none unknown (final netlist) | run 16 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 18 of 20 | run 16, `signoff run` | met; 5 survivors in the current draw that no test of the ports can catch (below) |
-| Coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches | run 16, `signoff run` | met |
-| Port budgets, derates, slew limits, uncertainty | limits file | sdc, constrained and exceptions pass | run 16, `signoff run` | met |
-| Derates in the timing reports | shown at SS and FF | 1.113 / 0.95 cells, 1.05 / 0.95 nets, 1.166 / 0.90 macros at both corners | run 16, `scripts/report_derate.tcl` | met |
+| SLVT share | at most 32% of cells | 11.13% | run 17 final layout, `scripts/check_layout.py` | met |
+| Clock insertion delay | at most 350 ps (target 280) | 335.5 ps worst, at the walk position copies of the second walker, none of 19,046 sinks over 350 ps; mean 265.1 ps over every `clk` sink (extracted, SS, registers and SRAMs); run 16: 360.2 ps, 386 over | run 17, `scripts/check_clock_tree.py` | limit met, target open |
+| Clock slew | 45 ps | 129 of 22,582 clock pins over 45 ps at SS, worst 134.4 ps (own check); 9 pins over at TT, worst 132.6 ps (`signoff run`) | run 17 | open |
+| Data slew | 70 ps | 226 pins over at SS, worst 226.0 ps; 120 at TT, 105 at FF (run 16: 264, 140, 114) | run 17, `signoff run` | open |
+| Clock trunk on M5 to M7 | at least 98% of trunk length | 88.16% of 11,063.2 um (run 16: 88.40%) | run 17, `scripts/check_clock_tree.py` | open |
+| Global route | no overflow | 0 overflowed edges in every route, with M6 at full capacity (297 in run 16's first try) | run 17, `4b55e8e` | met |
+| Detailed route | no violation | 0 violations after 8 rounds | run 17 | met |
+| DRC and LVS | clean | DRC: one V1.S.2 marker in the 94 of the 468 windows that the deck ran on, beyond the 48,155 in rules that stock blocks break (run 16: two); LVS passes | run 17, `signoff run` | DRC open, LVS met |
+| Static IR drop | at most 3% per rail at SS | 2.39% VDD, 2.98% VSS | run 17, `signoff run` | met |
+| Power | specified macro power, no double count | 73.7 mW at the sign-off corner, check passes | run 17, `signoff run` | met |
+| Scan shift through every chain | pattern returned on all 8 chains | 8 of 8 chains, 0 mismatches (final netlist) | run 17 | met |
+| Four-state reset simulation | no control output unknown after reset | none unknown (final netlist) | run 17 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 18 of 20 | run 17, `signoff run` | met; 5 survivors in the current draw that no test of the ports can catch (below) |
+| Coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches | run 17, `signoff run` | met |
+| Port budgets, derates, slew limits, uncertainty | limits file | sdc, constrained and exceptions pass | run 17, `signoff run` | met |
+| Derates in the timing reports | shown at SS and FF | 1.113 / 0.95 cells, 1.05 / 0.95 nets, 1.166 / 0.90 macros at both corners | run 17, `scripts/report_derate.tcl` | met |
 
 ### Mutant survivors
 
@@ -141,7 +144,7 @@ These were found by reasoning or by probes outside the bench, and no test or ass
 | Request gate enable spacing | `pkt_parser.sv` | The early context load reads the stage 0 view a cycle after it loads, and the next request gate enable can come a cycle after that. A change in launch timing could break this with no port test noticing (mutant 17). |
 | Counter carries at 2^16 and 2^24 | `apb_regs.sv` | Never reached by a bench run. COUNT_DROP1 never passes 1 and COUNT_DROP15 never counts. |
 | ICMP context load | `pkt_parser.sv` | Relies on the capture data staying valid for one cycle after the load, with no assertion. |
-| Walker-found ICMPv6 errors | `header_walker.sv`, `pkt_parser.sv` | Not exercised by the bench: no run makes a late context take, and coverage lists `pkt_parser.sv` lines 1634, 1665 and 1715 as not reached (run 16). Their latency is 28 cycles. |
+| Walker-found ICMPv6 errors | `header_walker.sv`, `pkt_parser.sv` | Not exercised by the bench: no run makes a late context take, and coverage lists `pkt_parser.sv` lines 1634, 1665 and 1715 as not reached (run 17). Their latency is 28 cycles. |
 | ICMP error stream rate | specification, bench `icmp` run | The icmp run measures 7.04 cycles per error. The specification states half the packet rate without naming the packet size it is measured against; half of the 3.0-cycle minimum spacing would be 6.0 cycles. |
 | Hand-off port reference | `flow/handoff_sdc.tcl`, hand-off views | In run 14's hand-off timing report at SS the reference clock pins arrive at 255.6 ps (`clk`) and 140.2 ps (`pclk`) with the late derates, against the mean arrivals of 231.4 and 129.6 ps that the integration notes list, so a timer using the hand-off SDC sees inputs due about 24 ps later than the resolved-times table gives. The shift SDC's `clk` mean (228.6 ps) also differs from sign-off's shift figure (231.4 ps). Not traced. |
 | Early ICMPv6 error with every context busy | `pkt_parser.sv` | Leaves untranslated. |
@@ -185,7 +188,7 @@ The project's own checks:
 
 `make handoff` builds the hand-off views from the final database into `build/handoff/`, and `make signoff` runs it
 as one of the project's checks. `scripts/check_views.py` then compares the views with each other (ports and
-directions in LEF, Liberty and netlist, pins on their specified edges and layers). The views of run 16 are built from
+directions in LEF, Liberty and netlist, pins on their specified edges and layers). The views of run 17 are built from
 its final database, which is not signed off, and pass that comparison (39 of 39 items).
 
 | View | Files |
