@@ -13,10 +13,10 @@ xlat_slice Integration Notes
 ``xlat_slice`` is delivered as one hard block, one instance for each 200GbE
 port of the gateway chip. It is one flat level that contains 14 ASAP7 SRAM
 macros and the standard cells around them, and it has no pads. The outline
-was fixed at RTL freeze and is listed below as the LEF of run 14 gives it.
+was fixed at RTL freeze and is listed below as the LEF of run 17 gives it.
 The origin is the south-west corner.
 
-.. table:: Outline (run 14)
+.. table:: Outline (run 17)
 
    ===============================  ==========================================
    Item                             Value
@@ -41,11 +41,11 @@ Specification".
 =======
 
 The ports are grouped by interface, and each group sits on one edge. The
-table below gives the pins of run 14's LEF. A span is measured between pin
+table below gives the pins of run 17's LEF. A span is measured between pin
 centres from the south-west corner, along y on the west and east edges and
 along x on the south edge. The north edge carries no pin.
 
-.. table:: Pins (run 14)
+.. table:: Pins (run 17)
 
    =================  ====================================  =====  ====  ==============  ================
    Interface          Ports                                 Edge   Pins  Layer           Span (um)
@@ -76,15 +76,15 @@ path runs from an input port to an output port.
 
 The block takes the two clocks listed below. They are asynchronous to each
 other, and the block synchronizes every crossing between them. The pin
-capacitance is that of run 14's Liberty models.
+capacitance is that of run 17's Liberty models.
 
-.. table:: Clocks (run 14)
+.. table:: Clocks (run 17)
 
    ========  ================  ================  ======================
    Port      Functional        Scan shift        Pin capacitance SS, FF
    ========  ================  ================  ======================
-   ``clk``   1.1 GHz (909 ps)  100 MHz (10 ns)   17.72 fF, 18.70 fF
-   ``pclk``  100 MHz (10 ns)   100 MHz (10 ns)   18.34 fF, 18.84 fF
+   ``clk``   1.1 GHz (909 ps)  100 MHz (10 ns)   18.23 fF, 19.22 fF
+   ``pclk``  100 MHz (10 ns)   100 MHz (10 ns)   18.28 fF, 18.77 fF
    ========  ================  ================  ======================
 
 3.2 Resets
@@ -212,18 +212,18 @@ the pin.
 
 The hand-off constraints resolve the mean arrival to a reference register,
 the one nearest the mean at SS and FF, and give every port delay against
-its clock pin (``-reference_pin``). The references of run 14 are listed
+its clock pin (``-reference_pin``). The references of run 17 are listed
 below.
 
-.. table:: Reference registers (run 14)
+.. table:: Reference registers (run 17)
 
    =====  =====  ====================================================  ========  ========
    Clock  Mode   Reference clock pin                                   SS        FF
    =====  =====  ====================================================  ========  ========
-   clk    func   ``u_parser.g_v4_word[3].value[3]$_DFF_P_``            231.4 ps  156.3 ps
-   pclk   func   ``u_apb_cdc.core_addr[15]$_DFFE_PP_``                 129.6 ps  88.2 ps
-   clk    shift  ``u_ingress.buffer_extra_slot[6]$_SDFFE_PN0P_``       228.6 ps  155.6 ps
-   pclk   shift  ``u_apb_cdc.core_addr[15]$_DFFE_PP_``                 129.6 ps  88.2 ps
+   clk    func   ``u_ingress.g_slot[14].last_byte[11]$_DFF_P_``        240.6 ps  161.9 ps
+   pclk   func   ``u_apb_cdc.apb_prdata[15]$_SDFFE_PN0P_``             143.0 ps  97.7 ps
+   clk    shift  ``u_apb_regs.core_done$_SDFF_PN0_``                   237.4 ps  161.2 ps
+   pclk   shift  ``u_apb_cdc.apb_prdata[15]$_SDFFE_PN0P_``             143.0 ps  97.7 ps
    =====  =====  ====================================================  ========  ========
 
 Counted from the clock edge at the block's own clock pin, the functional
@@ -232,62 +232,62 @@ mean arrival plus its budget. An output must be at its pin by the next
 edge's mean arrival less its budget. The 27 ps setup uncertainty is taken
 inside the block on top of these.
 
-.. table:: Resolved port times in func mode (run 14)
+.. table:: Resolved port times in func mode (run 17)
 
    ==============================================  =====  ===================  ==========  ==========
    Ports                                           Clock  Time at the pin      SS          FF
    ==============================================  =====  ===================  ==========  ==========
-   ``s_axis_*`` inputs, ``m_axis_tready``          clk    Latest input         641.4 ps    566.3 ps
-   ``m_axis_*`` outputs, ``s_axis_tready``         clk    Output valid by      780.4 ps    705.3 ps
-   ``rst_n``, ``scan_in[6:0]``                     clk    Latest input         640.4 ps    565.3 ps
-   ``scan_out[6:0]``                               clk    Output valid by      731.4 ps    656.3 ps
-   ``apb_*`` inputs                                pclk   Latest input         4,629.6 ps  4,588.2 ps
-   ``apb_*`` outputs                               pclk   Output valid by      5,629.6 ps  5,588.2 ps
-   ``presetn``, ``scan_in[7]``                     pclk   Latest input         538.6 ps    497.2 ps
-   ``scan_out[7]``                                 pclk   Output valid by      9,720.6 ps  9,679.2 ps
+   ``s_axis_*`` inputs, ``m_axis_tready``          clk    Latest input         650.6 ps    571.9 ps
+   ``m_axis_*`` outputs, ``s_axis_tready``         clk    Output valid by      789.6 ps    710.9 ps
+   ``rst_n``, ``scan_in[6:0]``                     clk    Latest input         649.6 ps    570.9 ps
+   ``scan_out[6:0]``                               clk    Output valid by      740.6 ps    661.9 ps
+   ``apb_*`` inputs                                pclk   Latest input         4,643.0 ps  4,597.7 ps
+   ``apb_*`` outputs                               pclk   Output valid by      5,643.0 ps  5,597.7 ps
+   ``presetn``, ``scan_in[7]``                     pclk   Latest input         552.0 ps    506.7 ps
+   ``scan_out[7]``                                 pclk   Output valid by      9,734.0 ps  9,688.7 ps
    ==============================================  =====  ===================  ==========  ==========
 
 4.3 Block side in the timing model
 ----------------------------------
 
 The Liberty models give the block's own side of every port, against the
-clock edge at the block's clock pin. The worst input constraints of run 14
+clock edge at the block's clock pin. The worst input constraints of run 17
 are listed below.
 
-.. table:: Input setup and hold, worst per group (run 14)
+.. table:: Input setup and hold, worst per group (run 17)
 
    =========================================  =====  =========  =========  =========  =========
    Inputs                                     Clock  Setup SS   Hold SS    Setup FF   Hold FF
    =========================================  =====  =========  =========  =========  =========
-   ``s_axis_*`` (295 with arcs)               clk    217.6 ps   122.3 ps   96.4 ps    113.7 ps
-   ``m_axis_tready``                          clk    224.9 ps   98.6 ps    102.2 ps   95.0 ps
-   ``apb_*`` (50 with arcs)                   pclk   273.5 ps   37.2 ps    125.1 ps   46.4 ps
-   ``rst_n``                                  clk    39.9 ps    57.9 ps    -0.8 ps    63.4 ps
-   ``presetn``                                pclk   46.8 ps    16.1 ps    -9.7 ps    48.2 ps
-   ``scan_in[6:0]``                           clk    187.5 ps   109.3 ps   84.1 ps    105.4 ps
-   ``scan_in[7]``                             pclk   267.0 ps   -170.4 ps  141.5 ps   -80.4 ps
+   ``s_axis_*`` (295 with arcs)               clk    180.7 ps   142.4 ps   78.5 ps    125.4 ps
+   ``m_axis_tready``                          clk    194.3 ps   113.9 ps   119.3 ps   109.1 ps
+   ``apb_*`` (50 with arcs)                   pclk   334.0 ps   46.2 ps    152.1 ps   57.4 ps
+   ``rst_n``                                  clk    -25.3 ps   108.9 ps   -29.5 ps   85.4 ps
+   ``presetn``                                pclk   15.5 ps    34.3 ps    -17.0 ps   47.0 ps
+   ``scan_in[6:0]``                           clk    106.5 ps   148.8 ps   32.3 ps    121.2 ps
+   ``scan_in[7]``                             pclk   203.7 ps   -110.5 ps  106.9 ps   -45.2 ps
    =========================================  =====  =========  =========  =========  =========
 
-The clock-to-output times of run 14 at the 5 fF load are listed below, as
-the range over each group. They were read with propagated clocks, which the
-chip must also use with these models: with ideal clocks the timer takes
-the block's insertion delay off each arc (180.9 ps in place of 454.8 ps on
-``m_axis_tdata[82]`` at SS).
+The clock-to-output times of run 17 at the 5 fF load, read from the
+models' arc tables, are listed below as the range over each group. They hold
+with propagated clocks, which the chip must also use with these models:
+with ideal clocks the timer takes the block's insertion delay off each arc
+(180.9 ps in place of 454.8 ps on ``m_axis_tdata[82]`` at SS in run 14).
 
-.. table:: Clock to output at 5 fF (run 14)
+.. table:: Clock to output at 5 fF (run 17)
 
    ===================================  =====  =====================  =====================
    Outputs                              Clock  SS                     FF
    ===================================  =====  =====================  =====================
-   ``m_axis_*``                         clk    359.5 to 454.8 ps      229.5 to 276.6 ps
-   ``s_axis_tready``                    clk    583.5 to 587.0 ps      351.9 to 354.6 ps
-   ``apb_*``                            pclk   255.8 to 325.1 ps      158.7 to 202.3 ps
-   ``scan_out[6:0]``                    clk    406.0 to 435.5 ps      254.3 to 270.7 ps
-   ``scan_out[7]``                      pclk   816.8 to 843.5 ps      460.8 to 465.4 ps
+   ``m_axis_*``                         clk    390.6 to 474.5 ps      246.5 to 289.9 ps
+   ``s_axis_tready``                    clk    596.2 to 602.9 ps      361.3 to 362.6 ps
+   ``apb_*``                            pclk   254.5 to 320.1 ps      161.3 to 195.8 ps
+   ``scan_out[6:0]``                    clk    390.8 to 412.9 ps      243.2 to 254.6 ps
+   ``scan_out[7]``                      pclk   846.7 to 873.3 ps      479.7 to 484.5 ps
    ===================================  =====  =====================  =====================
 
 ``apb_penable`` and ``s_axis_tuser[7:5]`` are not read by the block and
-have no arcs. In run 14 every clock-to-output time lies within the output
+have no arcs. In run 17 every clock-to-output time lies within the output
 time of section 4.2 at both corners, ``scan_out[0]`` included.
 
 5. Clock Insertion Delay
@@ -297,30 +297,35 @@ The MAC on the west and the traffic manager on the east balance their clock
 against the block's mean arrival, which is also the reference of every port
 budget. The insertion delay of ``clk`` from the ``clk`` pin to every sink,
 the SRAMs included, has a limit of 350 ps and a target of 280 ps at SS with
-aging. The figures of run 14 are listed below, from sign-off's clock
+aging. The figures of run 17 are listed below, from sign-off's clock
 figures, the hand-off Liberty models and the project's clock tree check.
 
-.. table:: Clock insertion (run 14)
+.. table:: Clock insertion (run 17)
 
    ==============================================================  =================  =================
    Figure                                                          SS                 FF
    ==============================================================  =================  =================
-   ``clk`` mean arrival at the registers, to be balanced against   231.4 ps           156.3 ps
-   ``clk`` clock tree path in the Liberty model, min rise, fall    169.0, 181.5 ps    120.2, 125.8 ps
-   ``clk`` clock tree path in the Liberty model, max rise, fall    273.9, 294.6 ps    194.7, 206.5 ps
-   ``clk`` insertion to the worst sink, late derates               301.0 ps           not measured
-   Port registers, worst distance from the mean (limit 45.5 ps)    18.4 ps            13.5 ps
-   ``pclk`` mean arrival at the registers                          129.6 ps           88.2 ps
-   ``pclk`` clock tree path in the Liberty model, max rise, fall   137.0, 149.9 ps    106.4, 117.5 ps
+   ``clk`` mean arrival at the registers, to be balanced against   240.6 ps           161.9 ps
+   ``clk`` clock tree path in the Liberty model, min rise, fall    155.3, 168.1 ps    111.2, 116.4 ps
+   ``clk`` clock tree path in the Liberty model, max rise, fall    307.2, 325.7 ps    235.2, 249.8 ps
+   ``clk`` insertion to the worst sink, late derates               335.5 ps           not measured
+   Port registers, worst distance from the mean (limit 45.5 ps)    57.9 ps            38.6 ps
+   ``pclk`` mean arrival at the registers                          143.0 ps           97.7 ps
+   ``pclk`` clock tree path in the Liberty model, max rise, fall   135.6, 146.2 ps    102.8, 112.3 ps
    ==============================================================  =================  =================
 
 The mean arrival over every ``clk`` sink, gates and SRAMs included, is
-255.2 ps at SS (project check). The worst sinks are the crossbar's coarse
-stage flops, which are clocked about 50 ps late on purpose. The worst sink
-meets the limit and misses the target by 21.0 ps. The project's clock tree check measures
-the insertion at SS only, so the worst sink at FF is not measured. The port
-registers are ungated and hang from one trunk level, so they lie close to
-the mean arrival at every corner.
+265.1 ps at SS (project check). The worst sinks are the walk position
+copies of the second walker (``u_parser.g_walker[1]``), whose leaf net
+crosses the header window macro ``g_window[1]`` to reach them. The worst
+sink meets the limit and misses the target by 55.5 ps. The project's clock
+tree check measures the insertion at SS only, so the worst sink at FF is
+not measured. The port registers are ungated. At TT and FF each of them
+lies within the limit of the mean arrival, but at SS
+``u_builder.u_crossbar.coarse_stage[13]`` is clocked at 298.5 ps, 57.9 ps
+after the mean. A port input reaches this flop, and the crossbar's coarse
+stage is clocked about 50 ps late on purpose, so the late clock and the
+port skew limit are in conflict there.
 
 6. Power
 ========
@@ -328,25 +333,25 @@ the mean arrival at every corner.
 6.1 Power at SS
 ---------------
 
-The power of run 14 was taken by sign-off at SS on the testbench's sustained
+The power of run 17 was taken by sign-off at SS on the testbench's sustained
 workload of minimum-size packets, 13,770.9 ns at the functional periods
-(993.6 nJ), with extracted parasitics. The activity comes from a
+(1,014.9 nJ), with extracted parasitics. The activity comes from a
 simulation without cell delays, so glitch power is left out. The split is
 listed below.
 
-.. table:: Power at SS on the workload (run 14)
+.. table:: Power at SS on the workload (run 17)
 
    ==============================  ===========
    Group                           Power
    ==============================  ===========
-   Clock network                   15.5 mW
-   Sequential cells                7.7 mW
-   Combinational cells             8.1 mW
-   SRAM macros                     40.8 mW
-   Total                           72.2 mW
+   Clock network                   16.4 mW
+   Sequential cells                7.8 mW
+   Combinational cells             8.6 mW
+   SRAM macros                     40.9 mW
+   Total                           73.7 mW
    ==============================  ===========
 
-By kind, the power is 18.5 mW internal, 9.9 mW switching and 4.7 mW
+By kind, the power is 19.3 mW internal, 10.4 mW switching and 5.0 mW
 leakage, and the 39.0 mW of specified macro power (section 6.2) comes on
 top of these.
 
@@ -357,10 +362,10 @@ Sign-off adds the power that the sign-off limits give each macro
 (``power.macro_mw``) to whatever the macro's Liberty gives. The flow gives
 sign-off a copy of each macro's Liberty without internal power, so each
 macro is counted at its specified power, as the table below shows. The
-1.8 mW by which the macro group of section 6.1 exceeds the specified
+1.9 mW by which the macro group of section 6.1 exceeds the specified
 39.0 mW comes from the macros' own Liberty.
 
-.. table:: SRAM power in the run 14 total
+.. table:: SRAM power in the run 17 total
 
    ========================================  =====  ==================
    Macro                                     Count  Specified, each
@@ -382,16 +387,16 @@ Static IR drop inside the block is limited to 3% per rail (18.9 mV at
 0.63 V), judged at SS from the block's M9 supply pins. The block is one
 flat level, so the whole 3% is its own. The chip's drop from the bumps to
 the block's M9 pins comes on top and must be budgeted at chip level. The
-drop of run 14 is listed below. It was taken at the power of section 6.1,
+drop of run 17 is listed below. It was taken at the power of section 6.1,
 with each net fed ideally over its 12 M9 pin shapes.
 
-.. table:: Static IR drop at SS (run 14)
+.. table:: Static IR drop at SS (run 17)
 
    ====  ================  ==================  ==========================================
    Rail  Limit             Drop                Worst place
    ====  ================  ==================  ==========================================
-   VDD   3% (18.9 mV)      2.36% (14.9 mV)     Third header window macro, (144.5, 15.0) um
-   VSS   3% (18.9 mV)      2.95% (18.6 mV)     Third header window macro, (144.5, 15.0) um
+   VDD   3% (18.9 mV)      2.39% (15.0 mV)     Third header window macro, (144.5, 15.0) um
+   VSS   3% (18.9 mV)      2.98% (18.8 mV)     Third header window macro, (144.5, 15.0) um
    ====  ================  ==================  ==========================================
 
 The drop meets the limit on both rails. It is highest at the macros,
@@ -404,9 +409,9 @@ macro grids.
 The block's supply pins are vertical straps on M9, which the power grid
 script (``flow/pdn.tcl``) draws at 1.6 um width, 1.0 um spacing and
 21.6 um pitch. Each VDD strap lies 2.6 um east of a VSS strap, centre to
-centre. The straps of run 14's LEF are listed below.
+centre. The straps of run 17's LEF are listed below.
 
-.. table:: Supply pins on M9 (run 14)
+.. table:: Supply pins on M9 (run 17)
 
    ====  ======  ======  =======  =======================  =======================
    Net   Straps  Width   Pitch    Centres along x          Extent along y
@@ -442,36 +447,36 @@ after a scan test. The timing models cover the functional mode only, so
 the chip times scan shift on the block's netlist, its SPEF and the shift
 constraints (section 9).
 
-The chains are stitched after the clock tree. Their lengths in run 14 are
+The chains are stitched after the clock tree. Their lengths in run 17 are
 listed below. ``SDFHx1`` has only an inverted output, so every stage
 inverts, and the tester applies each chain's length and its parity.
 
-.. table:: Scan chains (run 14)
+.. table:: Scan chains (run 17)
 
    =====  =====  ======  ======
    Chain  Clock  Flops   Parity
    =====  =====  ======  ======
-   0      clk    2,697   odd
-   1      clk    2,697   odd
-   2      clk    2,697   odd
-   3      clk    2,697   odd
-   4      clk    2,697   odd
-   5      clk    2,697   odd
-   6      clk    2,696   even
+   0      clk    2,704   even
+   1      clk    2,704   even
+   2      clk    2,704   even
+   3      clk    2,704   even
+   4      clk    2,704   even
+   5      clk    2,704   even
+   6      clk    2,699   odd
    7      pclk   92      even
    =====  =====  ======  ======
 
 The nine flip-flops with an asynchronous clear (``s_axis_tready``,
 ``m_axis_tvalid``, ``apb_pready``, the two crossing handshake flops and the
-two stages of each reset synchronizer) are on no chain. In run 14, shift
-setup has 4,573.7 ps of slack at SS, and shift hold is met with 33.6 ps of
-slack at SS and 5.0 ps at FF, on the same paths as in functional mode.
+two stages of each reset synchronizer) are on no chain. In run 17, shift
+setup has 4,522.8 ps of slack at SS, and shift hold is met with 35.5 ps of
+slack at SS and 1.3 ps at FF, on the same paths as in functional mode.
 
 7.1 Scan and reset simulations
 ------------------------------
 
 Two simulations of the final netlist are part of ``make signoff``, and
-both passed on run 14. The scan shift simulation traces every chain from
+both passed on run 17. The scan shift simulation traces every chain from
 ``scan_in[k]`` to ``scan_out[k]`` and then shifts a pseudo-random pattern,
 longer than the longest chain, through all eight chains at once in the
 shift mode with both resets held high. ``scan_out[k]`` must return the
@@ -510,9 +515,9 @@ it, so a stream made only of ICMP errors runs at half the packet rate. The
 header latency is at most 20 cycles from the first input beat to the first
 output beat, ICMP errors aside, and a gap of ``G`` cycles from the source
 within the first four beats adds at most ``G`` cycles. The figures of the
-testbench on commit 73d04fa are listed below.
+testbench on commit edbb332, from the sign-off of run 17, are listed below.
 
-.. table:: Throughput and latency (testbench on commit 73d04fa)
+.. table:: Throughput and latency (testbench on commit edbb332)
 
    ==============================================  =======================  ==========
    Figure                                          Specified                Measured
@@ -528,22 +533,23 @@ section 2.4.
 8.3 Open sign-off items
 -----------------------
 
-Run 14 is not signed off. Its full sign-off run ended with the items below
+Run 17 is not signed off. Its full sign-off run ended with the items below
 open, and the Liberty models, which hold only the port arcs, do not show
 the internal misses. The record of each is in "xlat_slice Flow Runs" and
-"Run 14: Reset Copies and a Late Coarse Stage Clock".
+"Run 17: Tree Buffer Moved Across a Macro and Scan Enable Slew Repair".
 
-.. table:: Open items (run 14)
+.. table:: Open items (run 17)
 
    ==============================  ==========================================================
    Item                            Figure
    ==============================  ==========================================================
-   Setup, func, SS                 -92.5 ps, 24 of 39,797 endpoints, TNS -0.71 ns
-   Data slew over 70 ps            340 pins at SS, worst 185.1 ps
-   Clock slew over 45 ps           31 of 18,979 pins at TT (sign-off), worst 85.1 ps;
-                                   193 of 22,308 pins at SS (project check), worst 108.8 ps
-   Clock trunk on M5 to M7         88.49% of 10,217.7 um, against at least 98%
-   Insertion delay target          301.0 ps against 280 ps (the 350 ps limit is met)
+   Setup, func, SS                 -122.3 ps, 15 of 39,912 endpoints, TNS -0.68 ns
+   Data slew over 70 ps            226 pins at SS, worst 226.0 ps
+   Clock slew over 45 ps           9 of 19,024 pins at TT (sign-off), worst 132.6 ps;
+                                   129 of 22,582 pins at SS (project check), worst 134.4 ps
+   Port register skew, SS          57.9 ps against at most 45.45 ps (met at TT and FF)
+   Clock trunk on M5 to M7         88.16% of 11,063.2 um, against at least 98%
+   Insertion delay target          335.5 ps against 280 ps (the 350 ps limit is met)
    DRC                             one V1.S.2 marker in the 94 of 468 windows run
    ==============================  ==========================================================
 
@@ -552,7 +558,7 @@ the internal misses. The record of each is in "xlat_slice Flow Runs" and
 
 ``make handoff`` builds the hand-off views from the final database into
 ``build/handoff/``, and ``make signoff`` runs it as one of the project's
-checks. The views are listed below. Those of run 14 have been built from
+checks. The views are listed below. Those of run 17 have been built from
 its final database, and their agreement check passed all 39 of its items.
 
 .. table:: Hand-off views
@@ -586,15 +592,15 @@ the block's own derates, clocks and port budgets, with each port delay
 against the reference register of section 4.2. The kit's extraction rules
 define one corner, so the SS and FF SPEF files hold the same extraction.
 
-The timing and trunk-layer reports of run 14 give the figures below.
+The timing and trunk-layer reports of run 17 give the figures below.
 
-.. table:: Report figures (run 14)
+.. table:: Report figures (run 17)
 
    ======================  ===========================================================
    Report                  Figure
    ======================  ===========================================================
-   ``timing_SS.rpt``       Worst setup slack -92.5 ps, worst hold slack 33.6 ps
-   ``timing_FF.rpt``       Worst setup slack 203.7 ps, worst hold slack 5.0 ps
-   ``trunk_layers.txt``    88.49% of 10,217.7 um of trunk wire on M5 to M7 (``clk``
-                           88.21%, ``pclk`` 94.06%)
+   ``timing_SS.rpt``       Worst setup slack -122.3 ps, worst hold slack 35.2 ps
+   ``timing_FF.rpt``       Worst setup slack 181.2 ps, worst hold slack 1.3 ps
+   ``trunk_layers.txt``    88.16% of 11,063.2 um of trunk wire on M5 to M7 (``clk``
+                           87.61%, ``pclk`` 97.89%)
    ======================  ===========================================================
