@@ -149,6 +149,9 @@ These were found by reasoning or by probes outside the bench, and no test or ass
 | Hand-off port reference | `flow/handoff_sdc.tcl`, hand-off views | In run 14's hand-off timing report at SS the reference clock pins arrive at 255.6 ps (`clk`) and 140.2 ps (`pclk`) with the late derates, against the mean arrivals of 231.4 and 129.6 ps that the integration notes list, so a timer using the hand-off SDC sees inputs due about 24 ps later than the resolved-times table gives. The shift SDC's `clk` mean (228.6 ps) also differs from sign-off's shift figure (231.4 ps). Not traced. |
 | Early ICMPv6 error with every context busy | `pkt_parser.sv` | Leaves untranslated. |
 | ICMPv6 errors whose outer extension chain exceeds 40 bytes | specification | Behaviour not specified. |
+| Tree splits load the net above | `flow/cts.tcl` | Each macro or fanout split buffer is fed from the input of the buffer it splits, so a branch with splits arrives later than one without, and nothing balances the tree after them. Run 17's worst setup path has 72.7 ps of clock skew from this. |
+| Macro split at one macro a net | `flow/cts.tcl` | A leaf net whose sinks span two macros keeps one crossing (run 17: `clknet_leaf_231_clk_regs` across `g_window[1]`, 132.6 ps of clock slew at TT). Repeating the split raised the insertion on the placement estimate, so it is not done. |
+| Scan enable nets across the south macros | `flow/global_route.tcl`, `flow/eco.tcl` | Slew repair places scan enable buffers on global-route estimates, and detailed routing takes some of those nets round the macros (run 17: 140.2 um of wire for loads 41 um away, 226.0 ps at the SE pins). No repair after detailed routing adds buffers. |
 
 ## Building and testing
 
