@@ -86,8 +86,9 @@ The flow's ECO reading and sign-off agree on setup (-122.3 and
 -122.27 ps) and on hold at FF (+1.3 and +1.30 ps).
 
 Setup is 29 ps worse than run 16's at the end, though the repaired tree
-read the same -68.2 ps. The difference appears at global route, where the
-worst path is now the reuse compare rather than the walk position copies.
+read the same -68.2 ps. The difference appears at global route, whose
+worst path in this run is the reuse compare (-124.5 ps); in run 16's
+sign-off the worst path was the walk position copies.
 
 Sign-off
 ========
