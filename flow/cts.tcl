@@ -92,13 +92,17 @@ set gate_macro_boxes [macro_boxes]
 set dbu_cts [$block getDbUnitsPerMicron]
 set macro_splits 0
 set driver_moves 0
-foreach level {leaf upper} {
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
+
+proc split_at_macro {inst level} {
+  global block dbu_cts macro_splits driver_moves
   set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL"} continue
+  if {$output eq "NULL"} {
+    return none
+  }
   set input [[$inst findITerm A] getNet]
-  if {$input eq "NULL" || [llength [$input getBTerms]] > 0} continue
+  if {$input eq "NULL" || [llength [$input getBTerms]] > 0} {
+    return none
+  }
   set sinks {}
   set xs {}
   set ys {}
@@ -115,7 +119,9 @@ foreach inst [$block getInsts] {
   }
   # The last level of each tree has registers, gates and balancing loads
   # as sinks, not tree buffers.
-  if {($level eq "leaf") == $upper || [llength $sinks] < 2} continue
+  if {($level eq "leaf") == $upper || [llength $sinks] < 2} {
+    return none
+  }
   set split [macro_split $sinks $xs $ys]
   lassign [$inst getLocation] x y
   if {[llength $split] == 0} {
@@ -127,19 +133,21 @@ foreach inst [$block getInsts] {
     # 81.3 ps against 45.45 ps). A move of every tree buffer to its
     # loads' centre was tried on run 17 and dropped, since each moved
     # buffer put a long branch on its parent's net.
-    if {!$upper} continue
+    if {!$upper} {
+      return none
+    }
     set split [macro_split [concat $sinks $inst] [concat $xs $x] [concat $ys $y]]
-    if {[llength $split] == 0} continue
+    if {[llength $split] == 0} {
+      return none
+    }
     lassign $split axis coordinate
     set driver_side [expr {[set $axis] < $coordinate}]
-    set near 0
     foreach sx $xs sy $ys {
       set point [expr {$axis eq "x" ? $sx : $sy}]
       if {($point < $coordinate) == $driver_side} {
-        incr near
+        return none
       }
     }
-    if {$near > 0} continue
     set cx [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set cy [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
     $inst setLocation $cx $cy
@@ -147,7 +155,7 @@ foreach inst [$block getInsts] {
     puts [format "cts: %-24s moved across a macro to the centre of its %d loads (%.1f um)" \
       [$inst getName] [llength $sinks] [expr {(abs($x - $cx) + abs($y - $cy)) / double($dbu_cts)}]]
     incr driver_moves
-    continue
+    return moved
   }
   lassign $split axis coordinate
   set driver_side [expr {[set $axis] < $coordinate}]
@@ -161,11 +169,13 @@ foreach inst [$block getInsts] {
       incr far_y $y
     }
   }
-  if {[llength $far] == 0} continue
+  if {[llength $far] == 0} {
+    return none
+  }
   set buffer [odb::dbInst_create $block [$inst getMaster] "clkbuf_macro_$macro_splits"]
   set net [odb::dbNet_create $block "clknet_macro_$macro_splits"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
   foreach iterm $far {
     $iterm disconnect
@@ -176,7 +186,22 @@ foreach inst [$block getInsts] {
   puts [format "cts: %-24s %d of %d sinks across a macro moved to %s (%s level)" \
     [$inst getName] [llength $far] [llength $sinks] [$buffer getName] $level]
   incr macro_splits
+  return split
 }
+
+# A leaf net is split again while its remaining sinks still span a macro
+# (run 17: clknet_leaf_231_clk_regs was split at g_fifo[1] and kept six
+# walk position copies across g_window[1], 121.4 um of wire and 132.6 ps of
+# clock slew at TT). Repeating the split at every level was tried on run
+# 17 and dropped: 104 splits, each a load on the net above.
+foreach level {leaf upper} {
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set status [split_at_macro $inst $level]
+    for {set pass 0} {$level eq "leaf" && $status eq "split" && $pass < 4} {incr pass} {
+      set status [split_at_macro $inst $level]
+    }
+  }
 }
 puts "cts: $macro_splits tree nets split at a macro, $driver_moves tree buffers moved across a macro"
 
@@ -389,6 +414,114 @@ dict for {name iterms} $macro_pins {
 }
 
 # ---------------------------------------------------------------------------
+# Skewed clocks
+# ---------------------------------------------------------------------------
+# A few groups of flops whose inputs miss setup and whose outputs have time
+# to spare are clocked late, from a chain of buffers beside them, and one
+# group whose outputs miss is clocked early. Timing repair and hold repair
+# come after.
+proc masters {names} {
+  set result {}
+  foreach name $names {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      error "cts.tcl: no master $name for a skewed clock"
+    }
+    lappend result $master
+  }
+  return $result
+}
+
+# Flops whose names match a pattern, grouped by their clock net
+proc flops_by_net {pattern} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "cts.tcl: flop [$inst getName] has no clock net"
+    }
+    dict lappend groups [[$iterm getNet] getName] $iterm
+  }
+  if {[dict size $groups] == 0} {
+    error "cts.tcl: no flops match $pattern"
+  }
+  return $groups
+}
+
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# The flops move from their clock net to a chain of buffers beside them,
+# fed from the net named by source, and named PREFIX_N_a, PREFIX_N_b and so on.
+set skew_chains 0
+proc skew_chain {iterms source prefix chain_masters} {
+  global skew_chains
+  set block [ord::get_db_block]
+  lassign [centre_of $iterms] x y
+  set input $source
+  set index 0
+  foreach master $chain_masters {
+    set suffix [string index "abcdefgh" $index]
+    set buffer [odb::dbInst_create $block $master "clkbuf_${prefix}_${skew_chains}_${suffix}"]
+    set output [odb::dbNet_create $block "clknet_${prefix}_${skew_chains}_${suffix}"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set input $output
+    incr index
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  incr skew_chains
+}
+
+proc late_clock {pattern chain_masters} {
+  set count 0
+  dict for {net_name iterms} [flops_by_net $pattern] {
+    skew_chain $iterms [[ord::get_db_block] findNet $net_name] late $chain_masters
+    incr count [llength $iterms]
+  }
+  puts "cts: $count flops of $pattern on a late clock of [llength $chain_masters] buffers"
+}
+
+# The net two tree levels above the flops' leaf drives one buffer beside
+# them, which skips one level of the tree.
+proc early_clock {pattern chain_masters} {
+  set count 0
+  dict for {net_name iterms} [flops_by_net $pattern] {
+    set net [[ord::get_db_block] findNet $net_name]
+    for {set level 0} {$level < 2} {incr level} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+        error "cts.tcl: the clock of $pattern has no tree buffer $level levels up"
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    skew_chain $iterms $net early $chain_masters
+    incr count [llength $iterms]
+  }
+  puts "cts: $count flops of $pattern on an early clock"
+}
+
+# ---------------------------------------------------------------------------
 # Late clock for the crossbar's coarse stage
 # ---------------------------------------------------------------------------
 # The coarse stage takes bytes from all four header window and all four
@@ -402,61 +535,40 @@ dict for {name iterms} $macro_pins {
 # output path had 118.9 ps to spare, with the coarse stage the worst
 # insertion delay at 301.0 ps. A third buffer (one more BUFx4, about 20 ps)
 # is added, and no more, to keep the insertion delay well under its limit
-# of 350 ps. Timing repair and hold repair come after.
-set skew_masters {}
-foreach name {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} {
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} {
-    error "cts.tcl: no master $name for the late clock"
-  }
-  lappend skew_masters $master
-}
-set coarse_leaves {}
-foreach inst [$block getInsts] {
-  if {![string match {u_builder.u_crossbar.coarse_stage*} [$inst getName]]} continue
-  set iterm [$inst findITerm CLK]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "cts.tcl: coarse stage flop [$inst getName] has no clock net"
-  }
-  dict lappend coarse_leaves [[$iterm getNet] getName] $iterm
-}
-if {[dict size $coarse_leaves] == 0} {
-  error "cts.tcl: no coarse stage flops found for the late clock"
-}
-set skew_count 0
-set skew_flops 0
-dict for {net_name iterms} $coarse_leaves {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] ix iy
-    incr x $ix
-    incr y $iy
-  }
-  set x [expr {$x / [llength $iterms]}]
-  set y [expr {$y / [llength $iterms]}]
-  set input [$block findNet $net_name]
-  set index 0
-  foreach master $skew_masters {
-    set suffix [string index "abcdefgh" $index]
-    set buffer [odb::dbInst_create $block $master "clkbuf_late_${skew_count}_${suffix}"]
-    set output [odb::dbNet_create $block "clknet_late_${skew_count}_${suffix}"]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set input $output
-    incr index
-  }
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  incr skew_flops [llength $iterms]
-  incr skew_count
-}
-puts "cts: $skew_flops coarse stage flops on $skew_count late clock buffer chains of [llength $skew_masters]"
+# of 350 ps.
+late_clock {u_builder.u_crossbar.coarse_stage*} \
+  [masters {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}]
+
+# ---------------------------------------------------------------------------
+# Walk position copies
+# ---------------------------------------------------------------------------
+# On run 17's final database at SS the walk position copies of g_walker[0]
+# slice 1 missed setup by 92.7 ps (from upper_unit and the ingress launch
+# slot), and every path from them had 247.6 ps to spare. Those of
+# g_walker[1] slices 1 and 2 passed by 12.4 to 22.9 ps only because their
+# leaf net crossed g_window[1] and clocked them at 335.4 ps, which the leaf
+# split above now ends. The copies of slices 1 to 3 get a late clock of
+# three buffers. Those of slice 0 are clocked late already (283.9 ps) and
+# have 27.6 ps or more to spare.
+late_clock {u_parser.g_walker*.g_upper_slice\\\[[123]\\\].u_position_copy.q*} \
+  [masters {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}]
+
+# ---------------------------------------------------------------------------
+# Context reuse bit and unit bit
+# ---------------------------------------------------------------------------
+# On run 17 contexts[*][153] missed setup by 122.3 ps from the reuse
+# compare copies, 72.7 ps of it clock skew: the copies (south-west, on the
+# tree's slowest branch) were clocked at 284.0 ps and the contexts at
+# 211.3 ps. Paths from the contexts' bits 153 and 436 had 322.8 and
+# 565.5 ps to spare, and paths into the reuse copies 256.2 ps. The two
+# context bits get a late clock of three buffers, and the reuse copies an
+# early one that skips a tree level.
+late_clock {u_parser.contexts*\[153\\\]*} \
+  [masters {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}]
+late_clock {u_parser.contexts*\[436\\\]*} \
+  [masters {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}]
+early_clock {u_parser.g_reuse_match*.u_reuse_copy.q*} \
+  [masters {BUFx16f_ASAP7_75t_SL}]
 global_connect
 detailed_placement
 

@@ -151,6 +151,30 @@ proc order_stripe {insts} {
   return $order
 }
 
+# Flops behind the late and early clock buffers of cts.tcl are clocked away
+# from the mean on purpose. At a chain end they would be port registers
+# (run 17: coarse_stage[13] headed chain 4 and gave 57.9 ps of port skew at
+# SS against 45.45 ps), so the first flop of each chain is taken from the
+# others.
+proc skewed_flop {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  return [expr {[string match clknet_late_* [$net getName]] || [string match clknet_early_* [$net getName]]}]
+}
+
+proc balanced_head {order} {
+  global held_back
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set inst [lindex $order $index]
+    if {![skewed_flop $inst] && [$inst getName] ni $held_back} {
+      return [concat [list $inst] [lreplace $order $index $index]]
+    }
+  }
+  error "scan_stitch.tcl: no flop of a chain can head it"
+}
+
 proc insert_second_stages {order} {
   global second_stage held_back
   set result {}
@@ -168,7 +192,8 @@ proc insert_second_stages {order} {
 # clk flops before the stripes are cut, so that the last path to the port
 # is short (run 9 missed the functional budget of scan_out[0] by 141.7 ps,
 # and a flop chosen within the chain's own stripe still lay 200 um away in
-# run 10's first attempt). Synchronizer stages are never chosen.
+# run 10's first attempt). Synchronizer stages and skewed flops are never
+# chosen.
 proc nearest_flop {flops port_name} {
   global block second_stage held_back
   set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
@@ -180,6 +205,7 @@ proc nearest_flop {flops port_name} {
     set inst [lindex $flops $index]
     set name [$inst getName]
     if {[dict exists $second_stage $name] || $name in $held_back} continue
+    if {[skewed_flop $inst]} continue
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
     if {$distance < $best_distance} {
@@ -212,7 +238,7 @@ set clk_flops [lsort -command {apply {{a b} {
 set per_chain [expr {([llength $clk_flops] + $clk_chains - 1) / $clk_chains}]
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set stripe [lrange $clk_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  lappend chains [concat [insert_second_stages [order_stripe $stripe]] [list [lindex $clk_ends $chain]]]
+  lappend chains [concat [insert_second_stages [balanced_head [order_stripe $stripe]]] [list [lindex $clk_ends $chain]]]
 }
 lappend chains [concat [insert_second_stages [order_stripe $pclk_pool]] [list $pclk_end]]
 
