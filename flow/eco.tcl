@@ -179,6 +179,7 @@ proc slew_violator_pins {report} {
 
 set slew_swaps 0
 set slew_hold_kept 0
+set slew_ports [dict create]
 for {set round 1} {$round <= 3} {incr round} {
   report_check_types -max_slew -violators -scenes ss > $reports/5_3_eco_slew_round.rpt
   set pins [slew_violator_pins $reports/5_3_eco_slew_round.rpt]
@@ -187,6 +188,12 @@ for {set round 1} {$round <= 3} {incr round} {
   set targets [dict create]
   foreach name $pins {
     set pin [get_pins -quiet $name]
+    # A port's driver lies outside the block (run 18: the pclk port, whose
+    # net the tree's root buffer loads).
+    if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+      dict set slew_ports $name 1
+      continue
+    }
     if {$pin eq ""} {
       error "eco.tcl: slew report pin $name not found"
     }
@@ -216,6 +223,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$swapped == 0} break
 }
 file delete $reports/5_3_eco_slew_round.rpt
+puts "eco.tcl: ports over the slew limit, left to the driver outside: [lsort [dict keys $slew_ports]]"
 end_step repair_slew
 
 # Hold is not repaired here. Swaps to RVT on failing hold paths were tried
@@ -268,4 +276,5 @@ write_summary $reports/5_3_eco_summary.txt "extracted parasitics" $before $after
   [list "cells swapped to SLVT for setup" "%10d" $setup_swaps] \
   [list "setup cells kept for hold slack" "%10d" [dict size $setup_hold_kept]] \
   [list "net drivers swapped to SLVT for slew" "%10d" $slew_swaps] \
-  [list "slew drivers kept for hold slack" "%10d" $slew_hold_kept]]
+  [list "slew drivers kept for hold slack" "%10d" $slew_hold_kept] \
+  [list "ports over the slew limit, not swapped" "%10d" [dict size $slew_ports]]]
