@@ -226,10 +226,57 @@ file delete $reports/5_3_eco_slew_round.rpt
 puts "eco.tcl: ports over the slew limit, left to the driver outside: [lsort [dict keys $slew_ports]]"
 end_step repair_slew
 
-# Hold is not repaired here. Swaps to RVT on failing hold paths were tried
-# on run 10's placement, each kept only where the timer showed a gain, and
-# the worst hold slack still went from -21.7 to -32.4 ps over 309 swaps.
-# Hold is left to the 15 ps margin after the tree, and sign-off judges it.
+# Hold: the cells of every hold path under 0 ps at FF take the RVT flavor,
+# the slowest, where every setup path through their output has more than
+# 30 ps to spare. On run 18 two paths were left under 0 ps at FF after
+# routing (-1.5 ps into a late-clocked walk position copy through its scan
+# input, and -1.1 ps into g_fifo[2]), which the hold buffers of global
+# route had met with 10 ps of margin on global-route parasitics. Swaps to
+# RVT over many failing paths were tried on run 10's placement, each kept
+# only where the timer showed a gain, and the worst hold slack still went
+# from -21.7 to -32.4 ps over 309 swaps, so this stage takes only the few
+# paths left after routing.
+proc swap_to_rvt {inst} {
+  regsub {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] {_ASAP7_75t_R} target
+  set cells [get_lib_cells -quiet */$target]
+  if {[llength $cells] == 0} {
+    return 0
+  }
+  replace_cell [get_cells [$inst getName]] [lindex $cells 0]
+  return 1
+}
+
+set setup_room 30.0
+set hold_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max 0 -scenes ff]
+  if {[llength $paths] == 0} break
+  set targets [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+      set inst [$iterm getInst]
+      if {![regexp {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName]]} continue
+      # The pin property is in the SDC's unit (ps).
+      if {[get_property $pin slack_max] <= $setup_room} continue
+      dict set targets [$inst getName] $inst
+    }
+  }
+  set swapped 0
+  dict for {name inst} $targets {
+    incr swapped [swap_to_rvt $inst]
+  }
+  incr hold_swaps $swapped
+  puts [format "eco.tcl: hold round %d, %d failing paths at FF, %d cells to RVT, hold WNS at FF %.1f ps" \
+    $round [llength $paths] $swapped [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  if {$swapped == 0} break
+}
+end_step repair_hold
 
 # Every cell keeps its footprint and place, so no wire needs a new route.
 if {[footprints] ne $footprints_before} {
@@ -277,4 +324,5 @@ write_summary $reports/5_3_eco_summary.txt "extracted parasitics" $before $after
   [list "setup cells kept for hold slack" "%10d" [dict size $setup_hold_kept]] \
   [list "net drivers swapped to SLVT for slew" "%10d" $slew_swaps] \
   [list "slew drivers kept for hold slack" "%10d" $slew_hold_kept] \
-  [list "ports over the slew limit, not swapped" "%10d" [dict size $slew_ports]]]
+  [list "ports over the slew limit, not swapped" "%10d" [dict size $slew_ports]] \
+  [list "cells swapped to RVT for hold" "%10d" $hold_swaps]]
