@@ -509,8 +509,12 @@ follow each other, so that most shift paths see no clock skew and need no
 hold buffer, and the leaves climb the stripe's west half and return down its
 east half, so that both ends lie near the scan pins on the south edge. The
 second stage of each synchronizer follows its first stage, so that the first
-stage feeds nothing but its own second stage and no chain ends on it. Each
-scan port has its own buffer beside the pin. ``SDFHx1`` has only an inverted
+stage feeds nothing but its own second stage and no chain ends on it. No
+chain begins or ends on a flop of a late or early clock (section 8),
+because the flop beside a scan port is a port register, which sign-off
+holds within 5% of the period of the mean clock arrival. On run 17 a late
+coarse stage flop headed chain 4 and gave 57.9 ps of port register skew at
+SS. Each scan port has its own buffer beside the pin. ``SDFHx1`` has only an inverted
 output, so a chain inverts at every stage. The five flops
 with an asynchronous clear (``s_axis_tready``, ``m_axis_tvalid``,
 ``apb_pready`` and the two crossing handshake flops) have no scan twin in
@@ -652,14 +656,22 @@ of a macro routes round it. On run 12 the worst clock slews (196.5 ps at
 SS) were on such nets. A clone's sinks are therefore never grouped across
 a macro, and after the tree is built, the sinks of a last-level tree net
 that lie across a macro from their buffer are moved to a buffer of the
-same cell beside them, fed from the first buffer's input. From run 16 on
+same cell beside them, fed from the first buffer's input. From run 18 on
+a leaf net is split again while its remaining sinks still span a macro.
+On run 17 the leaf net ``clknet_leaf_231_clk_regs`` was split at
+``g_fifo[1]`` and kept six walk position copies across ``g_window[1]``,
+with 121.4 um of wire and 132.6 ps of clock slew at TT. The repeat split
+three more leaf nets on run 18's placement. Repeating the split at every
+level was tried on run 17 and dropped, since it made 104 splits, each a
+load on the net above, and raised the mean insertion on the placement
+estimate from 316.5 to 334.3 ps. From run 16 on
 the same split is made on the nets of tree buffers, after the leaf nets,
 and a tree net with more than eight buffer loads is cut in two along its
 longer side, the half away from its driver getting a buffer of the same
 cell at its centre: on run 15 the level 5 nets drove up to 17 leaf
 buffers over up to 116 um, and 64 of the 247 pins over the data slew
 limit at SS were tree buffer inputs on such nets. The built structure of
-run 17 is listed below.
+run 18 is listed below.
 
 The crossbar's coarse stage is clocked late on purpose. Its 280 flops take
 bytes from all four header window and all four payload FIFO macros along
@@ -673,9 +685,7 @@ still missed by 83.1 ps and its worst output path had 118.9 ps to spare.
 From run 15 on the chain has three buffers (``BUFx4``, ``BUFx4``,
 ``BUFx16f``), about 20 ps more, and no more than that, so that the
 coarse stage, already the latest sinks, stays well under the insertion
-limit. Hold repair then covers the short paths into them. This is the
-only deliberate skew in the tree, and it is not a timing exception:
-every path is timed with the propagated clocks. On run 15 the window
+limit. Hold repair then covers the short paths into them. On run 15 the window
 macros' own clocks, each behind a ``BUFx12f`` leaf buffer fed from the net
 above a register leaf, arrived later than the coarse stage (316.7 against
 254.1 ps at SS on the worst path), so the late clock did not give these
@@ -683,6 +693,40 @@ paths the time intended, and the worst of them missed by 164.8 ps. That
 miss came from the coarse select, a priority chain strung through every
 candidate byte along the south edge; with the select as an AND-OR (ninth
 change since freeze) no coarse stage path missed on run 16.
+
+From run 18 on three more groups are clocked away from the mean in the
+same way. Each was chosen on run 17's final database at SS, where the
+paths on one side of the group missed setup and those on the other side
+had time to spare. They are listed below.
+
+.. table:: Skewed clocks from run 18 on (slacks from run 17's final database at SS)
+
+   ==============================  =====  ===========  ==========  ===========
+   Flops                           Count  Clock        Worst in    Worst out
+   ==============================  =====  ===========  ==========  ===========
+   ``u_crossbar.coarse_stage``     280    late, three  (run 13)    (run 13)
+                                          buffers      -45.3 ps    +183.7 ps
+   Walk position copies of         30     late, three  -92.7 ps    +103.4 ps
+   ``g_upper_slice[1]`` to                buffers
+   ``[3]``, both walkers
+   ``contexts[*][153]``            3      late, three  -122.3 ps   +322.8 ps
+                                          buffers
+   ``contexts[*][436]``            3      late, three  -35.0 ps    +565.5 ps
+                                          buffers
+   Reuse compare copies            6      early, from  +256.2 ps   -122.3 ps
+   ``g_reuse_match[*]``                   two levels
+                                          up
+   ==============================  =====  ===========  ==========  ===========
+
+The walk position copies of slice 0 keep their leaf, since on run 17 they
+were clocked at 283.9 ps, later than the others, with 27.6 ps or more to
+spare on their inputs. Those of ``g_walker[1]`` slices 1 and 2 passed on
+run 17 only because their leaf net crossed ``g_window[1]``, which the
+repeated leaf split ends. An early clock is one ``BUFx16f`` beside the
+flops, fed from the net two tree levels above their leaf. On the placement
+estimate the late chains add about 68 ps and the early clock takes 28 ps
+off. None of these is a timing exception: every path is timed with the
+propagated clocks, and hold repair covers the short paths.
 
 A last-level tree buffer whose sinks' centre lies more than 15 um from it
 is moved to that centre before legalization, so that the long wire is its
@@ -703,7 +747,7 @@ and the worst port register skew (81.3 ps at SS). From run 17 on that
 buffer is moved 30.0 um east, and the port register skew at SS fell to
 57.9 ps.
 
-.. table:: Clock trees as built (run 17)
+.. table:: Clock trees as built (run 18)
 
    ==================================  ==========================================
    Item                                Value
@@ -716,13 +760,16 @@ buffer is moved 30.0 um east, and the port register skew at SS fell to
                                        to a leaf buffer
    ``pclk`` tree sinks                 96
    Sinks per leaf buffer               at most 20, within 40 um
-   Tree nets split at a macro          27 last-level and 41 upper-level
+   Tree nets split at a macro          30 last-level and 41 upper-level
                                        nets, one added buffer each
    Tree nets cut for their loads       11, one added buffer each
-   Leaf buffers moved to their sinks   7
+   Leaf buffers moved to their sinks   6
    Tree buffers moved across a macro   1
-   Late clock of the coarse stage      280 flops on 21 chains of three
-                                       buffers
+   Late clocks                         316 flops (coarse stage, walk
+                                       position copies, two context bits)
+                                       on chains of three buffers
+   Early clock                         6 reuse compare copies, one buffer
+                                       fed two levels above their leaf
    Tree buffers                        ``BUFx4``, ``BUFx8``, ``BUFx12f``,
                                        ``BUFx16f`` (SLVT), root ``BUFx16f``
    Trunk rule                          double width and spacing on the root

@@ -81,6 +81,11 @@ on extracted parasitics, with hold at FF.
    17   edbb332             detail route  --        --        --         --         0    as global route       17_macro_move.rst
    17   edbb332             ECO, finish   -122.3    -0.68     +1.3       --         --   608 cells to SLVT     17_macro_move.rst
    17   edbb332             sign-off      -122.3    -0.68     +1.3       --         1    routed, fill          17_macro_move.rst
+   18   edbb332             clock tree    -68.2     -0.86     +14.5      --         --   skewed clocks         18_skewed_clocks.rst
+   18   edbb332             global route  -69.1     -1.7      +9.9       0          --   605 hold buffers      18_skewed_clocks.rst
+   18   edbb332             detail route  --        --        --         --         0    as global route       18_skewed_clocks.rst
+   18   edbb332             ECO, finish   -45.1     -0.53     +2.3       --         --   634 cells Vt swapped  18_skewed_clocks.rst
+   18   edbb332             sign-off      -45.1     -0.53     +2.3       --         0    routed, fill          18_skewed_clocks.rst
    ===  ==================  ============  ========  ========  =========  =========  ===  ====================  =======================
 
 Global-route rows of runs 9 to 12 give the flow mode, and those of runs 13 to 17 the func mode, as sign-off times it. Cell area of run 1 includes the 7,203 um2 of macros. The placed cell count

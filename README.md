@@ -7,7 +7,7 @@ port on its own 100 MHz clock loads the translation prefixes and the IPv4 pool t
 is built for ASAP7 at 1.1 GHz (909 ps) with 14 SRAM macros, to be signed off at a long-life grade (SS, 0.63 V, 100 C,
 5% OCV and a 6% aging derate).
 
-![Routed slice, run 17: parser blue, descriptors green, ingress purple, builder orange, matcher olive, APB registers brown, egress pink, trie teal, SRAM macros dark grey (trie root at the west edge, levels 1 to 5 along the north edge, header window and payload FIFO pairs along the south edge), buffers and fill light grey](runs/17_route.png)
+![Routed slice, run 18: parser blue, descriptors green, ingress purple, builder orange, matcher olive, APB registers brown, egress pink, trie teal, SRAM macros dark grey (trie root at the west edge, levels 1 to 5 along the north edge, header window and payload FIFO pairs along the south edge), buffers and fill light grey](runs/18_route.png)
 
 ## Status
 
@@ -78,16 +78,29 @@ flop whose late clock is deliberate; and the DRC deck found one V1.S.2 marker in
 -89.7 ps against the -45 ps goal. Runs 9 to 16 are recorded in `runs/` as well. Every open item is listed in
 `signoff/pending`.
 
+Run 18 (`runs/18_skewed_clocks.rst`) took the same RTL and run 17's placed database through the flow of `a6c3280`
+from the tree stage to GDS and a full `make signoff` (SIGNOFF FAIL). The tree stage clocks the walk position copies and
+two context bits late and the reuse compare copies early, where run 17's final database showed one side of each group
+missing setup and the other with time to spare, repeats the leaf split at every macro, and keeps the scan chain ends
+off those flops; the ECO stage swaps the cells of the last hold paths at FF to RVT. Setup at SS improved from -122.3 to
+-45.1 ps (31 endpoints, worst a window macro's read data into the coarse stage), the clocks check passes at every
+corner (port register skew 25.3 ps, clock slew at TT 42.9 ps), and the DRC deck found no marker in the windows it ran
+on. Hold, IR drop, routing, LVS, power, the RTL comparison, mutants, coverage and every function check pass. Still
+open: setup; 263 data pins over the slew limit at SS (worst 340.0 ps, the scan enable nets round the south macro row);
+13 of 19,046 clock sinks over the 350 ps insertion limit (360.4 ps, the late clocked walk copies of the second walker);
+clock slew at SS in the project's check and the trunk layer share; placement at -89.7 ps. The slice is not signed off.
+Every open item is listed in `signoff/pending`. Runs 9 to 17 are recorded in `runs/` as well.
+
 ## Targets and measured results
 
 The table gives each target of the specification with its measured figure and the run that made it. Runs are
-recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 17's routed layout.
+recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 18's routed layout.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Clock | 909 ps at SS with aging | WNS -122.3 ps, TNS -0.68 ns, 15 of 39,912 endpoints (func, SS, extracted); TT and FF meet (run 16: -93.3 ps) | run 17, `signoff run`, `edbb332`, `4b55e8e` | open |
+| Clock | 909 ps at SS with aging | WNS -45.1 ps, TNS -0.53 ns, 31 of 39,912 endpoints (func, SS, extracted); TT and FF meet (run 17: -122.3 ps) | run 18, `signoff run`, `edbb332`, `a6c3280` | open |
 | Placed timing before routing | within 5% of the period (-45 ps) | -89.7 ps (func; run 15 -58.7 ps) | runs 16 and 17 placement, `edbb332` | open |
-| Hold | no violation at any corner | +35.5 ps at SS, +16.4 ps at TT, +1.3 ps at FF | run 17, `signoff run`, `4b55e8e` | met |
+| Hold | no violation at any corner | +32.5 ps at SS, +16.9 ps at TT, +2.3 ps at FF | run 18, `signoff run`, `a6c3280` | met |
 | Throughput, minimum-size packets | at most 3.0 cycles per packet | 3.00 | bench workload, 37b2370 | met |
 | Header latency | at most 20 cycles | at most 18 | bench, 37b2370 | met |
 | ICMP error stream | half rate (stated) | 7.04 cycles per packet | bench icmp, 37b2370 | as stated |
@@ -95,16 +108,16 @@ recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 17'
 | Sign-off size ceiling | at most 100,050 synthesized cells | 95,491 by sign-off's count | run 17, `signoff run` | met |
 | Starting utilization | 52% | 51.56% on the fixed outline (run 15: 51.21%) | run 17 floorplan, `scripts/check_layout.py` | met |
 | Outline | aspect 1.5 to 1.8, long side east-west | die 253.58 x 169.02 um (aspect 1.50), core 247.54 x 166.86 um | run 9 floorplan | met; proposed for the limits |
-| SLVT share | at most 32% of cells | 11.13% | run 17 final layout, `scripts/check_layout.py` | met |
-| Clock insertion delay | at most 350 ps (target 280) | 335.5 ps worst, at the walk position copies of the second walker, none of 19,046 sinks over 350 ps; mean 265.1 ps over every `clk` sink (extracted, SS, registers and SRAMs); run 16: 360.2 ps, 386 over | run 17, `scripts/check_clock_tree.py` | limit met, target open |
-| Clock slew | 45 ps | 129 of 22,582 clock pins over 45 ps at SS, worst 134.4 ps (own check); 9 pins over at TT, worst 132.6 ps (`signoff run`) | run 17 | open |
-| Data slew | 70 ps | 226 pins over at SS, worst 226.0 ps; 120 at TT, 105 at FF (run 16: 264, 140, 114) | run 17, `signoff run` | open |
-| Clock trunk on M5 to M7 | at least 98% of trunk length | 88.16% of 11,063.2 um (run 16: 88.40%) | run 17, `scripts/check_clock_tree.py` | open |
+| SLVT share | at most 32% of cells | 11.18% | run 18 final layout, `scripts/check_layout.py` | met |
+| Clock insertion delay | at most 350 ps (target 280) | 360.4 ps worst, 13 of 19,046 sinks over 350 ps (the late clocked walk copies of the second walker); mean 267.7 ps (extracted, SS, registers and SRAMs); run 17: 335.5 ps, none over | run 18, `scripts/check_clock_tree.py` | open |
+| Clock slew | 45 ps | 129 of 22,660 clock pins over 45 ps at SS, worst 121.9 ps (own check); none over at TT, worst 42.9 ps (`signoff run`) | run 18 | open |
+| Data slew | 70 ps | 263 pins over at SS, worst 340.0 ps; 153 at TT, 127 at FF (run 17: 226, 120, 105) | run 18, `signoff run` | open |
+| Clock trunk on M5 to M7 | at least 98% of trunk length | 86.72% of 11,381.8 um (run 17: 88.16%) | run 18, `scripts/check_clock_tree.py` | open |
 | Global route | no overflow | 0 overflowed edges in every route, with M6 at full capacity (297 in run 16's first try) | run 17, `4b55e8e` | met |
 | Detailed route | no violation | 0 violations after 8 rounds | run 17 | met |
-| DRC and LVS | clean | DRC: one V1.S.2 marker in the 94 of the 468 windows that the deck ran on, beyond the 48,155 in rules that stock blocks break (run 16: two); LVS passes | run 17, `signoff run` | DRC open, LVS met |
-| Static IR drop | at most 3% per rail at SS | 2.39% VDD, 2.98% VSS | run 17, `signoff run` | met |
-| Power | specified macro power, no double count | 73.7 mW at the sign-off corner, check passes | run 17, `signoff run` | met |
+| DRC and LVS | clean | DRC: no marker in the 94 of the 468 windows that the deck ran on, beyond the markers in rules that stock blocks break (run 17: one V1.S.2); LVS passes | run 18, `signoff run` | met in the windows run |
+| Static IR drop | at most 3% per rail at SS | 2.39% VDD, 2.99% VSS | run 18, `signoff run` | met |
+| Power | specified macro power, no double count | 74.1 mW at the sign-off corner, check passes | run 18, `signoff run` | met |
 | Scan shift through every chain | pattern returned on all 8 chains | 8 of 8 chains, 0 mismatches (final netlist) | run 17 | met |
 | Four-state reset simulation | no control output unknown after reset | none unknown (final netlist) | run 17 | met |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 18 of 20 | run 17, `signoff run` | met; 5 survivors in the current draw that no test of the ports can catch (below) |
