@@ -203,6 +203,28 @@ foreach level {leaf upper} {
     }
   }
 }
+
+# The buffers added above are not visited by the loops above, and their own
+# nets may still span a macro: on run 18 clkbuf_macro_43 stood at
+# (151.4, 23.4) um, east of g_window[2], and drove leaf buffers from x 128.6
+# to 165.3 um on both sides of it; its net took 110.2 um of wire, the four
+# leaf buffers west of the macro had the run's worst clock slews (119 to
+# 122 ps at SS) and their walk position copies the worst insertion delay
+# (350.4 ps). The added buffers are split in turn, until none is left to
+# split or after three rounds.
+for {set round 0} {$round < 3} {incr round} {
+  set added_splits 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_macro_* [$inst getName]]} continue
+    foreach level {leaf upper} {
+      if {[split_at_macro $inst $level] ne "none"} {
+        incr added_splits
+      }
+    }
+  }
+  puts "cts: round $round, $added_splits nets of added buffers split or moved"
+  if {$added_splits == 0} break
+}
 puts "cts: $macro_splits tree nets split at a macro, $driver_moves tree buffers moved across a macro"
 
 # ---------------------------------------------------------------------------
@@ -360,6 +382,17 @@ if {[llength $leaves] == 0} {
 }
 
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+
+# SRAMs whose read paths miss while their write paths have time to spare
+# take their clock from one tree level higher. On run 18's final database
+# at SS, g_window[1]'s clock pins were at 308.0 ps; its read data missed by
+# 45.1 ps into the coarse stage (the run's worst path, fourteen repeaters
+# from the macro), while its inputs had 174.8 ps of setup slack and
+# 85.7 ps of hold slack. g_window[0] (297.8 ps, read +9.1, write +75.6 ps)
+# and g_fifo[0] (298.0 ps, read +27.7, write +91.1 ps) stood the same way.
+# The other SRAMs met on both sides, with their write side the tighter or
+# with both sides over 77 ps.
+set early_macros {g_window[0].u_window.u_macro g_window[1].u_window.u_macro g_fifo[0].u_fifo.u_macro}
 set dbu [$block getDbUnitsPerMicron]
 set macro_pins {}
 foreach iterm $macro_clock_pins {
@@ -391,6 +424,20 @@ dict for {name iterms} $macro_pins {
     }
   }
   set source [[$best findITerm A] getNet]
+  # Instance names in the database escape their brackets
+  if {[string map {\\ ""} $name] in $early_macros} {
+    set driver ""
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+      error "cts.tcl: no tree buffer above the leaf of $name"
+    }
+    set best $driver
+    set source [[$driver findITerm A] getNet]
+  }
 
   # Beside the pins, just outside the macro's 2 um keep-out
   set box [$macro getBBox]
@@ -463,8 +510,9 @@ proc centre_of {iterms} {
 # The flops move from their clock net to a chain of buffers beside them,
 # fed from the net named by source, and named PREFIX_N_a, PREFIX_N_b and so on.
 set skew_chains 0
+set late_chains {}
 proc skew_chain {iterms source prefix chain_masters} {
-  global skew_chains
+  global skew_chains late_chains late_grow
   set block [ord::get_db_block]
   lassign [centre_of $iterms] x y
   set input $source
@@ -485,11 +533,18 @@ proc skew_chain {iterms source prefix chain_masters} {
     $iterm disconnect
     $iterm connect $input
   }
+  if {$prefix eq "late"} {
+    lappend late_chains [list $source "clkbuf_${prefix}_${skew_chains}" $late_grow]
+  }
   incr skew_chains
 }
 
-proc late_clock {pattern chain_masters} {
+# A chain with grow set may be lengthened below, one with it clear only
+# shortened.
+proc late_clock {pattern chain_masters grow} {
+  global late_grow
   set count 0
+  set late_grow $grow
   dict for {net_name iterms} [flops_by_net $pattern] {
     skew_chain $iterms [[ord::get_db_block] findNet $net_name] late $chain_masters
     incr count [llength $iterms]
@@ -497,13 +552,13 @@ proc late_clock {pattern chain_masters} {
   puts "cts: $count flops of $pattern on a late clock of [llength $chain_masters] buffers"
 }
 
-# The net two tree levels above the flops' leaf drives one buffer beside
-# them, which skips one level of the tree.
-proc early_clock {pattern chain_masters} {
+# The net the given number of tree levels above the flops' leaf drives one
+# buffer beside them, which skips that number less one of the tree's levels.
+proc early_clock {pattern chain_masters levels} {
   set count 0
   dict for {net_name iterms} [flops_by_net $pattern] {
     set net [[ord::get_db_block] findNet $net_name]
-    for {set level 0} {$level < 2} {incr level} {
+    for {set level 0} {$level < $levels} {incr level} {
       set driver ""
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -518,7 +573,7 @@ proc early_clock {pattern chain_masters} {
     skew_chain $iterms $net early $chain_masters
     incr count [llength $iterms]
   }
-  puts "cts: $count flops of $pattern on an early clock"
+  puts "cts: $count flops of $pattern on an early clock from $levels levels up"
 }
 
 # ---------------------------------------------------------------------------
@@ -534,10 +589,10 @@ proc early_clock {pattern chain_masters} {
 # its worst input path still missed by 83.1 ps (g_window[1]) and its worst
 # output path had 118.9 ps to spare, with the coarse stage the worst
 # insertion delay at 301.0 ps. A third buffer (one more BUFx4, about 20 ps)
-# is added, and no more, to keep the insertion delay well under its limit
-# of 350 ps.
+# is added. On run 18 the worst input path still missed by 45.1 ps, and
+# the chains may now grow up to the insertion limit (below).
 late_clock {u_builder.u_crossbar.coarse_stage*} \
-  [masters {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}]
+  [masters {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}] 1
 
 # ---------------------------------------------------------------------------
 # Walk position copies
@@ -550,8 +605,14 @@ late_clock {u_builder.u_crossbar.coarse_stage*} \
 # split above now ends. The copies of slices 1 to 3 get a late clock of
 # three buffers. Those of slice 0 are clocked late already (283.9 ps) and
 # have 27.6 ps or more to spare.
-late_clock {u_parser.g_walker*.g_upper_slice\\\[[123]\\\].u_position_copy.q*} \
-  [masters {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}]
+#
+# On run 18, with these chains, only g_walker[0] slice 1 still missed
+# (-33.7 ps in, 177.1 ps to spare out); the others met with 26.0 ps or more
+# on both sides, so only slice 1 of g_walker[0] may grow.
+set walk_chain [masters {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}]
+late_clock {u_parser.g_walker\\\[0\\\]*.g_upper_slice\\\[1\\\].u_position_copy.q*} $walk_chain 1
+late_clock {u_parser.g_walker\\\[0\\\]*.g_upper_slice\\\[[23]\\\].u_position_copy.q*} $walk_chain 0
+late_clock {u_parser.g_walker\\\[1\\\]*.g_upper_slice\\\[[123]\\\].u_position_copy.q*} $walk_chain 0
 
 # ---------------------------------------------------------------------------
 # Context reuse bit and unit bit
@@ -563,12 +624,124 @@ late_clock {u_parser.g_walker*.g_upper_slice\\\[[123]\\\].u_position_copy.q*} \
 # 565.5 ps to spare, and paths into the reuse copies 256.2 ps. The two
 # context bits get a late clock of three buffers, and the reuse copies an
 # early one that skips a tree level.
+# On run 18 bit 153 still missed by 21.2 ps from the reuse copies, with
+# 269.2 ps to spare out, so its chain may grow; bit 436 met (+5.0 ps in).
 late_clock {u_parser.contexts*\[153\\\]*} \
-  [masters {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}]
+  [masters {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}] 1
 late_clock {u_parser.contexts*\[436\\\]*} \
-  [masters {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}]
+  [masters {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}] 0
+#
+# On run 18, clocked from two levels up at 244.6 to 246.9 ps, the reuse
+# copies still launched the worst path into bit 153 (-21.2 ps), and the
+# paths into them had 219.8 ps to spare at SS and 269.5 ps of hold slack.
+# They are now clocked from three levels up.
 early_clock {u_parser.g_reuse_match*.u_reuse_copy.q*} \
-  [masters {BUFx16f_ASAP7_75t_SL}]
+  [masters {BUFx16f_ASAP7_75t_SL}] 3
+# ---------------------------------------------------------------------------
+# Late chains against the insertion limit
+# ---------------------------------------------------------------------------
+# A late chain adds about 70 ps to a leaf that may already be late: on
+# run 18 the walk position copies of g_walker[1] slices 1 and 2 hung on a
+# split leaf net at 291 ps, and their chain of three buffers took them to
+# 360.4 ps at sign-off, over the 350 ps limit at SS with aging, while the
+# coarse stage, still the worst setup group, ranged from 287.2 to
+# 329.7 ps. Each late chain is timed here on placement parasitics at SS
+# with the aging derate. While its flops arrive later than late_limit, the
+# chain's first buffer is taken out, down to its last buffer; while a
+# chain that may grow has a BUFx4 (about 20 ps) to spare under the limit,
+# one is put in front of it, up to six buffers. On run 18's tree this
+# estimate read from 2.9 ps under to 16.6 ps over sign-off's figure on 31
+# of the 32 late chains; the one that read 26.1 ps under it hung on the
+# net of clkbuf_macro_43, which the added splits above now shorten. The
+# limit leaves about 8 ps to the 350 ps limit.
+set late_limit 342.0
+set late_step 25.0
+set late_length_max 6
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# The chain's buffers from its source net to its flops
+proc chain_buffers {source base} {
+  set buffers {}
+  set net $source
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match ${base}_* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    lappend buffers $next
+    set net [[$next findITerm Y] getNet]
+  }
+  if {[llength $buffers] == 0} {
+    error "cts.tcl: no buffer of $base on [$source getName]"
+  }
+  return $buffers
+}
+
+proc chain_arrival {buffers} {
+  set net [[[lindex $buffers end] findITerm Y] getNet]
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] ne "input"} continue
+    set arrival [sta::pin_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+      error "cts.tcl: no clock arrival at [get_full_name $pin]"
+    }
+    set worst [expr {max($worst, $arrival)}]
+  }
+  return $worst
+}
+
+set trimmed 0
+set grown 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  foreach chain $late_chains {
+    lassign $chain source base grow
+    set buffers [chain_buffers $source $base]
+    set arrival [chain_arrival $buffers]
+    set first [lindex $buffers 0]
+    if {$arrival > $late_limit && [llength $buffers] > 1} {
+      set output [[$first findITerm Y] getNet]
+      set next_input [[lindex $buffers 1] findITerm A]
+      $next_input disconnect
+      $next_input connect $source
+      [$first findITerm A] disconnect
+      odb::dbInst_destroy $first
+      odb::dbNet_destroy $output
+      puts [format "cts: %s at %.1f ps, its first buffer taken out" $base $arrival]
+      incr trimmed
+    } elseif {$grow && $arrival + $late_step <= $late_limit &&
+              [llength $buffers] < $late_length_max} {
+      set name "${base}_p${pass}"
+      set buffer [odb::dbInst_create $block [masters BUFx4_ASAP7_75t_SL] $name]
+      set output [odb::dbNet_create $block "clknet_[string range $base 7 end]_p${pass}"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $output
+      [$first findITerm A] disconnect
+      [$first findITerm A] connect $output
+      $buffer setLocation {*}[$first getLocation]
+      $buffer setPlacementStatus PLACED
+      puts [format "cts: %s at %.1f ps, a buffer put in front" $base $arrival]
+      incr grown
+    }
+  }
+}
+estimate_parasitics -placement
+foreach chain $late_chains {
+  lassign $chain source base grow
+  set buffers [chain_buffers $source $base]
+  puts [format "cts: %s, %d buffers, flops at %.1f ps" $base [llength $buffers] \
+    [chain_arrival $buffers]]
+}
+puts "cts: $trimmed buffers taken out of late chains and $grown put in"
+unset ::clock_tree_built
+
 global_connect
 detailed_placement
 
