@@ -262,13 +262,18 @@ for {set round 1} {$round <= 3} {incr round} {
       if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
       set inst [$iterm getInst]
       if {![regexp {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName]]} continue
-      # The pin property is in the SDC's unit (ps).
-      if {[get_property $pin slack_max] <= $setup_room} continue
-      dict set targets [$inst getName] $inst
+      dict set targets [$inst getName] [list $inst $pin]
     }
   }
+
+  # The setup slack is read only once every hold path is gathered, since
+  # reading it updates the timing graph under the path objects (run 19's
+  # first ECO stage stopped in the timer on a stale path). The pin property
+  # is in the SDC's unit (ps).
   set swapped 0
-  dict for {name inst} $targets {
+  dict for {name target} $targets {
+    lassign $target inst pin
+    if {[get_property $pin slack_max] <= $setup_room} continue
     incr swapped [swap_to_rvt $inst]
   }
   incr hold_swaps $swapped
