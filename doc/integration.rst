@@ -13,10 +13,10 @@ xlat_slice Integration Notes
 ``xlat_slice`` is delivered as one hard block, one instance for each 200GbE
 port of the gateway chip. It is one flat level that contains 14 ASAP7 SRAM
 macros and the standard cells around them, and it has no pads. The outline
-was fixed at RTL freeze and is listed below as the LEF of run 17 gives it.
+was fixed at RTL freeze and is listed below as the LEF of run 19 gives it.
 The origin is the south-west corner.
 
-.. table:: Outline (run 17)
+.. table:: Outline (run 19)
 
    ===============================  ==========================================
    Item                             Value
@@ -41,11 +41,11 @@ Specification".
 =======
 
 The ports are grouped by interface, and each group sits on one edge. The
-table below gives the pins of run 17's LEF. A span is measured between pin
+table below gives the pins of run 19's LEF. A span is measured between pin
 centres from the south-west corner, along y on the west and east edges and
 along x on the south edge. The north edge carries no pin.
 
-.. table:: Pins (run 17)
+.. table:: Pins (run 19)
 
    =================  ====================================  =====  ====  ==============  ================
    Interface          Ports                                 Edge   Pins  Layer           Span (um)
@@ -76,15 +76,15 @@ path runs from an input port to an output port.
 
 The block takes the two clocks listed below. They are asynchronous to each
 other, and the block synchronizes every crossing between them. The pin
-capacitance is that of run 17's Liberty models.
+capacitance is that of run 19's Liberty models.
 
-.. table:: Clocks (run 17)
+.. table:: Clocks (run 19)
 
    ========  ================  ================  ======================
    Port      Functional        Scan shift        Pin capacitance SS, FF
    ========  ================  ================  ======================
-   ``clk``   1.1 GHz (909 ps)  100 MHz (10 ns)   18.23 fF, 19.22 fF
-   ``pclk``  100 MHz (10 ns)   100 MHz (10 ns)   18.28 fF, 18.77 fF
+   ``clk``   1.1 GHz (909 ps)  100 MHz (10 ns)   18.17 fF, 19.16 fF
+   ``pclk``  100 MHz (10 ns)   100 MHz (10 ns)   18.93 fF, 19.43 fF
    ========  ================  ================  ======================
 
 3.2 Resets
@@ -212,18 +212,18 @@ the pin.
 
 The hand-off constraints resolve the mean arrival to a reference register,
 the one nearest the mean at SS and FF, and give every port delay against
-its clock pin (``-reference_pin``). The references of run 17 are listed
+its clock pin (``-reference_pin``). The references of run 19 are listed
 below.
 
-.. table:: Reference registers (run 17)
+.. table:: Reference registers (run 19)
 
    =====  =====  ====================================================  ========  ========
    Clock  Mode   Reference clock pin                                   SS        FF
    =====  =====  ====================================================  ========  ========
-   clk    func   ``u_ingress.g_slot[14].last_byte[11]$_DFF_P_``        240.6 ps  161.9 ps
-   pclk   func   ``u_apb_cdc.apb_prdata[15]$_SDFFE_PN0P_``             143.0 ps  97.7 ps
-   clk    shift  ``u_apb_regs.core_done$_SDFF_PN0_``                   237.4 ps  161.2 ps
-   pclk   shift  ``u_apb_cdc.apb_prdata[15]$_SDFFE_PN0P_``             143.0 ps  97.7 ps
+   clk    func   ``u_ingress.g_slot[6].last_byte[14]$_DFF_P_``         241.3 ps  162.0 ps
+   pclk   func   ``u_apb_cdc.core_wdata[9]$_DFFE_PP_``                 144.3 ps  99.4 ps
+   clk    shift  ``u_parser.source_lookup_addr[26]$_DFF_P_``           242.6 ps  164.9 ps
+   pclk   shift  ``u_apb_cdc.core_wdata[9]$_DFFE_PP_``                 144.3 ps  99.4 ps
    =====  =====  ====================================================  ========  ========
 
 Counted from the clock edge at the block's own clock pin, the functional
@@ -232,62 +232,62 @@ mean arrival plus its budget. An output must be at its pin by the next
 edge's mean arrival less its budget. The 27 ps setup uncertainty is taken
 inside the block on top of these.
 
-.. table:: Resolved port times in func mode (run 17)
+.. table:: Resolved port times in func mode (run 19)
 
    ==============================================  =====  ===================  ==========  ==========
    Ports                                           Clock  Time at the pin      SS          FF
    ==============================================  =====  ===================  ==========  ==========
-   ``s_axis_*`` inputs, ``m_axis_tready``          clk    Latest input         650.6 ps    571.9 ps
-   ``m_axis_*`` outputs, ``s_axis_tready``         clk    Output valid by      789.6 ps    710.9 ps
-   ``rst_n``, ``scan_in[6:0]``                     clk    Latest input         649.6 ps    570.9 ps
-   ``scan_out[6:0]``                               clk    Output valid by      740.6 ps    661.9 ps
-   ``apb_*`` inputs                                pclk   Latest input         4,643.0 ps  4,597.7 ps
-   ``apb_*`` outputs                               pclk   Output valid by      5,643.0 ps  5,597.7 ps
-   ``presetn``, ``scan_in[7]``                     pclk   Latest input         552.0 ps    506.7 ps
-   ``scan_out[7]``                                 pclk   Output valid by      9,734.0 ps  9,688.7 ps
+   ``s_axis_*`` inputs, ``m_axis_tready``          clk    Latest input         651.3 ps    572.0 ps
+   ``m_axis_*`` outputs, ``s_axis_tready``         clk    Output valid by      790.3 ps    711.0 ps
+   ``rst_n``, ``scan_in[6:0]``                     clk    Latest input         650.3 ps    571.0 ps
+   ``scan_out[6:0]``                               clk    Output valid by      741.3 ps    662.0 ps
+   ``apb_*`` inputs                                pclk   Latest input         4,644.3 ps  4,599.4 ps
+   ``apb_*`` outputs                               pclk   Output valid by      5,644.3 ps  5,599.4 ps
+   ``presetn``, ``scan_in[7]``                     pclk   Latest input         553.3 ps    508.4 ps
+   ``scan_out[7]``                                 pclk   Output valid by      9,735.3 ps  9,690.4 ps
    ==============================================  =====  ===================  ==========  ==========
 
 4.3 Block side in the timing model
 ----------------------------------
 
 The Liberty models give the block's own side of every port, against the
-clock edge at the block's clock pin. The worst input constraints of run 17
+clock edge at the block's clock pin. The worst input constraints of run 19
 are listed below.
 
-.. table:: Input setup and hold, worst per group (run 17)
+.. table:: Input setup and hold, worst per group (run 19)
 
    =========================================  =====  =========  =========  =========  =========
    Inputs                                     Clock  Setup SS   Hold SS    Setup FF   Hold FF
    =========================================  =====  =========  =========  =========  =========
-   ``s_axis_*`` (295 with arcs)               clk    180.7 ps   142.4 ps   78.5 ps    125.4 ps
-   ``m_axis_tready``                          clk    194.3 ps   113.9 ps   119.3 ps   109.1 ps
-   ``apb_*`` (50 with arcs)                   pclk   334.0 ps   46.2 ps    152.1 ps   57.4 ps
-   ``rst_n``                                  clk    -25.3 ps   108.9 ps   -29.5 ps   85.4 ps
-   ``presetn``                                pclk   15.5 ps    34.3 ps    -17.0 ps   47.0 ps
-   ``scan_in[6:0]``                           clk    106.5 ps   148.8 ps   32.3 ps    121.2 ps
-   ``scan_in[7]``                             pclk   203.7 ps   -110.5 ps  106.9 ps   -45.2 ps
+   ``s_axis_*`` (295 with arcs)               clk    180.9 ps   125.2 ps   79.3 ps    116.0 ps
+   ``m_axis_tready``                          clk    214.8 ps   115.9 ps   114.0 ps   111.8 ps
+   ``apb_*`` (50 with arcs)                   pclk   335.4 ps   45.8 ps    151.3 ps   58.0 ps
+   ``rst_n``                                  clk    -29.2 ps   111.6 ps   -33.3 ps   87.7 ps
+   ``presetn``                                pclk   -13.4 ps   58.8 ps    -32.4 ps   60.3 ps
+   ``scan_in[6:0]``                           clk    105.8 ps   139.7 ps   38.6 ps    113.7 ps
+   ``scan_in[7]``                             pclk   203.3 ps   -111.8 ps  101.0 ps   -40.9 ps
    =========================================  =====  =========  =========  =========  =========
 
-The clock-to-output times of run 17 at the 5 fF load, read from the
+The clock-to-output times of run 19 at the 5 fF load, read from the
 models' arc tables, are listed below as the range over each group. They hold
 with propagated clocks, which the chip must also use with these models:
 with ideal clocks the timer takes the block's insertion delay off each arc
 (180.9 ps in place of 454.8 ps on ``m_axis_tdata[82]`` at SS in run 14).
 
-.. table:: Clock to output at 5 fF (run 17)
+.. table:: Clock to output at 5 fF (run 19)
 
    ===================================  =====  =====================  =====================
    Outputs                              Clock  SS                     FF
    ===================================  =====  =====================  =====================
-   ``m_axis_*``                         clk    390.6 to 474.5 ps      246.5 to 289.9 ps
-   ``s_axis_tready``                    clk    596.2 to 602.9 ps      361.3 to 362.6 ps
-   ``apb_*``                            pclk   254.5 to 320.1 ps      161.3 to 195.8 ps
-   ``scan_out[6:0]``                    clk    390.8 to 412.9 ps      243.2 to 254.6 ps
-   ``scan_out[7]``                      pclk   846.7 to 873.3 ps      479.7 to 484.5 ps
+   ``m_axis_*``                         clk    389.1 to 471.1 ps      244.4 to 287.9 ps
+   ``s_axis_tready``                    clk    600.0 to 606.9 ps      364.3 to 365.6 ps
+   ``apb_*``                            pclk   259.0 to 319.8 ps      164.9 to 196.1 ps
+   ``scan_out[6:0]``                    clk    392.0 to 409.9 ps      242.9 to 252.5 ps
+   ``scan_out[7]``                      pclk   847.0 to 874.0 ps      481.4 to 486.3 ps
    ===================================  =====  =====================  =====================
 
 ``apb_penable`` and ``s_axis_tuser[7:5]`` are not read by the block and
-have no arcs. In run 17 every clock-to-output time lies within the output
+have no arcs. In run 19 every clock-to-output time lies within the output
 time of section 4.2 at both corners, ``scan_out[0]`` included.
 
 5. Clock Insertion Delay
@@ -297,35 +297,34 @@ The MAC on the west and the traffic manager on the east balance their clock
 against the block's mean arrival, which is also the reference of every port
 budget. The insertion delay of ``clk`` from the ``clk`` pin to every sink,
 the SRAMs included, has a limit of 350 ps and a target of 280 ps at SS with
-aging. The figures of run 17 are listed below, from sign-off's clock
+aging. The figures of run 19 are listed below, from sign-off's clock
 figures, the hand-off Liberty models and the project's clock tree check.
 
-.. table:: Clock insertion (run 17)
+.. table:: Clock insertion (run 19)
 
    ==============================================================  =================  =================
    Figure                                                          SS                 FF
    ==============================================================  =================  =================
-   ``clk`` mean arrival at the registers, to be balanced against   240.6 ps           161.9 ps
-   ``clk`` clock tree path in the Liberty model, min rise, fall    155.3, 168.1 ps    111.2, 116.4 ps
-   ``clk`` clock tree path in the Liberty model, max rise, fall    307.2, 325.7 ps    235.2, 249.8 ps
-   ``clk`` insertion to the worst sink, late derates               335.5 ps           not measured
-   Port registers, worst distance from the mean (limit 45.5 ps)    57.9 ps            38.6 ps
-   ``pclk`` mean arrival at the registers                          143.0 ps           97.7 ps
-   ``pclk`` clock tree path in the Liberty model, max rise, fall   135.6, 146.2 ps    102.8, 112.3 ps
+   ``clk`` mean arrival at the registers, to be balanced against   241.3 ps           162.0 ps
+   ``clk`` clock tree path in the Liberty model, min rise, fall    146.7, 158.7 ps    110.0, 118.0 ps
+   ``clk`` clock tree path in the Liberty model, max rise, fall    336.4, 363.4 ps    241.6, 261.0 ps
+   ``clk`` insertion to the worst sink, late derates               365.0 ps           not measured
+   Port registers, worst distance from the mean (limit 45.5 ps)    34.8 ps            30.6 ps
+   ``pclk`` mean arrival at the registers                          144.3 ps           99.4 ps
+   ``pclk`` clock tree path in the Liberty model, max rise, fall   135.8, 146.4 ps    103.0, 112.6 ps
    ==============================================================  =================  =================
 
 The mean arrival over every ``clk`` sink, gates and SRAMs included, is
-265.1 ps at SS (project check). The worst sinks are the walk position
-copies of the second walker (``u_parser.g_walker[1]``), whose leaf net
-crosses the header window macro ``g_window[1]`` to reach them. The worst
-sink meets the limit and misses the target by 55.5 ps. The project's clock
-tree check measures the insertion at SS only, so the worst sink at FF is
-not measured. The port registers are ungated. At TT and FF each of them
-lies within the limit of the mean arrival, but at SS
-``u_builder.u_crossbar.coarse_stage[13]`` is clocked at 298.5 ps, 57.9 ps
-after the mean. A port input reaches this flop, and the crossbar's coarse
-stage is clocked about 50 ps late on purpose, so the late clock and the
-port skew limit are in conflict there.
+265.9 ps at SS (project check). The worst sinks are the walk position
+copies of the second walker (``u_parser.g_walker[1]``), which are clocked
+late through a chain of two buffers behind a macro split buffer ("Run
+19: Late Chains Timed Against the Limit", section "Project checks"). Six of the 19,046 ``clk`` sinks
+exceed the limit, and the worst misses it by 15.0 ps and the target by
+85.0 ps. The project's clock tree check measures the insertion at SS only,
+so the worst sink at FF is not measured. The port registers are ungated,
+and at SS, TT and FF each of them lies within the limit of the mean
+arrival. The worst at SS is ``u_apb_cdc.u_request_sync.stage1``, clocked
+at 276.1 ps, 34.8 ps after the mean.
 
 6. Power
 ========
@@ -333,25 +332,25 @@ port skew limit are in conflict there.
 6.1 Power at SS
 ---------------
 
-The power of run 17 was taken by sign-off at SS on the testbench's sustained
+The power of run 19 was taken by sign-off at SS on the testbench's sustained
 workload of minimum-size packets, 13,770.9 ns at the functional periods
-(1,014.9 nJ), with extracted parasitics. The activity comes from a
+(1,020.2 nJ), with extracted parasitics. The activity comes from a
 simulation without cell delays, so glitch power is left out. The split is
 listed below.
 
-.. table:: Power at SS on the workload (run 17)
+.. table:: Power at SS on the workload (run 19)
 
    ==============================  ===========
    Group                           Power
    ==============================  ===========
-   Clock network                   16.4 mW
+   Clock network                   16.7 mW
    Sequential cells                7.8 mW
-   Combinational cells             8.6 mW
+   Combinational cells             8.7 mW
    SRAM macros                     40.9 mW
-   Total                           73.7 mW
+   Total                           74.1 mW
    ==============================  ===========
 
-By kind, the power is 19.3 mW internal, 10.4 mW switching and 5.0 mW
+By kind, the power is 19.6 mW internal, 10.5 mW switching and 5.0 mW
 leakage, and the 39.0 mW of specified macro power (section 6.2) comes on
 top of these.
 
@@ -365,7 +364,7 @@ macro is counted at its specified power, as the table below shows. The
 1.9 mW by which the macro group of section 6.1 exceeds the specified
 39.0 mW comes from the macros' own Liberty.
 
-.. table:: SRAM power in the run 17 total
+.. table:: SRAM power in the run 19 total
 
    ========================================  =====  ==================
    Macro                                     Count  Specified, each
@@ -387,15 +386,15 @@ Static IR drop inside the block is limited to 3% per rail (18.9 mV at
 0.63 V), judged at SS from the block's M9 supply pins. The block is one
 flat level, so the whole 3% is its own. The chip's drop from the bumps to
 the block's M9 pins comes on top and must be budgeted at chip level. The
-drop of run 17 is listed below. It was taken at the power of section 6.1,
+drop of run 19 is listed below. It was taken at the power of section 6.1,
 with each net fed ideally over its 12 M9 pin shapes.
 
-.. table:: Static IR drop at SS (run 17)
+.. table:: Static IR drop at SS (run 19)
 
    ====  ================  ==================  ==========================================
    Rail  Limit             Drop                Worst place
    ====  ================  ==================  ==========================================
-   VDD   3% (18.9 mV)      2.39% (15.0 mV)     Third header window macro, (144.5, 15.0) um
+   VDD   3% (18.9 mV)      2.39% (15.1 mV)     Third header window macro, (144.5, 15.0) um
    VSS   3% (18.9 mV)      2.98% (18.8 mV)     Third header window macro, (144.5, 15.0) um
    ====  ================  ==================  ==========================================
 
@@ -409,9 +408,9 @@ macro grids.
 The block's supply pins are vertical straps on M9, which the power grid
 script (``flow/pdn.tcl``) draws at 1.6 um width, 1.0 um spacing and
 21.6 um pitch. Each VDD strap lies 2.6 um east of a VSS strap, centre to
-centre. The straps of run 17's LEF are listed below.
+centre. The straps of run 19's LEF are listed below.
 
-.. table:: Supply pins on M9 (run 17)
+.. table:: Supply pins on M9 (run 19)
 
    ====  ======  ======  =======  =======================  =======================
    Net   Straps  Width   Pitch    Centres along x          Extent along y
@@ -447,11 +446,11 @@ after a scan test. The timing models cover the functional mode only, so
 the chip times scan shift on the block's netlist, its SPEF and the shift
 constraints (section 9).
 
-The chains are stitched after the clock tree. Their lengths in run 17 are
+The chains are stitched after the clock tree. Their lengths in run 19 are
 listed below. ``SDFHx1`` has only an inverted output, so every stage
 inverts, and the tester applies each chain's length and its parity.
 
-.. table:: Scan chains (run 17)
+.. table:: Scan chains (run 19)
 
    =====  =====  ======  ======
    Chain  Clock  Flops   Parity
@@ -468,15 +467,15 @@ inverts, and the tester applies each chain's length and its parity.
 
 The nine flip-flops with an asynchronous clear (``s_axis_tready``,
 ``m_axis_tvalid``, ``apb_pready``, the two crossing handshake flops and the
-two stages of each reset synchronizer) are on no chain. In run 17, shift
-setup has 4,522.8 ps of slack at SS, and shift hold is met with 35.5 ps of
-slack at SS and 1.3 ps at FF, on the same paths as in functional mode.
+two stages of each reset synchronizer) are on no chain. In run 19, shift
+setup has 4,542.7 ps of slack at SS, and shift hold is met with 34.1 ps of
+slack at SS and 0.2 ps at FF, on the same paths as in functional mode.
 
 7.1 Scan and reset simulations
 ------------------------------
 
 Two simulations of the final netlist are part of ``make signoff``, and
-both passed on run 17. The scan shift simulation traces every chain from
+both passed on run 19. The scan shift simulation traces every chain from
 ``scan_in[k]`` to ``scan_out[k]`` and then shifts a pseudo-random pattern,
 longer than the longest chain, through all eight chains at once in the
 shift mode with both resets held high. ``scan_out[k]`` must return the
@@ -515,9 +514,9 @@ it, so a stream made only of ICMP errors runs at half the packet rate. The
 header latency is at most 20 cycles from the first input beat to the first
 output beat, ICMP errors aside, and a gap of ``G`` cycles from the source
 within the first four beats adds at most ``G`` cycles. The figures of the
-testbench on commit edbb332, from the sign-off of run 17, are listed below.
+testbench on commit 3a82506, from the sign-off of run 19, are listed below.
 
-.. table:: Throughput and latency (testbench on commit edbb332)
+.. table:: Throughput and latency (testbench on commit 3a82506)
 
    ==============================================  =======================  ==========
    Figure                                          Specified                Measured
@@ -533,24 +532,24 @@ section 2.4.
 8.3 Open sign-off items
 -----------------------
 
-Run 17 is not signed off. Its full sign-off run ended with the items below
+Run 19 is not signed off. Its full sign-off run ended with the items below
 open, and the Liberty models, which hold only the port arcs, do not show
-the internal misses. The record of each is in "xlat_slice Flow Runs" and
-"Run 17: Tree Buffer Moved Across a Macro and Scan Enable Slew Repair".
+the internal misses. The runs behind them are in "xlat_slice Flow Runs"
+and "Run 19: Late Chains Timed Against the Limit".
 
-.. table:: Open items (run 17)
+.. table:: Open items (run 19)
 
    ==============================  ==========================================================
    Item                            Figure
    ==============================  ==========================================================
-   Setup, func, SS                 -122.3 ps, 15 of 39,912 endpoints, TNS -0.68 ns
-   Data slew over 70 ps            226 pins at SS, worst 226.0 ps
-   Clock slew over 45 ps           9 of 19,024 pins at TT (sign-off), worst 132.6 ps;
-                                   129 of 22,582 pins at SS (project check), worst 134.4 ps
-   Port register skew, SS          57.9 ps against at most 45.45 ps (met at TT and FF)
-   Clock trunk on M5 to M7         88.16% of 11,063.2 um, against at least 98%
-   Insertion delay target          335.5 ps against 280 ps (the 350 ps limit is met)
-   DRC                             one V1.S.2 marker in the 94 of 468 windows run
+   Setup, func, SS                 -49.9 ps, 12 of 39,912 endpoints, TNS -0.20 ns
+   Data slew over 70 ps            259 pins at SS, 121 at TT, 106 at FF, worst 244.6 ps
+   Clock slew over 45 ps           5 of 19,024 pins at TT (sign-off), worst 55.2 ps;
+                                   127 of 22,652 pins at SS (project check), worst 138.7 ps
+   Clock trunk on M5 to M7         87.12% of 11,531.2 um, against at least 98%
+   Insertion delay                 365.0 ps, 6 of 19,046 sinks over the 350 ps limit,
+                                   against a 280 ps target
+   DRC                             two V1.S.2 markers in the 94 of 468 windows run
    ==============================  ==========================================================
 
 9. Hand-Off Views
@@ -558,7 +557,7 @@ the internal misses. The record of each is in "xlat_slice Flow Runs" and
 
 ``make handoff`` builds the hand-off views from the final database into
 ``build/handoff/``, and ``make signoff`` runs it as one of the project's
-checks. The views are listed below. Those of run 17 have been built from
+checks. The views are listed below. Those of run 19 have been built from
 its final database, and their agreement check passed all 39 of its items.
 
 .. table:: Hand-off views
@@ -592,15 +591,15 @@ the block's own derates, clocks and port budgets, with each port delay
 against the reference register of section 4.2. The kit's extraction rules
 define one corner, so the SS and FF SPEF files hold the same extraction.
 
-The timing and trunk-layer reports of run 17 give the figures below.
+The timing and trunk-layer reports of run 19 give the figures below.
 
-.. table:: Report figures (run 17)
+.. table:: Report figures (run 19)
 
    ======================  ===========================================================
    Report                  Figure
    ======================  ===========================================================
-   ``timing_SS.rpt``       Worst setup slack -122.3 ps, worst hold slack 35.2 ps
-   ``timing_FF.rpt``       Worst setup slack 181.2 ps, worst hold slack 1.3 ps
-   ``trunk_layers.txt``    88.16% of 11,063.2 um of trunk wire on M5 to M7 (``clk``
-                           87.61%, ``pclk`` 97.89%)
+   ``timing_SS.rpt``       Worst setup slack -49.9 ps, worst hold slack 34.1 ps
+   ``timing_FF.rpt``       Worst setup slack 185.9 ps, worst hold slack 0.2 ps
+   ``trunk_layers.txt``    87.12% of 11,531.2 um of trunk wire on M5 to M7 (``clk``
+                           86.49%, ``pclk`` 98.82%)
    ======================  ===========================================================

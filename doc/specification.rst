@@ -661,7 +661,12 @@ a leaf net is split again while its remaining sinks still span a macro.
 On run 17 the leaf net ``clknet_leaf_231_clk_regs`` was split at
 ``g_fifo[1]`` and kept six walk position copies across ``g_window[1]``,
 with 121.4 um of wire and 132.6 ps of clock slew at TT. The repeat split
-three more leaf nets on run 18's placement. Repeating the split at every
+three more leaf nets on run 18's placement. From run 19 on the nets of
+the buffers that these splits add are split in turn. On run 18
+``clkbuf_macro_43`` stood east of ``g_window[2]`` and drove leaf buffers on
+both sides of it over 110.2 um of wire, and the four leaves west of the
+macro had the worst clock slews of the run (119 to 122 ps at SS). On run
+19's placement one such net was split. Repeating the split at every
 level was tried on run 17 and dropped, since it made 104 splits, each a
 load on the net above, and raised the mean insertion on the placement
 estimate from 316.5 to 334.3 ps. From run 16 on
@@ -671,7 +676,7 @@ longer side, the half away from its driver getting a buffer of the same
 cell at its centre: on run 15 the level 5 nets drove up to 17 leaf
 buffers over up to 116 um, and 64 of the 247 pins over the data slew
 limit at SS were tree buffer inputs on such nets. The built structure of
-run 18 is listed below.
+run 19 is listed below.
 
 The crossbar's coarse stage is clocked late on purpose. Its 280 flops take
 bytes from all four header window and all four payload FIFO macros along
@@ -683,9 +688,9 @@ of each leaf net to two buffers in series (``BUFx4`` then ``BUFx16f``,
 SLVT) fed from that leaf net, about 40 ps at SS; its worst input path
 still missed by 83.1 ps and its worst output path had 118.9 ps to spare.
 From run 15 on the chain has three buffers (``BUFx4``, ``BUFx4``,
-``BUFx16f``), about 20 ps more, and no more than that, so that the
-coarse stage, already the latest sinks, stays well under the insertion
-limit. Hold repair then covers the short paths into them. On run 15 the window
+``BUFx16f``), about 20 ps more. From run 19 on the length of every late
+chain is set against the insertion limit, as described below. Hold repair
+covers the short paths into the late flops. On run 15 the window
 macros' own clocks, each behind a ``BUFx12f`` leaf buffer fed from the net
 above a register leaf, arrived later than the coarse stage (316.7 against
 254.1 ps at SS on the worst path), so the late clock did not give these
@@ -699,7 +704,7 @@ same way. Each was chosen on run 17's final database at SS, where the
 paths on one side of the group missed setup and those on the other side
 had time to spare. They are listed below.
 
-.. table:: Skewed clocks from run 18 on (slacks from run 17's final database at SS)
+.. table:: Skewed clocks from run 18 on (slacks from run 17's final database at SS, clocks as in run 18)
 
    ==============================  =====  ===========  ==========  ===========
    Flops                           Count  Clock        Worst in    Worst out
@@ -728,6 +733,31 @@ estimate the late chains add about 68 ps and the early clock takes 28 ps
 off. None of these is a timing exception: every path is timed with the
 propagated clocks, and hold repair covers the short paths.
 
+On run 18 the late chains of ``g_walker[1]``'s copies hung on a leaf that
+was already late, and 13 sinks arrived after the 350 ps limit (360.4 ps).
+From run 19 on each late chain is timed on the placement estimate at SS
+with aging once the tree is built. While its flops arrive after 342 ps,
+the first buffer of the chain is taken out, down to one buffer. The chains
+of groups that still missed setup on run 18 (the coarse stage,
+``g_walker[0]``'s slice 1 copies and ``contexts[*][153]``) get one more
+``BUFx4`` in front while it fits under 342 ps, up to six buffers. On run
+18's tree the estimate read between 2.9 ps under and 16.6 ps over
+sign-off's figure on 31 of the 32 chains; the last read 26.1 ps under, on
+the leaf behind ``clkbuf_macro_43``, whose net is now split. On run 19's
+tree the rule left 22 chains of three buffers, 7 of two, 3 of one and 2
+of four.
+
+Three SRAMs take their clock one tree level higher than the others from
+run 19 on. On run 18's final database at SS the clock pins of
+``g_window[1]`` arrived at 308.0 ps, and its read data gave the worst path
+of the run (-45.1 ps into the coarse stage), while its inputs had 174.8 ps
+of setup slack. ``g_window[0]`` (read +9.1 ps, write +75.6 ps) and
+``g_fifo[0]`` (read +27.7 ps, write +91.1 ps) stood the same way. On the
+placement estimate of run 19's tree their clock pins arrive 49.1, 19.5 and
+22.8 ps earlier than on run 18's. The reuse compare copies, whose inputs
+had 219.8 ps to spare on run 18, are clocked from three levels above
+their leaf instead of two.
+
 A last-level tree buffer whose sinks' centre lies more than 15 um from it
 is moved to that centre before legalization, so that the long wire is its
 input net, with one load, rather than its output net. On run 14 the
@@ -747,7 +777,7 @@ and the worst port register skew (81.3 ps at SS). From run 17 on that
 buffer is moved 30.0 um east, and the port register skew at SS fell to
 57.9 ps.
 
-.. table:: Clock trees as built (run 18)
+.. table:: Clock trees as built (run 19)
 
    ==================================  ==========================================
    Item                                Value
@@ -760,16 +790,16 @@ buffer is moved 30.0 um east, and the port register skew at SS fell to
                                        to a leaf buffer
    ``pclk`` tree sinks                 96
    Sinks per leaf buffer               at most 20, within 40 um
-   Tree nets split at a macro          30 last-level and 41 upper-level
+   Tree nets split at a macro          30 last-level and 42 upper-level
                                        nets, one added buffer each
    Tree nets cut for their loads       11, one added buffer each
    Leaf buffers moved to their sinks   6
    Tree buffers moved across a macro   1
    Late clocks                         316 flops (coarse stage, walk
                                        position copies, two context bits)
-                                       on chains of three buffers
+                                       on 34 chains of one to four buffers
    Early clock                         6 reuse compare copies, one buffer
-                                       fed two levels above their leaf
+                                       fed three levels above their leaf
    Tree buffers                        ``BUFx4``, ``BUFx8``, ``BUFx12f``,
                                        ``BUFx16f`` (SLVT), root ``BUFx16f``
    Trunk rule                          double width and spacing on the root
@@ -777,6 +807,9 @@ buffer is moved 30.0 um east, and the port register skew at SS fell to
    SRAM clock pins                     one ``BUFx12f`` leaf buffer for each
                                        macro, beside its pins, fed from the
                                        net above the nearest register leaf
+                                       (two levels above it for
+                                       ``g_window[0]``, ``g_window[1]`` and
+                                       ``g_fifo[0]``)
    ==================================  ==========================================
 
 The insertion delay target is 280 ps at SS with aging, measured to every

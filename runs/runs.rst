@@ -86,6 +86,11 @@ on extracted parasitics, with hold at FF.
    18   edbb332             detail route  --        --        --         --         0    as global route       18_skewed_clocks.rst
    18   edbb332             ECO, finish   -45.1     -0.53     +2.3       --         --   634 cells Vt swapped  18_skewed_clocks.rst
    18   edbb332             sign-off      -45.1     -0.53     +2.3       --         0    routed, fill          18_skewed_clocks.rst
+   19   edbb332             clock tree    -68.2     -1.1      +14.4      --         --   timed late chains     19_timed_chains.rst
+   19   edbb332             global route  -36.3     -0.49     +10.1      0          --   63 hold buffers       19_timed_chains.rst
+   19   edbb332             detail route  --        --        --         --         0    as global route       19_timed_chains.rst
+   19   edbb332             ECO, finish   -49.9     -0.20     +0.2       --         --   572 cells Vt swapped  19_timed_chains.rst
+   19   edbb332             sign-off      -49.9     -0.20     +0.2       --         2    routed, fill          19_timed_chains.rst
    ===  ==================  ============  ========  ========  =========  =========  ===  ====================  =======================
 
 Global-route rows of runs 9 to 12 give the flow mode, and those of runs 13 to 17 the func mode, as sign-off times it. Cell area of run 1 includes the 7,203 um2 of macros. The placed cell count

@@ -7,7 +7,7 @@ port on its own 100 MHz clock loads the translation prefixes and the IPv4 pool t
 is built for ASAP7 at 1.1 GHz (909 ps) with 14 SRAM macros, to be signed off at a long-life grade (SS, 0.63 V, 100 C,
 5% OCV and a 6% aging derate).
 
-![Routed slice, run 18: parser blue, descriptors green, ingress purple, builder orange, matcher olive, APB registers brown, egress pink, trie teal, SRAM macros dark grey (trie root at the west edge, levels 1 to 5 along the north edge, header window and payload FIFO pairs along the south edge), buffers and fill light grey](runs/18_route.png)
+![Routed slice, run 19: parser blue, descriptors green, ingress purple, builder orange, matcher olive, APB registers brown, egress pink, trie teal, SRAM macros dark grey (trie root at the west edge, levels 1 to 5 along the north edge, header window and payload FIFO pairs along the south edge), buffers and fill light grey](runs/19_route.png)
 
 ## Status
 
@@ -65,19 +65,6 @@ outputs also feed the four contexts' raw header (-105.7 ps, 6 endpoints). Both f
 every copy loads the same value on every edge. Bench, mutants and coverage pass on the eighth to tenth changes
 together (`make function`: bench 16 of 16, latency at most 18, 3.00 cycles per packet, the same five survivors).
 
-Run 17 (`runs/17_macro_move.rst`) took the same RTL (`edbb332`) and the flow of `4b55e8e` through every stage to
-GDS and a full `make signoff` (SIGNOFF FAIL, figures in `runs/signoff.csv`). The flow moves a tree buffer whose loads
-all lie across a macro from it to their centre, and repairs slew once more at global route with the test inputs free.
-Hold, IR drop, routing, LVS, power, the RTL comparison, mutants, coverage and every function check pass, and the clock
-insertion delay is within its 350 ps limit at every sink again (335.5 ps). Still open: setup misses by 122.3 ps at SS
-on 15 endpoints (run 16: 93.3 ps on 16), worst from a reuse compare copy into the contexts, with 72.7 ps of clock skew
-between a tree branch loaded by the macro and fanout splits and one without; 226 data pins (worst the scan enable pins
-of the ingress held-beat registers, whose net detours round two south-edge macros) and 9 clock pins break the slew
-limits at SS and TT; the worst port register skew fell from 81.3 to 57.9 ps against 45.45 ps, now at a coarse stage
-flop whose late clock is deliberate; and the DRC deck found one V1.S.2 marker in the windows it ran on. Placement read
--89.7 ps against the -45 ps goal. Runs 9 to 16 are recorded in `runs/` as well. Every open item is listed in
-`signoff/pending`.
-
 Run 18 (`runs/18_skewed_clocks.rst`) took the same RTL and run 17's placed database through the flow of `a6c3280`
 from the tree stage to GDS and a full `make signoff` (SIGNOFF FAIL). The tree stage clocks the walk position copies and
 two context bits late and the reuse compare copies early, where run 17's final database showed one side of each group
@@ -89,18 +76,32 @@ on. Hold, IR drop, routing, LVS, power, the RTL comparison, mutants, coverage an
 open: setup; 263 data pins over the slew limit at SS (worst 340.0 ps, the scan enable nets round the south macro row);
 13 of 19,046 clock sinks over the 350 ps insertion limit (360.4 ps, the late clocked walk copies of the second walker);
 clock slew at SS in the project's check and the trunk layer share; placement at -89.7 ps. The slice is not signed off.
-Every open item is listed in `signoff/pending`. Runs 9 to 17 are recorded in `runs/` as well.
+Runs 9 to 17 are recorded in `runs/` as well.
+
+Run 19 (`runs/19_timed_chains.rst`) took the same RTL and placed database through the flow of `77587cb` and `3a82506`
+from the tree stage to GDS and a full `make signoff` (SIGNOFF FAIL, figures in `runs/signoff.csv`). The tree stage
+times each late chain on the placement estimate and shortens it while its flops arrive after 342 ps (or lengthens the
+chains of groups that still missed), splits the nets of the buffers that the macro split adds, and clocks
+`g_window[0]`, `g_window[1]`, `g_fifo[0]` and the reuse compare copies from higher in the tree. Setup TNS at SS fell
+from -0.53 to -0.20 ns and the missing endpoints from 31 to 12, but the worst path is now -49.9 ps, from
+`start_view[197]` through the reuse compare into `contexts[1][153]`, which has no room left under the insertion limit
+and needs an RTL change. Hold (+0.2 ps at FF), IR drop, routing, LVS, power, the RTL comparison, mutants, coverage and
+every function check pass. Still open: setup; 259 data pins over the slew limit at SS (worst 244.6 ps, scan enable nets
+round the south macros); 5 clock pins over 45 ps at TT in sign-off (55.2 ps, one gate clone's long net) and 127 at SS
+in the project's check; 6 clock sinks over the 350 ps insertion limit (365.0 ps, a late chain behind a macro split
+buffer whose crossing net the placement estimate reads 23.1 ps short); two V1.S.2 markers; the trunk layer share
+(87.12%); placement at -89.7 ps. The slice is not signed off. Every open item is listed in `signoff/pending`.
 
 ## Targets and measured results
 
 The table gives each target of the specification with its measured figure and the run that made it. Runs are
-recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 18's routed layout.
+recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 19's routed layout.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Clock | 909 ps at SS with aging | WNS -45.1 ps, TNS -0.53 ns, 31 of 39,912 endpoints (func, SS, extracted); TT and FF meet (run 17: -122.3 ps) | run 18, `signoff run`, `edbb332`, `a6c3280` | open |
+| Clock | 909 ps at SS with aging | WNS -49.9 ps, TNS -0.20 ns, 12 of 39,912 endpoints (func, SS, extracted); TT and FF meet (run 18: -45.1 ps, -0.53 ns, 31) | run 19, `signoff run`, `edbb332`, `3a82506` | open |
 | Placed timing before routing | within 5% of the period (-45 ps) | -89.7 ps (func; run 15 -58.7 ps) | runs 16 and 17 placement, `edbb332` | open |
-| Hold | no violation at any corner | +32.5 ps at SS, +16.9 ps at TT, +2.3 ps at FF | run 18, `signoff run`, `a6c3280` | met |
+| Hold | no violation at any corner | +34.1 ps at SS, +17.1 ps at TT, +0.2 ps at FF | run 19, `signoff run`, `3a82506` | met |
 | Throughput, minimum-size packets | at most 3.0 cycles per packet | 3.00 | bench workload, 37b2370 | met |
 | Header latency | at most 20 cycles | at most 18 | bench, 37b2370 | met |
 | ICMP error stream | half rate (stated) | 7.04 cycles per packet | bench icmp, 37b2370 | as stated |
@@ -108,22 +109,22 @@ recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 18'
 | Sign-off size ceiling | at most 100,050 synthesized cells | 95,491 by sign-off's count | run 17, `signoff run` | met |
 | Starting utilization | 52% | 51.56% on the fixed outline (run 15: 51.21%) | run 17 floorplan, `scripts/check_layout.py` | met |
 | Outline | aspect 1.5 to 1.8, long side east-west | die 253.58 x 169.02 um (aspect 1.50), core 247.54 x 166.86 um | run 9 floorplan | met; proposed for the limits |
-| SLVT share | at most 32% of cells | 11.18% | run 18 final layout, `scripts/check_layout.py` | met |
-| Clock insertion delay | at most 350 ps (target 280) | 360.4 ps worst, 13 of 19,046 sinks over 350 ps (the late clocked walk copies of the second walker); mean 267.7 ps (extracted, SS, registers and SRAMs); run 17: 335.5 ps, none over | run 18, `scripts/check_clock_tree.py` | open |
-| Clock slew | 45 ps | 129 of 22,660 clock pins over 45 ps at SS, worst 121.9 ps (own check); none over at TT, worst 42.9 ps (`signoff run`) | run 18 | open |
-| Data slew | 70 ps | 263 pins over at SS, worst 340.0 ps; 153 at TT, 127 at FF (run 17: 226, 120, 105) | run 18, `signoff run` | open |
-| Clock trunk on M5 to M7 | at least 98% of trunk length | 86.72% of 11,381.8 um (run 17: 88.16%) | run 18, `scripts/check_clock_tree.py` | open |
+| SLVT share | at most 32% of cells | 11.29% | run 19 final layout, `scripts/check_layout.py` | met |
+| Clock insertion delay | at most 350 ps (target 280) | 365.0 ps worst, 6 of 19,046 sinks over 350 ps (late clocked walk copies of the second walker behind a macro split buffer); mean 265.9 ps (extracted, SS, registers and SRAMs); run 18: 360.4 ps, 13 over | run 19, `scripts/check_clock_tree.py` | open |
+| Clock slew | 45 ps | 127 of 22,652 clock pins over 45 ps at SS, worst 138.7 ps (own check); 5 of 19,024 over at TT, worst 55.2 ps (`signoff run`; run 18 none) | run 19 | open |
+| Data slew | 70 ps | 259 pins over at SS, worst 244.6 ps; 121 at TT, 106 at FF (run 18: 263, 153, 127) | run 19, `signoff run` | open |
+| Clock trunk on M5 to M7 | at least 98% of trunk length | 87.12% of 11,531.2 um (run 18: 86.72%) | run 19, `scripts/check_clock_tree.py` | open |
 | Global route | no overflow | 0 overflowed edges in every route, with M6 at full capacity (297 in run 16's first try) | run 17, `4b55e8e` | met |
-| Detailed route | no violation | 0 violations after 8 rounds | run 17 | met |
-| DRC and LVS | clean | DRC: no marker in the 94 of the 468 windows that the deck ran on, beyond the markers in rules that stock blocks break (run 17: one V1.S.2); LVS passes | run 18, `signoff run` | met in the windows run |
-| Static IR drop | at most 3% per rail at SS | 2.39% VDD, 2.99% VSS | run 18, `signoff run` | met |
-| Power | specified macro power, no double count | 74.1 mW at the sign-off corner, check passes | run 18, `signoff run` | met |
-| Scan shift through every chain | pattern returned on all 8 chains | 8 of 8 chains, 0 mismatches (final netlist) | run 17 | met |
-| Four-state reset simulation | no control output unknown after reset | none unknown (final netlist) | run 17 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 18 of 20 | run 17, `signoff run` | met; 5 survivors in the current draw that no test of the ports can catch (below) |
-| Coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches | run 17, `signoff run` | met |
-| Port budgets, derates, slew limits, uncertainty | limits file | sdc, constrained and exceptions pass | run 17, `signoff run` | met |
-| Derates in the timing reports | shown at SS and FF | 1.113 / 0.95 cells, 1.05 / 0.95 nets, 1.166 / 0.90 macros at both corners | run 17, `scripts/report_derate.tcl` | met |
+| Detailed route | no violation | 0 violations after 9 rounds | run 19 | met |
+| DRC and LVS | clean | DRC: two V1.S.2 markers in the 94 of the 468 windows that the deck ran on, beyond the markers in rules that stock blocks break (run 18: none); LVS passes | run 19, `signoff run` | open |
+| Static IR drop | at most 3% per rail at SS | 2.39% VDD, 2.98% VSS | run 19, `signoff run` | met |
+| Power | specified macro power, no double count | 74.1 mW at the sign-off corner, check passes | run 19, `signoff run` | met |
+| Scan shift through every chain | pattern returned on all 8 chains | 8 of 8 chains, 0 mismatches (final netlist) | run 19 | met |
+| Four-state reset simulation | no control output unknown after reset | none unknown (final netlist) | run 19 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 18 of 20 | run 19, `signoff run` | met; 5 survivors in the current draw that no test of the ports can catch (below) |
+| Coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches | run 19, `signoff run` | met |
+| Port budgets, derates, slew limits, uncertainty | limits file | sdc, constrained and exceptions pass | run 19, `signoff run` | met |
+| Derates in the timing reports | shown at SS and FF | 1.113 / 0.95 cells, 1.05 / 0.95 nets, 1.166 / 0.90 macros at both corners | run 19, `scripts/report_derate.tcl` | met |
 
 ### Mutant survivors
 
@@ -164,6 +165,7 @@ These were found by reasoning or by probes outside the bench, and no test or ass
 | ICMPv6 errors whose outer extension chain exceeds 40 bytes | specification | Behaviour not specified. |
 | Tree splits load the net above | `flow/cts.tcl` | Each macro or fanout split buffer is fed from the input of the buffer it splits, so a branch with splits arrives later than one without, and nothing balances the tree after them. Run 17's worst setup path has 72.7 ps of clock skew from this. |
 | Macro split at one macro a net | `flow/cts.tcl` | A leaf net whose sinks span two macros keeps one crossing (run 17: `clknet_leaf_231_clk_regs` across `g_window[1]`, 132.6 ps of clock slew at TT). Repeating the split raised the insertion on the placement estimate, so it is not done. |
+| Late chains timed on the placement estimate | `flow/cts.tcl` | The tree stage sets each late chain's length from the placement estimate, which does not see the detours of the nets that cross a macro to a split buffer. On run 19 the chain behind `clkbuf_macro_27` read 341.9 ps there and 365.0 ps extracted, over the 350 ps limit. |
 | Scan enable nets across the south macros | `flow/global_route.tcl`, `flow/eco.tcl` | Slew repair places scan enable buffers on global-route estimates, and detailed routing takes some of those nets round the macros (run 17: 140.2 um of wire for loads 41 um away, 226.0 ps at the SE pins). No repair after detailed routing adds buffers. |
 
 ## Building and testing
@@ -204,7 +206,7 @@ The project's own checks:
 
 `make handoff` builds the hand-off views from the final database into `build/handoff/`, and `make signoff` runs it
 as one of the project's checks. `scripts/check_views.py` then compares the views with each other (ports and
-directions in LEF, Liberty and netlist, pins on their specified edges and layers). The views of run 17 are built from
+directions in LEF, Liberty and netlist, pins on their specified edges and layers). The views of run 19 are built from
 its final database, which is not signed off, and pass that comparison (39 of 39 items).
 
 | View | Files |
