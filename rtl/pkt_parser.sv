@@ -243,6 +243,12 @@ module pkt_parser
   logic [1:0] context_wait  [CONTEXTS];
   context_t contexts        [CONTEXTS];
 
+  // The reuse compare ends in reuse_now, which is written into its context
+  // a cycle after the rest of the early load. The inner pass may be chosen
+  // in that cycle, so the context select takes reuse_now there.
+  logic     reuse_now;
+  logic     reuse_write     [CONTEXTS];
+
   // -------------------------------------------------------------------------
   // Launch of packets and of inner headers
   // -------------------------------------------------------------------------
@@ -498,7 +504,12 @@ module pkt_parser
   logic [5:0]  source_lookup_tag;
   context_t    next_context_fields;
 
-  assign next_context_fields = contexts[next_context];
+  always_comb begin
+    next_context_fields = contexts[next_context];
+    if (reuse_write[next_context]) begin
+      next_context_fields.reuse = reuse_now;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1602,6 +1613,10 @@ module pkt_parser
 
   assign early_reuse = early_v6 ? |(early_select & early_match) : (start_view[351:320] == start_view[159:128]);
 
+  always_ff @(posedge clk) begin
+    reuse_now <= early_reuse;
+  end
+
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
     logic early_take;
     logic late_take;
@@ -1611,11 +1626,13 @@ module pkt_parser
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        load_early[c] <= 1'b0;
-        load_late[c]  <= 1'b0;
+        load_early[c]  <= 1'b0;
+        load_late[c]   <= 1'b0;
+        reuse_write[c] <= 1'b0;
       end else begin
-        load_early[c] <= early_take;
-        load_late[c]  <= late_take;
+        load_early[c]  <= early_take;
+        load_late[c]   <= late_take;
+        reuse_write[c] <= load_early[c];
       end
     end
 
@@ -1656,7 +1673,6 @@ module pkt_parser
         contexts[c].v6                    <= early_v6;
         contexts[c].slot                  <= early_slot;
         contexts[c].descriptor            <= early_descriptor;
-        contexts[c].reuse                 <= early_reuse;
         contexts[c].inner_extension_bytes <= 8'd0;
         contexts[c].inner_upper_protocol  <= 8'd0;
         contexts[c].inner_fragment        <= 1'b0;
@@ -1668,6 +1684,9 @@ module pkt_parser
         contexts[c].slot       <= late_slot;
         contexts[c].descriptor <= late_descriptor;
         contexts[c].reuse      <= 1'b0;
+      end
+      if (reuse_write[c]) begin
+        contexts[c].reuse <= reuse_now;
       end
 
       // Inner walk and outer results as the outer pass passes stages 7 to 10
