@@ -11,6 +11,13 @@
 set gate_fanout 16
 set gate_master ICGx8DC_ASAP7_75t_SL
 
+# A group is also split while its sinks span more than gate_span um (width
+# plus height). On run 19 the held-beat clone u_icg_clone5 of
+# g_buffer[0].g_beat[3] drove 16 registers 44 um apart north to south
+# through 88 um of wire, and its pins read up to 55.2 ps of clock slew at TT
+# in sign-off; 33 clones spanned more than 40 um.
+set gate_span 40.0
+
 proc clock_gate_sinks {gate} {
   set sinks {}
   set net [[$gate findITerm GCLK] getNet]
@@ -99,17 +106,25 @@ proc sink_groups {sinks size} {
     }
     return [concat [sink_groups $near $size] [sink_groups $far $size]]
   }
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span_max [expr {$::gate_span * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set count [llength $sinks]
+  if {$count <= $size && ($count < 2 || $width + $height <= $span_max)} {
+    return [list $sinks]
+  }
   set order [expr {$width >= $height ? "by_x" : "by_y"}]
   set sorted [lsort -command $order $sinks]
 
-  # Split on a multiple of size, so that groups stay full
-  set groups [expr {([llength $sinks] + $size - 1) / $size}]
-  set half [expr {(($groups + 1) / 2) * $size}]
+  # Split on a multiple of size, so that groups stay full, and a group
+  # that is only too wide at its median
+  if {$count <= $size} {
+    incr ::gate_span_splits
+    set half [expr {($count + 1) / 2}]
+  } else {
+    set groups [expr {($count + $size - 1) / $size}]
+    set half [expr {(($groups + 1) / 2) * $size}]
+  }
   return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
     [sink_groups [lrange $sorted $half end] $size]]
 }
@@ -118,6 +133,7 @@ proc clone_clock_gates {} {
   global gate_fanout gate_master gate_macro_boxes
   set gate_macro_boxes [macro_boxes]
   set ::gate_macro_splits 0
+  set ::gate_span_splits 0
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $gate_master]
   if {$master eq "NULL"} {
@@ -177,5 +193,5 @@ proc clone_clock_gates {} {
       incr index
     }
   }
-  puts "clock_gates: [llength $gates] clock gates, $clones clones added, $::gate_macro_splits splits at a macro"
+  puts "clock_gates: [llength $gates] clock gates, $clones clones added, $::gate_macro_splits splits at a macro, $::gate_span_splits for span"
 }

@@ -625,8 +625,12 @@ late_clock {u_parser.g_walker\\\[1\\\]*.g_upper_slice\\\[[123]\\\].u_position_co
 # context bits get a late clock of three buffers, and the reuse copies an
 # early one that skips a tree level.
 # On run 18 bit 153 still missed by 21.2 ps from the reuse copies, with
-# 269.2 ps to spare out, so its chain may grow; bit 436 met (+5.0 ps in).
-late_clock {u_parser.contexts*\[153\\\]*} \
+# 269.2 ps to spare out; bit 436 met (+5.0 ps in). On run 19 bit 153 missed
+# by 49.9 ps at 325.7 ps of clock, with no room left under the insertion
+# limit, so the compare now ends in the single flop reuse_now, which is
+# clocked late in place of the context bits. Its outputs run only to the
+# four context bits and the inner pass request.
+late_clock {u_parser.reuse_now*} \
   [masters {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}] 1
 late_clock {u_parser.contexts*\[436\\\]*} \
   [masters {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}] 0
@@ -656,6 +660,13 @@ early_clock {u_parser.g_reuse_match*.u_reuse_copy.q*} \
 # limit leaves about 8 ps to the 350 ps limit.
 set late_limit 342.0
 set late_step 25.0
+
+# A chain behind a macro split buffer is held 20 ps lower. On run 19 the
+# net into clkbuf_macro_27 went round its macro and read 138.7 ps of slew
+# after routing, and the chain behind it, timed here at 341.9 ps, arrived
+# at 365.0 ps in sign-off. With that error a chain at 322 ps stays under
+# 350 ps.
+set late_split_margin 20.0
 set late_length_max 6
 set ::clock_tree_built 1
 read_constraints
@@ -682,6 +693,33 @@ proc chain_buffers {source base} {
   return $buffers
 }
 
+proc behind_split {source} {
+  set net $source
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+      return 0
+    }
+    if {[string match clkbuf_macro_* [$driver getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc chain_limit {source} {
+  global late_limit late_split_margin
+  if {[behind_split $source]} {
+    return [expr {$late_limit - $late_split_margin}]
+  }
+  return $late_limit
+}
+
 proc chain_arrival {buffers} {
   set net [[[lindex $buffers end] findITerm Y] getNet]
   set worst 0.0
@@ -705,7 +743,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set buffers [chain_buffers $source $base]
     set arrival [chain_arrival $buffers]
     set first [lindex $buffers 0]
-    if {$arrival > $late_limit && [llength $buffers] > 1} {
+    set limit [chain_limit $source]
+    if {$arrival > $limit && [llength $buffers] > 1} {
       set output [[$first findITerm Y] getNet]
       set next_input [[lindex $buffers 1] findITerm A]
       $next_input disconnect
@@ -715,7 +754,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
       odb::dbNet_destroy $output
       puts [format "cts: %s at %.1f ps, its first buffer taken out" $base $arrival]
       incr trimmed
-    } elseif {$grow && $arrival + $late_step <= $late_limit &&
+    } elseif {$grow && $arrival + $late_step <= $limit &&
               [llength $buffers] < $late_length_max} {
       set name "${base}_p${pass}"
       set buffer [odb::dbInst_create $block [masters BUFx4_ASAP7_75t_SL] $name]
@@ -736,8 +775,8 @@ estimate_parasitics -placement
 foreach chain $late_chains {
   lassign $chain source base grow
   set buffers [chain_buffers $source $base]
-  puts [format "cts: %s, %d buffers, flops at %.1f ps" $base [llength $buffers] \
-    [chain_arrival $buffers]]
+  puts [format "cts: %s, %d buffers, flops at %.1f ps, limit %.1f ps" $base [llength $buffers] \
+    [chain_arrival $buffers] [chain_limit $source]]
 }
 puts "cts: $trimmed buffers taken out of late chains and $grown put in"
 unset ::clock_tree_built
