@@ -105,11 +105,15 @@ proc hold_pins {margin} {
   return $pins
 }
 
+# The swaps aim at 5 ps of setup slack. Run 20's stage ended at +0.3 ps,
+# where sign-off read -0.14 ps on a port path (s_axis_tkeep[12] into
+# u_admission.pace[0]).
+set setup_margin 5.0
 set setup_swaps 0
 set setup_hold_kept [dict create]
 for {set round 1} {$round <= 4} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-    -slack_max 0 -scenes ss]
+    -slack_max $setup_margin -scenes ss]
   if {[llength $paths] == 0} break
 
   # The path objects go stale once a cell changes, so the cells of every
