@@ -649,7 +649,10 @@ then pads the other branches to match. With 128 clock gates this took the
 aged insertion to 402 ps. Each clock gate is therefore cloned by placement
 before the tree is built, so that one clone (``ICGx8DC``) drives at most 16
 registers directly, and only the two root nets are given a tree. A clone is
-then one sink of the tree.
+then one sink of the tree. From run 20 on a clone's group is also split in
+two while its registers span more than 40 um (width plus height). On run
+19 one held-beat clone drove 16 registers over 63 um, 44 um of it north
+to south, and its pins read 55.2 ps of clock slew at TT.
 
 The SRAM macros obstruct M1 to M4, so a leaf net with sinks on both sides
 of a macro routes round it. On run 12 the worst clock slews (196.5 ps at
@@ -676,7 +679,7 @@ longer side, the half away from its driver getting a buffer of the same
 cell at its centre: on run 15 the level 5 nets drove up to 17 leaf
 buffers over up to 116 um, and 64 of the 247 pins over the data slew
 limit at SS were tree buffer inputs on such nets. The built structure of
-run 19 is listed below.
+run 20 is listed below.
 
 The crossbar's coarse stage is clocked late on purpose. Its 280 flops take
 bytes from all four header window and all four payload FIFO macros along
@@ -714,8 +717,10 @@ had time to spare. They are listed below.
    Walk position copies of         30     late, three  -92.7 ps    +103.4 ps
    ``g_upper_slice[1]`` to                buffers
    ``[3]``, both walkers
-   ``contexts[*][153]``            3      late, three  -122.3 ps   +322.8 ps
-                                          buffers
+   ``contexts[*][153]`` (runs 18   3      late, three  -122.3 ps   +322.8 ps
+   and 19)                                buffers
+   ``reuse_now`` (from run 20)     1      late, three  (run 19)    --
+                                          buffers      -49.9 ps
    ``contexts[*][436]``            3      late, three  -35.0 ps    +565.5 ps
                                           buffers
    Reuse compare copies            6      early, from  +256.2 ps   -122.3 ps
@@ -747,6 +752,17 @@ the leaf behind ``clkbuf_macro_43``, whose net is now split. On run 19's
 tree the rule left 22 chains of three buffers, 7 of two, 3 of one and 2
 of four.
 
+From run 20 on a chain behind a macro split buffer (a ``clkbuf_macro``
+buffer anywhere between its source and the root) stops at 322 ps instead
+of 342 ps. The net into such a buffer goes round its macro, which the
+placement estimate does not see. On run 19 the chain behind
+``clkbuf_macro_27`` read 341.9 ps on the estimate and 365.0 ps in
+sign-off. The reuse compare ends in the flop ``reuse_now`` from run 20 on
+(eleventh change since freeze), and its late chain, which may grow in
+the same way, replaces that of ``contexts[*][153]``, which run 19 clocked at 325.7 to 343.3 ps while
+bit 153 still missed by 49.9 ps. On run 20's tree the rules left 24
+chains of three buffers and 8 of two.
+
 Three SRAMs take their clock one tree level higher than the others from
 run 19 on. On run 18's final database at SS the clock pins of
 ``g_window[1]`` arrived at 308.0 ps, and its read data gave the worst path
@@ -777,27 +793,28 @@ and the worst port register skew (81.3 ps at SS). From run 17 on that
 buffer is moved 30.0 um east, and the port register skew at SS fell to
 57.9 ps.
 
-.. table:: Clock trees as built (run 19)
+.. table:: Clock trees as built (run 20)
 
    ==================================  ==========================================
    Item                                Value
    ==================================  ==========================================
    Clock gates, synthesized            118
-   Clones added before the tree        871, with 98 sink groups split at
-                                       a macro
-   ``clk`` register tree sinks         4,656 (clones and ungated registers)
-   ``clk`` gate tree sinks             989 (gates and their clones), up to 4
-                                       to a leaf buffer
+   Clones added before the tree        943, with 108 sink groups split at
+                                       a macro and 71 for their span
+   ``clk`` register tree sinks         4,660 (clones and ungated registers)
+   ``clk`` gate tree sinks             1,061 (gates and their clones), up
+                                       to 4 to a leaf buffer
    ``pclk`` tree sinks                 96
    Sinks per leaf buffer               at most 20, within 40 um
-   Tree nets split at a macro          30 last-level and 42 upper-level
+   Tree nets split at a macro          34 last-level and 37 upper-level
                                        nets, one added buffer each
    Tree nets cut for their loads       11, one added buffer each
-   Leaf buffers moved to their sinks   6
-   Tree buffers moved across a macro   1
-   Late clocks                         316 flops (coarse stage, walk
-                                       position copies, two context bits)
-                                       on 34 chains of one to four buffers
+   Leaf buffers moved to their sinks   8
+   Tree buffers moved across a macro   0
+   Late clocks                         314 flops (coarse stage, walk
+                                       position copies, ``reuse_now``,
+                                       context bit 436) on 32 chains of
+                                       two or three buffers
    Early clock                         6 reuse compare copies, one buffer
                                        fed three levels above their leaf
    Tree buffers                        ``BUFx4``, ``BUFx8``, ``BUFx12f``,

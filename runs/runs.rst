@@ -91,6 +91,12 @@ on extracted parasitics, with hold at FF.
    19   edbb332             detail route  --        --        --         --         0    as global route       19_timed_chains.rst
    19   edbb332             ECO, finish   -49.9     -0.20     +0.2       --         --   572 cells Vt swapped  19_timed_chains.rst
    19   edbb332             sign-off      -49.9     -0.20     +0.2       --         2    routed, fill          19_timed_chains.rst
+   20   d9f74f5             placement     -90.3     -1.22     --         --         --   124,832, 58.0% util.  20_reuse_flop.rst
+   20   d9f74f5             clock tree    -3.3      -0.01     +14.7      --         --   reuse flop            20_reuse_flop.rst
+   20   d9f74f5             global route  -33.6     -0.36     +10.2      0          --   6 hold buffers        20_reuse_flop.rst
+   20   d9f74f5             detail route  --        --        --         --         0    as global route       20_reuse_flop.rst
+   20   d9f74f5             ECO, finish   +0.7      0.0       +2.8       --         --   869 cells Vt swapped  20_reuse_flop.rst
+   20   d9f74f5             sign-off      -0.1      -0.0001   +2.8       --         3    routed, fill          20_reuse_flop.rst
    ===  ==================  ============  ========  ========  =========  =========  ===  ====================  =======================
 
 Global-route rows of runs 9 to 12 give the flow mode, and those of runs 13 to 17 the func mode, as sign-off times it. Cell area of run 1 includes the 7,203 um2 of macros. The placed cell count

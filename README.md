@@ -7,7 +7,7 @@ port on its own 100 MHz clock loads the translation prefixes and the IPv4 pool t
 is built for ASAP7 at 1.1 GHz (909 ps) with 14 SRAM macros, to be signed off at a long-life grade (SS, 0.63 V, 100 C,
 5% OCV and a 6% aging derate).
 
-![Routed slice, run 19: parser blue, descriptors green, ingress purple, builder orange, matcher olive, APB registers brown, egress pink, trie teal, SRAM macros dark grey (trie root at the west edge, levels 1 to 5 along the north edge, header window and payload FIFO pairs along the south edge), buffers and fill light grey](runs/19_route.png)
+![Routed slice, run 20: parser blue, descriptors green, ingress purple, builder orange, matcher olive, APB registers brown, egress pink, trie teal, SRAM macros dark grey (trie root at the west edge, levels 1 to 5 along the north edge, header window and payload FIFO pairs along the south edge), buffers and fill light grey](runs/20_route.png)
 
 ## Status
 
@@ -65,6 +65,14 @@ outputs also feed the four contexts' raw header (-105.7 ps, 6 endpoints). Both f
 every copy loads the same value on every edge. Bench, mutants and coverage pass on the eighth to tenth changes
 together (`make function`: bench 16 of 16, latency at most 18, 3.00 cycles per packet, the same five survivors).
 
+The eleventh change since freeze (`d9f74f5`) has its reason in run 19's sign-off timing report, whose worst path
+(-49.9 ps at SS) ran from `start_view[197]` through the reuse compare and 14 buffers into `contexts[1][153]`, a flop
+already clocked at the insertion limit. The compare now ends in one flop, `reuse_now`, which the context takes in the
+cycle after the rest of its load. The inner pass may be chosen in that cycle, the earliest in which the reuse bit is
+read, so the context select takes `reuse_now` there. Bench, mutants and coverage pass on the change (`make function`:
+bench 16 of 16, latency at most 18, 3.00 cycles per packet, coverage 98.4% of lines and 97.7% of branches, the same
+five survivors).
+
 Run 18 (`runs/18_skewed_clocks.rst`) took the same RTL and run 17's placed database through the flow of `a6c3280`
 from the tree stage to GDS and a full `make signoff` (SIGNOFF FAIL). The tree stage clocks the walk position copies and
 two context bits late and the reuse compare copies early, where run 17's final database showed one side of each group
@@ -92,39 +100,51 @@ in the project's check; 6 clock sinks over the 350 ps insertion limit (365.0 ps,
 buffer whose crossing net the placement estimate reads 23.1 ps short); two V1.S.2 markers; the trunk layer share
 (87.12%); placement at -89.7 ps. The slice is not signed off. Every open item is listed in `signoff/pending`.
 
+Run 20 (`runs/20_reuse_flop.rst`) took the eleventh change through the whole flow of `af56825` and `47a901b`, from
+synthesis to GDS, and a full `make signoff` (SIGNOFF FAIL, figures in `runs/signoff.csv`). The tree stage also splits
+gate clone groups that span more than 40 um and holds late chains behind macro split buffers 20 ps lower, and the ECO
+stage swaps the cells of every path under 5 ps. Setup at SS went from -49.9 ps on 12 endpoints to -0.14 ps on one, an
+input path (`s_axis_tkeep[12]` into `u_admission.pace[0]`) that the flow reads with more slack than sign-off, for a
+reason not yet found. Sign-off's clocks check now passes at every corner (clock slew at TT 36.4 ps), and the project's
+insertion check passes (337.9 ps worst). Hold (+2.8 ps at FF), IR drop, routing, LVS, power, the RTL comparison,
+mutants, coverage and every function check pass. Still open: setup by 0.14 ps; 179 data pins over the slew limit at
+SS (worst 204.0 ps, scan enable nets under the south macros); three V1.S.2 markers; clock slew at SS in the project's
+check (105 pins, worst 92.6 ps) and the trunk layer share (87.42%); the 280 ps insertion target; placement at
+-90.3 ps. The slice is not signed off. Every open item is listed in `signoff/pending`.
+
 ## Targets and measured results
 
 The table gives each target of the specification with its measured figure and the run that made it. Runs are
-recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 19's routed layout.
+recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 20's routed layout.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Clock | 909 ps at SS with aging | WNS -49.9 ps, TNS -0.20 ns, 12 of 39,912 endpoints (func, SS, extracted); TT and FF meet (run 18: -45.1 ps, -0.53 ns, 31) | run 19, `signoff run`, `edbb332`, `3a82506` | open |
-| Placed timing before routing | within 5% of the period (-45 ps) | -89.7 ps (func; run 15 -58.7 ps) | runs 16 and 17 placement, `edbb332` | open |
-| Hold | no violation at any corner | +34.1 ps at SS, +17.1 ps at TT, +0.2 ps at FF | run 19, `signoff run`, `3a82506` | met |
+| Clock | 909 ps at SS with aging | WNS -0.14 ps, TNS -0.00014 ns, 1 of 40,008 endpoints (`s_axis_tkeep[12]` into `u_admission.pace[0]`, func, SS, extracted); TT and FF meet (run 19: -49.9 ps, -0.20 ns, 12) | run 20, `signoff run`, `d9f74f5`, `47a901b` | open |
+| Placed timing before routing | within 5% of the period (-45 ps) | -90.3 ps (func; runs 16 and 17 -89.7 ps, run 15 -58.7 ps) | run 20 placement, `d9f74f5` | open |
+| Hold | no violation at any corner | +33.8 ps at SS, +18.1 ps at TT, +2.8 ps at FF | run 20, `signoff run`, `47a901b` | met |
 | Throughput, minimum-size packets | at most 3.0 cycles per packet | 3.00 | bench workload, 37b2370 | met |
 | Header latency | at most 20 cycles | at most 18 | bench, 37b2370 | met |
 | ICMP error stream | half rate (stated) | 7.04 cycles per packet | bench icmp, 37b2370 | as stated |
-| Size | about 50,000 placed cells | 95,491 synthesized, 124,947 placed (header bytes held in flip-flops) | runs 16 and 17, `edbb332` | open |
-| Sign-off size ceiling | at most 100,050 synthesized cells | 95,491 by sign-off's count | run 17, `signoff run` | met |
-| Starting utilization | 52% | 51.56% on the fixed outline (run 15: 51.21%) | run 17 floorplan, `scripts/check_layout.py` | met |
+| Size | about 50,000 placed cells | 95,478 synthesized, 124,832 placed (header bytes held in flip-flops) | run 20, `d9f74f5` | open |
+| Sign-off size ceiling | at most 100,050 synthesized cells | 95,478 by sign-off's count | run 20, `signoff run` | met |
+| Starting utilization | 52% | 51.53% on the fixed outline (run 17: 51.56%) | run 20, `scripts/check_layout.py` | met |
 | Outline | aspect 1.5 to 1.8, long side east-west | die 253.58 x 169.02 um (aspect 1.50), core 247.54 x 166.86 um | run 9 floorplan | met; proposed for the limits |
-| SLVT share | at most 32% of cells | 11.29% | run 19 final layout, `scripts/check_layout.py` | met |
-| Clock insertion delay | at most 350 ps (target 280) | 365.0 ps worst, 6 of 19,046 sinks over 350 ps (late clocked walk copies of the second walker behind a macro split buffer); mean 265.9 ps (extracted, SS, registers and SRAMs); run 18: 360.4 ps, 13 over | run 19, `scripts/check_clock_tree.py` | open |
-| Clock slew | 45 ps | 127 of 22,652 clock pins over 45 ps at SS, worst 138.7 ps (own check); 5 of 19,024 over at TT, worst 55.2 ps (`signoff run`; run 18 none) | run 19 | open |
-| Data slew | 70 ps | 259 pins over at SS, worst 244.6 ps; 121 at TT, 106 at FF (run 18: 263, 153, 127) | run 19, `signoff run` | open |
-| Clock trunk on M5 to M7 | at least 98% of trunk length | 87.12% of 11,531.2 um (run 18: 86.72%) | run 19, `scripts/check_clock_tree.py` | open |
-| Global route | no overflow | 0 overflowed edges in every route, with M6 at full capacity (297 in run 16's first try) | run 17, `4b55e8e` | met |
-| Detailed route | no violation | 0 violations after 9 rounds | run 19 | met |
-| DRC and LVS | clean | DRC: two V1.S.2 markers in the 94 of the 468 windows that the deck ran on, beyond the markers in rules that stock blocks break (run 18: none); LVS passes | run 19, `signoff run` | open |
-| Static IR drop | at most 3% per rail at SS | 2.39% VDD, 2.98% VSS | run 19, `signoff run` | met |
-| Power | specified macro power, no double count | 74.1 mW at the sign-off corner, check passes | run 19, `signoff run` | met |
-| Scan shift through every chain | pattern returned on all 8 chains | 8 of 8 chains, 0 mismatches (final netlist) | run 19 | met |
-| Four-state reset simulation | no control output unknown after reset | none unknown (final netlist) | run 19 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 18 of 20 | run 19, `signoff run` | met; 5 survivors in the current draw that no test of the ports can catch (below) |
-| Coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches | run 19, `signoff run` | met |
-| Port budgets, derates, slew limits, uncertainty | limits file | sdc, constrained and exceptions pass | run 19, `signoff run` | met |
-| Derates in the timing reports | shown at SS and FF | 1.113 / 0.95 cells, 1.05 / 0.95 nets, 1.166 / 0.90 macros at both corners | run 19, `scripts/report_derate.tcl` | met |
+| SLVT share | at most 32% of cells | 10.72% | run 20 final layout, `scripts/check_layout.py` | met |
+| Clock insertion delay | at most 350 ps (target 280) | 337.9 ps worst, no sink over 350 ps (late clocked `contexts[*][436]`); mean 264.3 ps over the clk sinks (extracted, SS, registers and SRAMs); the 280 ps target is missed; run 19: 365.0 ps, 6 over | run 20, `scripts/check_clock_tree.py` | limit met, target open |
+| Clock slew | 45 ps | 105 of 22,832 clock pins over 45 ps at SS, worst 92.6 ps at the clock root buffers' inputs (own check; run 19 127, 138.7 ps); at TT every pin under 45 ps, worst 36.4 ps (`signoff run`; run 19 5 over) | run 20 | open |
+| Data slew | 70 ps | 179 pins over at SS, worst 204.0 ps; 67 at TT, 54 at FF (run 19: 259, 121, 106) | run 20, `signoff run` | open |
+| Clock trunk on M5 to M7 | at least 98% of trunk length | 87.42% of 11,320.7 um (run 19: 87.12%) | run 20, `scripts/check_clock_tree.py` | open |
+| Global route | no overflow | 0 overflowed edges in every route, with M6 at full capacity (297 in run 16's first try) | run 20 | met |
+| Detailed route | no violation | 0 violations after 12 rounds | run 20 | met |
+| DRC and LVS | clean | DRC: three V1.S.2 markers in the 94 of the 468 windows that the deck ran on, beyond the markers in rules that stock blocks break (run 19: two); LVS passes | run 20, `signoff run` | open |
+| Static IR drop | at most 3% per rail at SS | 2.37% VDD, 2.95% VSS | run 20, `signoff run` | met |
+| Power | specified macro power, no double count | 74.5 mW at the sign-off corner, check passes | run 20, `signoff run` | met |
+| Scan shift through every chain | pattern returned on all 8 chains | 8 of 8 chains, 0 mismatches (final netlist) | run 20 | met |
+| Four-state reset simulation | no control output unknown after reset | none unknown (final netlist) | run 20 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 18 of 20 | run 20, `signoff run` | met; 5 survivors in the current draw that no test of the ports can catch (below) |
+| Coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches | run 20, `signoff run` | met |
+| Port budgets, derates, slew limits, uncertainty | limits file | sdc, constrained and exceptions pass | run 20, `signoff run` | met |
+| Derates in the timing reports | shown at SS and FF | 1.113 / 0.95 cells, 1.05 / 0.95 nets, 1.166 / 0.90 macros at both corners | run 20, `scripts/report_derate.tcl` | met |
 
 ### Mutant survivors
 
@@ -158,14 +178,15 @@ These were found by reasoning or by probes outside the bench, and no test or ass
 | Request gate enable spacing | `pkt_parser.sv` | The early context load reads the stage 0 view a cycle after it loads, and the next request gate enable can come a cycle after that. A change in launch timing could break this with no port test noticing (mutant 17). |
 | Counter carries at 2^16 and 2^24 | `apb_regs.sv` | Never reached by a bench run. COUNT_DROP1 never passes 1 and COUNT_DROP15 never counts. |
 | ICMP context load | `pkt_parser.sv` | Relies on the capture data staying valid for one cycle after the load, with no assertion. |
-| Walker-found ICMPv6 errors | `header_walker.sv`, `pkt_parser.sv` | Not exercised by the bench: no run makes a late context take, and coverage lists `pkt_parser.sv` lines 1634, 1665 and 1715 as not reached (run 17). Their latency is 28 cycles. |
+| Walker-found ICMPv6 errors | `header_walker.sv`, `pkt_parser.sv` | Not exercised by the bench: no run makes a late context take, and coverage lists `pkt_parser.sv` lines 1651, 1681 and 1734 as not reached (`d9f74f5`). Their latency is 28 cycles. |
 | ICMP error stream rate | specification, bench `icmp` run | The icmp run measures 7.04 cycles per error. The specification states half the packet rate without naming the packet size it is measured against; half of the 3.0-cycle minimum spacing would be 6.0 cycles. |
 | Hand-off port reference | `flow/handoff_sdc.tcl`, hand-off views | In run 14's hand-off timing report at SS the reference clock pins arrive at 255.6 ps (`clk`) and 140.2 ps (`pclk`) with the late derates, against the mean arrivals of 231.4 and 129.6 ps that the integration notes list, so a timer using the hand-off SDC sees inputs due about 24 ps later than the resolved-times table gives. The shift SDC's `clk` mean (228.6 ps) also differs from sign-off's shift figure (231.4 ps). Not traced. |
 | Early ICMPv6 error with every context busy | `pkt_parser.sv` | Leaves untranslated. |
 | ICMPv6 errors whose outer extension chain exceeds 40 bytes | specification | Behaviour not specified. |
 | Tree splits load the net above | `flow/cts.tcl` | Each macro or fanout split buffer is fed from the input of the buffer it splits, so a branch with splits arrives later than one without, and nothing balances the tree after them. Run 17's worst setup path has 72.7 ps of clock skew from this. |
 | Macro split at one macro a net | `flow/cts.tcl` | A leaf net whose sinks span two macros keeps one crossing (run 17: `clknet_leaf_231_clk_regs` across `g_window[1]`, 132.6 ps of clock slew at TT). Repeating the split raised the insertion on the placement estimate, so it is not done. |
-| Late chains timed on the placement estimate | `flow/cts.tcl` | The tree stage sets each late chain's length from the placement estimate, which does not see the detours of the nets that cross a macro to a split buffer. On run 19 the chain behind `clkbuf_macro_27` read 341.9 ps there and 365.0 ps extracted, over the 350 ps limit. |
+| Late chains timed on the placement estimate | `flow/cts.tcl` | The tree stage sets each late chain's length from the placement estimate, which does not see the detours of the nets that cross a macro to a split buffer. On run 19 the chain behind `clkbuf_macro_27` read 341.9 ps there and 365.0 ps extracted, over the 350 ps limit. From run 20 such chains stop 20 ps lower, a margin taken from that one chain. |
+| Port budgets in the flow | `constraints/xlat_slice.sdc`, `flow/eco.tcl` | On run 20 sign-off read -0.14 ps on `s_axis_tkeep[12]` into `u_admission.pace[0]`, while the ECO stage read that path with more than 5 ps of slack, since a trial that also swapped the end flops of every path under 5 ps did not pick `pace[0]`. The cause of the difference was not found. |
 | Scan enable nets across the south macros | `flow/global_route.tcl`, `flow/eco.tcl` | Slew repair places scan enable buffers on global-route estimates, and detailed routing takes some of those nets round the macros (run 17: 140.2 um of wire for loads 41 um away, 226.0 ps at the SE pins). No repair after detailed routing adds buffers. |
 
 ## Building and testing
@@ -206,8 +227,9 @@ The project's own checks:
 
 `make handoff` builds the hand-off views from the final database into `build/handoff/`, and `make signoff` runs it
 as one of the project's checks. `scripts/check_views.py` then compares the views with each other (ports and
-directions in LEF, Liberty and netlist, pins on their specified edges and layers). The views of run 19 are built from
-its final database, which is not signed off, and pass that comparison (39 of 39 items).
+directions in LEF, Liberty and netlist, pins on their specified edges and layers). The views of run 20 are built from
+its final database, which is not signed off, and pass that comparison (39 of 39 items). The integration notes
+(`doc/integration.rst`) still give run 19's figures.
 
 | View | Files |
 |---|---|
