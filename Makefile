@@ -72,6 +72,9 @@ $(GRADE_DIR)/grade_setup.txt: $(call sha,flow/grade_setup.py)
 	$(call run_stage,grade,$(PYTHON) flow/grade_setup.py --platform $(PLATFORM_DIR) --out $(GRADE_DIR))
 	@touch $@
 
+# The trunk rule is written with the Liberty copies
+$(GRADE_DIR)/clock_rule.tcl: $(GRADE_DIR)/grade_setup.txt ;
+
 # ---------------------------------------------------------------------------
 # Synthesis (ORFS)
 # ---------------------------------------------------------------------------
@@ -158,7 +161,7 @@ gds: $(RESULTS)/final.gds
 $(FLOW_DIR)/4_1_ports.odb: $(call sha,$(FLOW_DIR)/3_place.odb $(SDC) flow/load.tcl flow/port_buffers.tcl)
 	$(call run_stage,4_1_ports,$(openroad) flow/port_buffers.tcl)
 
-$(FLOW_DIR)/4_2_tree.odb: $(call sha,$(FLOW_DIR)/4_1_ports.odb $(SDC) flow/load.tcl flow/cts.tcl flow/clock_gates.tcl)
+$(FLOW_DIR)/4_2_tree.odb: $(call sha,$(FLOW_DIR)/4_1_ports.odb $(SDC) flow/load.tcl flow/cts.tcl flow/clock_gates.tcl $(GRADE_DIR)/clock_rule.tcl)
 	$(call run_stage,4_2_tree,$(openroad) flow/cts.tcl)
 
 $(FLOW_DIR)/4_3_stitch.odb: $(call sha,$(FLOW_DIR)/4_2_tree.odb $(SDC) flow/load.tcl flow/scan_stitch.tcl)

@@ -781,6 +781,30 @@ foreach chain $late_chains {
 puts "cts: $trimmed buffers taken out of late chains and $grown put in"
 unset ::clock_tree_built
 
+# ---------------------------------------------------------------------------
+# Trunk rule
+# ---------------------------------------------------------------------------
+# Every clock net that drives a tree buffer is trunk, and takes the grade's
+# double-width, double-spacing rule on M5 to M7. Nets that drive only
+# registers, clock gates, SRAMs and balancing loads are leaves and keep the
+# default rule.
+source [file dirname $grade_lib]/clock_rule.tcl
+set trunk_rule [$block findNonDefaultRule CLOCK_TRUNK]
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set output [[$iterm getInst] findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {[[$output getNet] getSigType] ne "CLOCK"} continue
+    $net setNonDefaultRule $trunk_rule
+    incr trunk_nets
+    break
+  }
+}
+puts "cts: $trunk_nets trunk nets under CLOCK_TRUNK"
+
 global_connect
 detailed_placement
 

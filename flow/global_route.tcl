@@ -82,9 +82,12 @@ if {$overflow_first == 0} {
     -congestion_report_file $reports/5_global_route_second_congestion.rpt
   set overflow_second [overflow_of [utl::teeStringEnd]]
 
-  # Hold below is repaired in the flow mode.
+  # Hold below is repaired in the flow mode. A second read_sdc adds to the
+  # constraints and removes none, so the func read's case analysis on the
+  # test inputs is cleared by hand.
   unset ::SIGNOFF_MODE
   read_constraints
+  unset_case_analysis [get_ports {scan_en test_mode}]
 }
 
 # ---------------------------------------------------------------------------
@@ -137,6 +140,7 @@ if {$overflow_second == 0} {
   set setup_third [sta::time_sta_ui [sta::worst_slack_cmd max]]
   unset ::SIGNOFF_MODE
   read_constraints
+  unset_case_analysis [get_ports {scan_en test_mode}]
 
   # The repairs above run in func mode, where scan_en is held at 0, so the
   # scan enable nets are constant and their slew is not checked. Sign-off
