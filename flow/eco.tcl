@@ -45,6 +45,12 @@ end_step load
 # Timing on extracted parasitics
 # ---------------------------------------------------------------------------
 read_parasitics $build_dir/5_3_eco_before.spef
+
+# The port budgets refer to the register nearest the mean clock arrival,
+# which the SDC picks when it is read. At load it was picked without wire
+# parasitics, where sign-off picks it on extracted ones, so the SDC is read
+# again here.
+read_constraints
 set before [timing_figures 5_3_eco_before]
 set slvt_before [slvt_share]
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -scenes ff \
