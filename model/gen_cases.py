@@ -1819,7 +1819,72 @@ def case_core_reset():
     writer.load_prefixes()
     writer.sync_apb()
     traffic(30)
+    reset_in_access(writer, random.Random(0x5EED0101))
     return end_case(writer)
+
+
+def reset_in_access(writer, rng):
+    """Short rst_n pulses a few pclk cycles into a trie write or a prefix commit.
+
+    The access either takes effect with the staged words or not at all, so a read-back gives the old or the
+    written word, and the entry is cleared or as committed.
+    """
+    def pulse():
+        writer.wait_apb()
+        writer.rst(0, rng.randrange(0, 50000))
+        writer.idle(rng.randrange(4, 20))
+        writer.rst(1, rng.randrange(50, 800))
+        writer.sync_apb()
+        writer.model.core_reset()
+
+    # Trie words
+    words = ((0, 0x7F2), (5, 255), (0, 0x7F5), (4, 250))
+    for trial in range(16):
+        level, number = words[trial % len(words)]
+        old = rng.getrandbits(39 if level == 0 else 32) | 1
+        new_high = rng.getrandbits(7) if level == 0 else 0
+        writer.drain()
+        writer.write_word(level, number, old)
+        if level == 0:
+            writer.apbw(xm.REG_TRIE_WDATA1, new_high)
+        writer.apbw(xm.REG_TRIE_WDATA0, 0x12345678)
+        writer.apbw(xm.REG_TRIE_CMD, number | (level << 12) | (1 << 16), err=2, model=False)
+        pulse()
+        writer.apbw(xm.REG_TRIE_CMD, number | (level << 12), model=False)
+        writer.apbr(xm.REG_TRIE_RDATA0, old & 0xFFFFFFFF, 0x12345678)
+        if level == 0:
+            writer.apbr(xm.REG_TRIE_RDATA1, old >> 32, new_high, mask=0x7F)
+        writer.write_word(level, number, old)
+        writer.sync_apb()
+
+    # Prefix commits, seen through traffic of the entry's domain
+    index = 3
+    prefix_text, code, _ = PREFIXES[index]
+    value = int(ipaddress.IPv6Address(prefix_text)) >> 32
+    for trial in range(24):
+        writer.drain()
+        writer.apbw(xm.REG_PFX_DATA0, (value >> 64) & 0xFFFFFFFF)
+        writer.apbw(xm.REG_PFX_DATA1, (value >> 32) & 0xFFFFFFFF)
+        writer.apbw(xm.REG_PFX_DATA2, value & 0xFFFFFFFF)
+        writer.apbw(xm.REG_PFX_COMMIT, index | (code << 8) | (1 << 16), err=2, model=False)
+        pulse()
+        writer.packet(any_packet(writer, rng, 4, 64))
+        committed = copy.deepcopy(writer.model)
+        committed.prefixes[index] = xm.PrefixEntry(True, code, value)
+        for version in (4, 6):
+            for _ in range(50):
+                if version == 4:
+                    data = v4_packet(rng, pool_address(index, rng), pool_address(index, rng), 17, 60)
+                else:
+                    data = v6_packet(rng, embedded(index, pool_address(index, rng)),
+                                     embedded(index, pool_address(index, rng)), 17, 80)
+                if not ambiguous_checksum(committed.translate(data).data):
+                    break
+            committed.reads.clear()
+            writer.packet(data, models=[committed, writer.model])
+    writer.drain()
+    writer.load_prefixes()
+    writer.sync_apb()
 
 
 def case_apb_reset():
