@@ -1386,7 +1386,43 @@ def case_gaps():
                 gaps[position] = gap
             writer.packet(data, gaps=gaps)
             writer.packet(any_packet(writer, rng, rng.choice((4, 6)), 64))
+    gap_after_first_beat(writer, random.Random(0x5EED0102))
+    gap_before_window_end(writer, random.Random(0x5EED0103))
     return end_case(writer)
+
+
+def gap_after_first_beat(writer, rng):
+    """Two-beat packets whose tlast beat follows one idle cycle, each behind a packet that differs from it."""
+    def v6_upper(protocol, low):
+        return tidy(writer, lambda: v6_packet(rng, *pair6(rng), protocol, rng.randrange(low, 65)))
+
+    def v4_options():
+        ihl = rng.randrange(9, 16)
+        options = bytes(rng.getrandbits(8) for _ in range(4 * (ihl - 5)))
+        size = rng.randrange(max(33, 4 * ihl), 65)
+        return v4_packet(rng, *pair4(rng), 50, size, options=options)
+
+    makes = (lambda: v6_upper(17, 41), lambda: v6_upper(6, 60), lambda: v6_upper(58, 48), v4_options)
+    for trial in range(40):
+        writer.packet(any_packet(writer, rng, rng.choice((4, 6)), rng.choice((64, 120))))
+        writer.packet(makes[trial % len(makes)](), gaps=[0, 1])
+
+
+def gap_before_window_end(writer, rng):
+    """Extension chains that end at byte 128, with one or two idle cycles before beat 4."""
+    chains = ([(0, 3), (60, 4), (43, 1)], [(0, 10)], [(60, 2), (60, 7)], [(43, 1), (60, 8)], [(60, 10)])
+    for trial in range(20):
+        headers = chains[trial % len(chains)]
+        protocol = (58, 58, 17, 6)[trial % 4]
+        size = rng.randrange(160, 230)
+
+        def make(headers=headers, protocol=protocol, size=size):
+            return v6_packet(rng, *pair6(rng), protocol, size, headers=headers)
+        writer.packet(any_packet(writer, rng, rng.choice((4, 6)), rng.choice((64, 200))))
+        data = tidy(writer, make)
+        gaps = [0] * ((len(data) + BEAT - 1) // BEAT)
+        gaps[4] = rng.choice((1, 2))
+        writer.packet(data, gaps=gaps)
 
 
 def case_backpressure():
