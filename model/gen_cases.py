@@ -1453,11 +1453,38 @@ def case_backpressure():
         if stall:
             writer.idle(stall)
             writer.ready(100)
+    held_last_beat_checksum(writer, random.Random(0x5EED0104))
     writer.drain()
     writer.ready(100)
     writer.counters()
     writer.sync_apb()
     return writer.finish()
+
+
+def held_last_beat_checksum(writer, rng):
+    """Egress held while a packet with its checksum in its last beat waits, with ten packets queued behind it."""
+    def v6_udp():
+        return v6_packet(rng, *pair6(rng), 17, rng.randrange(41, 53))
+
+    def v4_udp():
+        return v4_packet(rng, *pair4(rng), 17, rng.randrange(28, 45))
+
+    def v6_tcp():
+        return v6_packet(rng, *pair6(rng), 6, rng.randrange(60, 85))
+
+    makes = (v6_udp, v6_udp, v4_udp, v6_tcp)
+    for trial in range(24):
+        writer.drain()
+        first = writer.packets
+        writer.packet(any_packet(writer, rng, rng.choice((4, 6)), rng.choice((64, 100))))
+        writer.packet(tidy(writer, makes[trial % len(makes)]))
+        for _ in range(10):
+            writer.packet(any_packet(writer, rng, rng.choice((4, 6)), rng.choice((64, 64, 100, 200))))
+        writer.wait_pkt(first)
+        writer.idle(rng.randrange(0, 31))
+        writer.ready(0)
+        writer.idle(rng.randrange(100, 401))
+        writer.ready(100)
 
 
 def error_pair(writer, rng, before, outer_headers, second, plain=3):
