@@ -1924,7 +1924,7 @@ def reset_in_access(writer, rng):
     index = 3
     prefix_text, code, _ = PREFIXES[index]
     value = int(ipaddress.IPv6Address(prefix_text)) >> 32
-    for trial in range(24):
+    for _ in range(24):
         writer.drain()
         writer.apbw(xm.REG_PFX_DATA0, (value >> 64) & 0xFFFFFFFF)
         writer.apbw(xm.REG_PFX_DATA1, (value >> 32) & 0xFFFFFFFF)
@@ -1943,6 +1943,8 @@ def reset_in_access(writer, rng):
                                      embedded(index, pool_address(index, rng)), 17, 80)
                 if not ambiguous_checksum(committed.translate(data).data):
                     break
+            else:
+                raise RuntimeError("no packet without an ambiguous checksum")
             committed.reads.clear()
             writer.packet(data, models=[committed, writer.model])
     writer.drain()
