@@ -1386,7 +1386,43 @@ def case_gaps():
                 gaps[position] = gap
             writer.packet(data, gaps=gaps)
             writer.packet(any_packet(writer, rng, rng.choice((4, 6)), 64))
+    gap_after_first_beat(writer, random.Random(0x5EED0102))
+    gap_before_window_end(writer, random.Random(0x5EED0103))
     return end_case(writer)
+
+
+def gap_after_first_beat(writer, rng):
+    """Two-beat packets whose tlast beat follows one idle cycle, each behind a packet that differs from it."""
+    def v6_upper(protocol, low):
+        return tidy(writer, lambda: v6_packet(rng, *pair6(rng), protocol, rng.randrange(low, 65)))
+
+    def v4_options():
+        ihl = rng.randrange(9, 16)
+        options = bytes(rng.getrandbits(8) for _ in range(4 * (ihl - 5)))
+        size = rng.randrange(max(33, 4 * ihl), 65)
+        return v4_packet(rng, *pair4(rng), 50, size, options=options)
+
+    makes = (lambda: v6_upper(17, 41), lambda: v6_upper(6, 60), lambda: v6_upper(58, 48), v4_options)
+    for trial in range(40):
+        writer.packet(any_packet(writer, rng, rng.choice((4, 6)), rng.choice((64, 120))))
+        writer.packet(makes[trial % len(makes)](), gaps=[0, 1])
+
+
+def gap_before_window_end(writer, rng):
+    """Extension chains that end at byte 128, with one or two idle cycles before beat 4."""
+    chains = ([(0, 3), (60, 4), (43, 1)], [(0, 10)], [(60, 2), (60, 7)], [(43, 1), (60, 8)], [(60, 10)])
+    for trial in range(20):
+        headers = chains[trial % len(chains)]
+        protocol = (58, 58, 17, 6)[trial % 4]
+        size = rng.randrange(160, 230)
+
+        def make(headers=headers, protocol=protocol, size=size):
+            return v6_packet(rng, *pair6(rng), protocol, size, headers=headers)
+        writer.packet(any_packet(writer, rng, rng.choice((4, 6)), rng.choice((64, 200))))
+        data = tidy(writer, make)
+        gaps = [0] * ((len(data) + BEAT - 1) // BEAT)
+        gaps[4] = rng.choice((1, 2))
+        writer.packet(data, gaps=gaps)
 
 
 def case_backpressure():
@@ -1417,11 +1453,38 @@ def case_backpressure():
         if stall:
             writer.idle(stall)
             writer.ready(100)
+    held_last_beat_checksum(writer, random.Random(0x5EED0104))
     writer.drain()
     writer.ready(100)
     writer.counters()
     writer.sync_apb()
     return writer.finish()
+
+
+def held_last_beat_checksum(writer, rng):
+    """Egress held while a packet with its checksum in its last beat waits, with ten packets queued behind it."""
+    def v6_udp():
+        return v6_packet(rng, *pair6(rng), 17, rng.randrange(41, 53))
+
+    def v4_udp():
+        return v4_packet(rng, *pair4(rng), 17, rng.randrange(28, 45))
+
+    def v6_tcp():
+        return v6_packet(rng, *pair6(rng), 6, rng.randrange(60, 85))
+
+    makes = (v6_udp, v6_udp, v4_udp, v6_tcp)
+    for trial in range(24):
+        writer.drain()
+        first = writer.packets
+        writer.packet(any_packet(writer, rng, rng.choice((4, 6)), rng.choice((64, 100))))
+        writer.packet(tidy(writer, makes[trial % len(makes)]))
+        for _ in range(10):
+            writer.packet(any_packet(writer, rng, rng.choice((4, 6)), rng.choice((64, 64, 100, 200))))
+        writer.wait_pkt(first)
+        writer.idle(rng.randrange(0, 31))
+        writer.ready(0)
+        writer.idle(rng.randrange(100, 401))
+        writer.ready(100)
 
 
 def error_pair(writer, rng, before, outer_headers, second, plain=3):
@@ -1819,7 +1882,74 @@ def case_core_reset():
     writer.load_prefixes()
     writer.sync_apb()
     traffic(30)
+    reset_in_access(writer, random.Random(0x5EED0101))
     return end_case(writer)
+
+
+def reset_in_access(writer, rng):
+    """Short rst_n pulses a few pclk cycles into a trie write or a prefix commit.
+
+    The access either takes effect with the staged words or not at all, so a read-back gives the old or the
+    written word, and the entry is cleared or as committed.
+    """
+    def pulse():
+        writer.wait_apb()
+        writer.rst(0, rng.randrange(0, 50000))
+        writer.idle(rng.randrange(4, 20))
+        writer.rst(1, rng.randrange(50, 800))
+        writer.sync_apb()
+        writer.model.core_reset()
+
+    # Trie words
+    words = ((0, 0x7F2), (5, 255), (0, 0x7F5), (4, 250))
+    for trial in range(16):
+        level, number = words[trial % len(words)]
+        old = rng.getrandbits(39 if level == 0 else 32) | 1
+        new_high = rng.getrandbits(7) if level == 0 else 0
+        writer.drain()
+        writer.write_word(level, number, old)
+        if level == 0:
+            writer.apbw(xm.REG_TRIE_WDATA1, new_high)
+        writer.apbw(xm.REG_TRIE_WDATA0, 0x12345678)
+        writer.apbw(xm.REG_TRIE_CMD, number | (level << 12) | (1 << 16), err=2, model=False)
+        pulse()
+        writer.apbw(xm.REG_TRIE_CMD, number | (level << 12), model=False)
+        writer.apbr(xm.REG_TRIE_RDATA0, old & 0xFFFFFFFF, 0x12345678)
+        if level == 0:
+            writer.apbr(xm.REG_TRIE_RDATA1, old >> 32, new_high, mask=0x7F)
+        writer.write_word(level, number, old)
+        writer.sync_apb()
+
+    # Prefix commits, seen through traffic of the entry's domain
+    index = 3
+    prefix_text, code, _ = PREFIXES[index]
+    value = int(ipaddress.IPv6Address(prefix_text)) >> 32
+    for _ in range(24):
+        writer.drain()
+        writer.apbw(xm.REG_PFX_DATA0, (value >> 64) & 0xFFFFFFFF)
+        writer.apbw(xm.REG_PFX_DATA1, (value >> 32) & 0xFFFFFFFF)
+        writer.apbw(xm.REG_PFX_DATA2, value & 0xFFFFFFFF)
+        writer.apbw(xm.REG_PFX_COMMIT, index | (code << 8) | (1 << 16), err=2, model=False)
+        pulse()
+        writer.packet(any_packet(writer, rng, 4, 64))
+        committed = copy.deepcopy(writer.model)
+        committed.prefixes[index] = xm.PrefixEntry(True, code, value)
+        for version in (4, 6):
+            for _ in range(50):
+                if version == 4:
+                    data = v4_packet(rng, pool_address(index, rng), pool_address(index, rng), 17, 60)
+                else:
+                    data = v6_packet(rng, embedded(index, pool_address(index, rng)),
+                                     embedded(index, pool_address(index, rng)), 17, 80)
+                if not ambiguous_checksum(committed.translate(data).data):
+                    break
+            else:
+                raise RuntimeError("no packet without an ambiguous checksum")
+            committed.reads.clear()
+            writer.packet(data, models=[committed, writer.model])
+    writer.drain()
+    writer.load_prefixes()
+    writer.sync_apb()
 
 
 def case_apb_reset():
