@@ -18,7 +18,9 @@
 #   pkt    BEATSd FLAGSh VARIANTSd input packet, followed by its beats and
 #                                  its expected outputs; flags bit 0 ICMP error
 #                                  type, bit 1 translated ICMP error, bit 2
-#                                  packet counted in the run figure
+#                                  packet counted in the run figure, bit 3
+#                                  code equal to the packet before, bit 16+c
+#                                  code c also accepted
 #   in     GAPd USERh KEEPh DATAh  input beat offered after GAP idle cycles
 #   out    BEATSd PORTh CODEh      expected output variant, followed by its beats
 #   ob     KEEPh DATAh             expected output beat (tlast on the last one)
@@ -69,6 +71,8 @@ CHECK_GAP_SPACING = 16
 FLAG_ICMP_ERROR = 1
 FLAG_ICMP_TRANSLATED = 2
 FLAG_MEASURED = 4
+FLAG_SAME_CODE = 8
+ALSO_CODE_BIT = 16
 
 
 # ---------------------------------------------------------------------------
@@ -358,7 +362,8 @@ class CaseWriter:
                 self.unwritten_reads.add(key)
         model.reads.clear()
 
-    def packet(self, data, port=None, upstream=False, gaps=None, noise=False, models=None, measure=False):
+    def packet(self, data, port=None, upstream=False, gaps=None, noise=False, models=None, measure=False, fill=None,
+               also=(), same_code=False):
         data = bytes(data)
         rng = self.rng
         port = rng.randrange(16) if port is None else port
@@ -395,6 +400,10 @@ class CaseWriter:
             flags |= FLAG_ICMP_TRANSLATED
         if measure:
             flags |= FLAG_MEASURED
+        if same_code:
+            flags |= FLAG_SAME_CODE
+        for code in also:
+            flags |= 1 << (ALSO_CODE_BIT + code)
         self.lines.append("pkt %d %x %d" % (beats, flags, len(results)))
         for number in range(beats):
             chunk = data[number * BEAT:(number + 1) * BEAT]
@@ -403,6 +412,8 @@ class CaseWriter:
             else:
                 keep = rng.getrandbits(32) if noise else 0xFFFFFFFF
             raw = bytearray(chunk) + bytes(rng.getrandbits(8) for _ in range(BEAT - len(chunk)))
+            if fill is not None and number == beats - 1:
+                raw = bytearray(chunk) + bytes(fill[len(chunk):BEAT])
             self.lines.append("in %d %02x %08x %064x" % (gaps[number], users[number], keep,
                                                          int.from_bytes(raw, "little")))
         for result in results:

@@ -30,6 +30,8 @@ module xlat_slice_tb;
   localparam int FLAG_ICMP_ERROR      = 1;
   localparam int FLAG_ICMP_TRANSLATED = 2;
   localparam int FLAG_MEASURED        = 4;
+  localparam int FLAG_SAME_CODE       = 8;
+  localparam int ALSO_CODE_BIT        = 16;
 
   localparam int LATENCY_LIMIT   = 20;
   localparam int RING            = 4096;
@@ -161,6 +163,7 @@ module xlat_slice_tb;
   int           admit_beats[RING];
   int           admit_idle[RING];
   int           admit_gap[RING];
+  int           admit_gap_ahead[RING];
   bit           admit_done[RING];
   longint       admit_last_cycle[RING];
   longint       admit_valid_cycle[RING];
@@ -174,6 +177,7 @@ module xlat_slice_tb;
   bit           egress_seen = 1'b0;
   bit [1:0]     egress_alive = 2'b00;
   bit           egress_hold = 1'b0;
+  logic [3:0]   previous_code = '0;
   logic [255:0] held_data = '0;
   logic [31:0]  held_keep = '0;
   logic         held_last = 1'b0;
@@ -428,6 +432,9 @@ module xlat_slice_tb;
     if ((data & mask) !== (want_data & mask))
       return $sformatf("tdata on beat %0d: got %h expected %h", beat, data & mask, want_data & mask);
     if (user[3:0] !== want_port[3:0]) return $sformatf("port %0d, expected %0d", user[3:0], want_port);
+    if (beat == total - 1 && !admit_pass[slot] && !$isunknown(user[7:4]) &&
+        pkt_flags[packet][ALSO_CODE_BIT + int'(user[7:4])])
+      want_code = int'(user[7:4]);
     if (user[7:4] !== ((beat == total - 1) ? want_code[3:0] : 4'd0))
       return $sformatf("code %0d on beat %0d, expected %0d", user[7:4], beat, (beat == total - 1) ? want_code : 0);
     return "";
@@ -555,6 +562,9 @@ module xlat_slice_tb;
       admit_beats[slot] = 0;
       admit_idle[slot] = 0;
       admit_gap[slot] = 0;
+      admit_gap_ahead[slot] = 0;
+      for (int ahead = admit_head; ahead < serial; ahead++)
+        admit_gap_ahead[slot] = admit_gap_ahead[slot] + admit_gap[ahead % RING];
       admit_done[slot] = 1'b0;
       admit_valid_cycle[slot] = -1;
       if (driver_beat != 0 && !first_after_release) fail("packet started in mid-packet outside a reset");
@@ -656,6 +666,7 @@ module xlat_slice_tb;
     int    serial;
     int    slot;
     int    latency;
+    int    allowance;
     string first_error;
     string second_error;
     string note;
@@ -699,15 +710,24 @@ module xlat_slice_tb;
         count_out = count_out + 1;
         count_code[m_axis_tuser[7:4]] = count_code[m_axis_tuser[7:4]] + 1;
 
-        // Latency from the first beat in to the first beat out, in the cycle plan's numbering
-        latency = int'(admit_valid_cycle[slot] - admit_cycle[slot]) - 1;
+        // Latency in clk edges, from the edge that takes the first beat in to the first edge with the first
+        // beat out valid. Source gaps of the packet and of the packets still ahead of it extend the limit.
+        latency = int'(admit_valid_cycle[slot] - admit_cycle[slot]);
+        allowance = admit_gap[slot] + admit_gap_ahead[slot];
         if (!admit_done[slot]) fail("output packet ended before its input");
         if ((check_flags & CHECK_LATENCY) != 0 && ready_all_high && !admit_pass[slot] &&
             (pkt_flags[admit_packet[slot]] & FLAG_ICMP_ERROR) == 0) begin
-          if (latency > LATENCY_LIMIT + admit_gap[slot])
+          if (latency > LATENCY_LIMIT + allowance)
             fail($sformatf("packet %0d latency %0d cycles, limit %0d with %0d gap cycles", admit_packet[slot],
-                           latency, LATENCY_LIMIT + admit_gap[slot], admit_gap[slot]));
+                           latency, LATENCY_LIMIT + allowance, allowance));
         end
+
+        // A packet sent again with other bytes past tlast keeps the code of the one before
+        if ((pkt_flags[admit_packet[slot]] & FLAG_SAME_CODE) != 0 && !admit_pass[slot] &&
+            m_axis_tuser[7:4] != previous_code)
+          fail($sformatf("packet %0d code %0d, the same packet before it got %0d", admit_packet[slot],
+                         m_axis_tuser[7:4], previous_code));
+        previous_code = m_axis_tuser[7:4];
         if ((pkt_flags[admit_packet[slot]] & FLAG_MEASURED) != 0 && latency > latency_max) latency_max = latency;
         admit_head = admit_head + 1;
         egress_beat = 0;
