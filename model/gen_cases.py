@@ -613,6 +613,28 @@ def icmp6_error(rng, icmp_type, code, rest=None, inner=None, outer_source=None, 
 
 
 # ---------------------------------------------------------------------------
+# Cut ICMP errors, later fragments and cut packets
+# ---------------------------------------------------------------------------
+
+def cut_error(writer, rng):
+    """ICMP error cut inside its inner IP header; 12 stands for the untranslatable inner header."""
+    kind = rng.randrange(3)
+    if kind == 0:
+        data = icmp4_error(rng, 3, 3)[:rng.randrange(29, 48)]
+    elif kind == 1:
+        data = icmp6_error(rng, 1, 4)[:rng.randrange(49, 88)]
+    else:
+        data = icmp6_error(rng, 1, 4, headers=[(60, 0)])[:rng.randrange(57, 96)]
+    writer.packet(data, also=(12, 14))
+
+
+def cut_error_stream(writer, rng):
+    for _ in range(80):
+        cut_error(writer, rng)
+    for _ in range(4):
+        writer.packet(any_packet(writer, rng, rng.choice((4, 6)), 64))
+
+# ---------------------------------------------------------------------------
 # Runs
 # ---------------------------------------------------------------------------
 
@@ -1511,6 +1533,8 @@ def case_error_pairs():
         writer.ready(100)
     for _ in range(10):
         writer.packet(any_packet(writer, rng))
+
+    cut_error_stream(writer, rng)
     return end_case(writer)
 
 
