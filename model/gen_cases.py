@@ -634,6 +634,30 @@ def cut_error_stream(writer, rng):
     for _ in range(4):
         writer.packet(any_packet(writer, rng, rng.choice((4, 6)), 64))
 
+
+def errors_behind_cut_errors(writer, rng):
+    for number in range(12):
+        for _ in range(3):
+            cut_error(writer, rng)
+        if number % 2:
+            writer.packet(tidy(writer, lambda: icmp4_error(rng, 3, 3)))
+        else:
+            writer.packet(tidy(writer, lambda: icmp6_error(rng, 1, 4)))
+    for _ in range(4):
+        writer.packet(any_packet(writer, rng, rng.choice((4, 6)), 64))
+
+
+def packets_behind_short_errors(writer, rng):
+    """One-beat errors cut after the type byte, and ICMPv6 errors whose type byte is in the tlast beat."""
+    for size in range(21, 28):
+        writer.packet(icmp4_error(rng, 3, 3)[:size], also=(12, 14))
+        for number in range(5):
+            writer.packet(any_packet(writer, rng, 4 + 2 * (number % 2), 28 + 20 * (number % 2)))
+    for size in range(41, 48):
+        writer.packet(icmp6_error(rng, 1, 4)[:size], also=(12, 14))
+        for number in range(5):
+            writer.packet(any_packet(writer, rng, 6 - 2 * (number % 2), 48 - 20 * (number % 2)))
+
 # ---------------------------------------------------------------------------
 # Runs
 # ---------------------------------------------------------------------------
@@ -1048,6 +1072,9 @@ def case_icmp():
                                  quote=rng.choice((40, 48, 56))))
     for _ in range(4):
         filler()
+
+    errors_behind_cut_errors(writer, rng)
+    packets_behind_short_errors(writer, rng)
     return end_case(writer)
 
 
