@@ -658,6 +658,34 @@ def packets_behind_short_errors(writer, rng):
         for number in range(5):
             writer.packet(any_packet(writer, rng, 6 - 2 * (number % 2), 48 - 20 * (number % 2)))
 
+
+def later_fragments_like_errors(writer, rng):
+    """Later fragments whose data starts as an ICMP error, each followed by six packets at once."""
+    for number in range(12):
+        if number % 3 == 2:
+            message = icmp4_error(rng, rng.choice((3, 11)), rng.choice((0, 1)))[20:]
+            if number % 2:
+                message = message[:8] + icmp4_error(rng, 3, 3, inner=v4_packet(rng, pk.ip4("8.8.8.8"),
+                                                                               pool_address(0, rng), 17, 60))[28:]
+            source, destination = pair4(rng)
+            data = v4_packet(rng, source, destination, 1, 20 + len(message), dont_fragment=False,
+                             more=number % 4 == 0, offset=rng.randrange(1, 8192), body=message)
+        else:
+            source, destination = pair6(rng)
+            inner = None
+            if number % 4 == 1:
+                inner = v6_packet(rng, pk.ip6("2001:db9::1"), pair6(rng)[1], 17, 120)
+            message = icmp6_error(rng, rng.randrange(1, 5), 0, inner=inner)[40:]
+            headers = [(44, (rng.randrange(1, 8192), number % 2, rng.getrandbits(32)))]
+            if number % 3 == 1:
+                headers = [(60, 0)] + headers
+            extension, _ = pk.chain(list(headers), 58)
+            data = v6_packet(rng, source, destination, 58, 40 + len(extension) + len(message), headers=headers,
+                             body=message)
+        writer.packet(data)
+        for _ in range(6):
+            writer.packet(any_packet(writer, rng, rng.choice((4, 6)), 64))
+
 # ---------------------------------------------------------------------------
 # Runs
 # ---------------------------------------------------------------------------
@@ -885,6 +913,8 @@ def case_fragments():
             offset = rng.randrange(0, 2000) if rng.random() < 0.6 else 0
             writer.packet(six(rng.randrange(90, 1500), rng.choice((6, 17)),
                               [(44, (offset, rng.randrange(2), rng.getrandbits(32)))]))
+
+    later_fragments_like_errors(writer, rng)
     return end_case(writer)
 
 
