@@ -686,6 +686,61 @@ def later_fragments_like_errors(writer, rng):
         for _ in range(6):
             writer.packet(any_packet(writer, rng, rng.choice((4, 6)), 64))
 
+
+def unusable_domains(writer, rng):
+    """Extracted addresses whose domain has no valid entry get 9, not 10."""
+    for domain in (6, 7, 8, 20):
+        for prefix, code in (("2001:db8:200::", 2), ("64:ff9b::", 5), ("2001:db8:100::", 1)):
+            address = rfc6052(prefix, LENGTH_OF_CODE[code], pool_address(domain, rng))
+            writer.packet(v6_packet(rng, address, pair6(rng)[1], 17, 100))
+            writer.packet(v6_packet(rng, pair6(rng)[0], address, 6, 100))
+    inner = v6_packet(rng, rfc6052("2001:db8:200::", 48, pool_address(6, rng)), pair6(rng)[1], 17, 100)
+    writer.packet(icmp6_error(rng, 1, 4, inner=inner))
+
+
+def cut_packets_refilled(writer, rng):
+    """A cut packet sent three times with other bytes past tlast keeps its code.
+
+    The other codes accepted are those of checks whose bytes did not arrive.
+    """
+    def three_fills(data, size, also):
+        beat = (size - 1) // BEAT * BEAT
+        fills = (data[beat:beat + BEAT].ljust(BEAT, b"\0"), bytes(BEAT), bytes([0xFF]) * BEAT)
+        for number, fill in enumerate(fills):
+            writer.packet(data[:size], fill=fill, also=also, same_code=number > 0)
+
+    for size in (1, 2, 3):
+        three_fills(any_packet(writer, rng, 4, 64), size, (4,))
+    for size in range(4, 9):
+        three_fills(any_packet(writer, rng, 4, 64), size, (4, 6))
+    for size in range(20, 27):
+        three_fills(any_packet(writer, rng, 4, 64, (17,)), size, (11,))
+    for size in range(1, 8):
+        three_fills(any_packet(writer, rng, 6, 100), size, (6, 7, 8))
+    three_fills(tidy(writer, lambda: v4_packet(rng, *pair4(rng), 1, 64)), 20, (12,))
+    three_fills(tidy(writer, lambda: icmp4_error(rng, 3, 3)), 20, (12,))
+    three_fills(tidy(writer, lambda: v6_packet(rng, *pair6(rng), 58, 100)), 40, (12,))
+    three_fills(tidy(writer, lambda: icmp6_error(rng, 1, 4, headers=[(60, 0)])), 48, (12,))
+
+
+def cut_icmp_fragments(writer, rng):
+    """ICMP fragments cut inside the IPv4 header get 13, or 4 and 9 whose bytes did not arrive."""
+    for size in range(10, 20):
+        more = size % 3 == 0
+        data = v4_packet(rng, *pair4(rng), 1, 200, dont_fragment=False, more=more,
+                         offset=0 if more and size % 2 else rng.randrange(1, 8192))
+        writer.packet(data[:size], also=(4, 9))
+
+
+def transport_cut_past_window(writer, rng):
+    """Streams that end inside a transport header starting at byte 112 to 128 leave unchanged with 14."""
+    for count, protocol, needed in ((9, 6, 130), (10, 6, 138), (11, 17, 136), (11, 6, 146)):
+        headers = [(rng.choice((0, 43, 60)) if number else 0, 0) for number in range(count)]
+        data = tidy(writer, lambda: v6_packet(rng, *pair6(rng), protocol, 300, headers=headers))
+        for size in range(129, needed):
+            writer.packet(data[:size])
+
+
 # ---------------------------------------------------------------------------
 # Runs
 # ---------------------------------------------------------------------------
@@ -1287,6 +1342,13 @@ def case_errors():
             results = send(make, upstream=code == 2)
             if results[0].code != code:
                 raise RuntimeError("counter carry packet gives code %d, not %d" % (results[0].code, code))
+    writer.drain()
+    writer.counters()
+
+    unusable_domains(writer, rng)
+    cut_packets_refilled(writer, rng)
+    cut_icmp_fragments(writer, rng)
+    transport_cut_past_window(writer, rng)
     writer.drain()
     writer.counters()
     return writer.finish()

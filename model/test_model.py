@@ -173,6 +173,14 @@ class Drops(unittest.TestCase):
                           "30 39 00 35 00 08 00 00")
         self.assertEqual(model.translate(packet).code, 11)
 
+    def test_icmp_fragment_cut_in_header(self):
+        # Offset 185 and protocol 1 arrived, the checksum and addresses did not
+        model = well_known_slice()
+        packet = hexbytes("45 00 00 c8 00 01 00 b9 40 01 00 00 c0 00")
+        result = model.translate(packet)
+        self.assertEqual((result.code, result.data), (13, packet))
+        self.assertEqual(model.translate(packet[:9]).code, 14)
+
     def test_first_packet_after_reset(self):
         model = well_known_slice()
         model.after_reset = True

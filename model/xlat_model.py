@@ -387,6 +387,10 @@ class Slice:
         total = view.u16(2)
         if total < 20:
             fails.add(V4_HEADER)
+
+        # Check 13 reads bytes 6 to 9 only, so it is made on a header cut after them too
+        if len(data) >= 10 and view[9] == 1 and view.u16(6) & 0x3FFF:
+            fails.add(ICMP_FRAGMENT)
         if ihl >= 5 and header_checksum(view.span(0, 4 * ihl)) != 0:
             fails.add(V4_HEADER)
         if ihl > 5:
