@@ -732,6 +732,23 @@ def cut_icmp_fragments(writer, rng):
         writer.packet(data[:size], also=(4, 9))
 
 
+def cut_headers_checked(writer, rng):
+    """Cut packets whose received bytes fail check 5, 6 or 12 give that code, not 14."""
+    for size in (9, 14, 19):
+        writer.packet(v4_packet(rng, *pair4(rng), 17, 64, ttl=size % 2)[:size], also=(4,))
+    for ihl, size in ((6, 1), (6, 10), (6, 23), (15, 21), (15, 59)):
+        options = bytes(rng.getrandbits(8) for _ in range(4 * (ihl - 5)))
+        writer.packet(v4_packet(rng, *pair4(rng), 17, 100, options=options)[:size], also=(4,))
+    for size in (8, 23, 39):
+        writer.packet(v6_packet(rng, *pair6(rng), 17, 100, hop_limit=size % 2)[:size])
+    for icmp_type, code in ((13, 0), (5, 1), (8, 1)):
+        body = pk.icmp4(icmp_type, code, bytes(4), payload(rng, 36))
+        writer.packet(v4_packet(rng, *pair4(rng), 1, 64, body=body)[:rng.randrange(22, 28)])
+    for icmp_type, code in ((130, 0), (128, 1), (135, 0)):
+        body = icmp6_plain(rng, icmp_type, code, 32)
+        writer.packet(v6_packet(rng, *pair6(rng), 58, 80, body=body)[:rng.randrange(42, 48)])
+
+
 def transport_cut_past_window(writer, rng):
     """Streams that end inside a transport header starting at byte 112 to 128 leave unchanged with 14."""
     for count, protocol, needed in ((9, 6, 130), (10, 6, 138), (11, 17, 136), (11, 6, 146)):
@@ -1348,6 +1365,7 @@ def case_errors():
     unusable_domains(writer, rng)
     cut_packets_refilled(writer, rng)
     cut_icmp_fragments(writer, rng)
+    cut_headers_checked(writer, rng)
     transport_cut_past_window(writer, rng)
     writer.drain()
     writer.counters()

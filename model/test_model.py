@@ -181,6 +181,18 @@ class Drops(unittest.TestCase):
         self.assertEqual((result.code, result.data), (13, packet))
         self.assertEqual(model.translate(packet[:9]).code, 14)
 
+    def test_checks_on_cut_headers(self):
+        # TTL 1, an IHL of 6 and an unmapped ICMP type fail on the bytes that arrived
+        model = well_known_slice()
+        hop = hexbytes("45 00 00 1c 00 01 40 00 01 11 f5 cc c0 00 02 01 c0 00 02 02")
+        self.assertEqual(model.translate(hop[:15]).code, 6)
+        self.assertEqual(model.translate(hop[:8]).code, 14)
+        self.assertEqual(model.translate(hexbytes("46 00 00 40")).code, 5)
+        timestamp = hexbytes("45 00 00 28 00 01 40 00 40 01 b6 d0 c0 00 02 01 c0 00 02 02 0d 00 00 00")
+        self.assertEqual(model.translate(timestamp).code, 12)
+        echo = hexbytes("45 00 00 28 00 01 40 00 40 01 b6 d0 c0 00 02 01 c0 00 02 02 08 00 00 00")
+        self.assertEqual(model.translate(echo).code, 14)
+
     def test_first_packet_after_reset(self):
         model = well_known_slice()
         model.after_reset = True

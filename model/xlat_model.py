@@ -384,13 +384,18 @@ class Slice:
         ihl = view[0] & 0xF
         if ihl < 5:
             fails.add(V4_HEADER)
+
+        # Checks 5, 6 and 13 are made on a cut header too, from the bytes that arrived
+        if len(data) < 4 * max(ihl, 5):
+            if ihl > 5:
+                fails.add(V4_OPTIONS)
+            if len(data) > 8 and data[8] <= 1:
+                fails.add(HOP_LIMIT)
+            if len(data) >= 10 and data[9] == 1 and be16(data, 6) & 0x3FFF:
+                fails.add(ICMP_FRAGMENT)
         total = view.u16(2)
         if total < 20:
             fails.add(V4_HEADER)
-
-        # Check 13 reads bytes 6 to 9 only, so it is made on a header cut after them too
-        if len(data) >= 10 and view[9] == 1 and view.u16(6) & 0x3FFF:
-            fails.add(ICMP_FRAGMENT)
         if ihl >= 5 and header_checksum(view.span(0, 4 * ihl)) != 0:
             fails.add(V4_HEADER)
         if ihl > 5:
@@ -490,8 +495,16 @@ class Slice:
     def _icmp4_header(self, view, start, fails, notes):
         icmp_type = view[start]
         icmp_code = view[start + 1]
+        mapped = self._icmp4_mapping(icmp_type, icmp_code, bytes(view.data[start + 4:start + 8]).ljust(4, b"\0"))
+        if mapped is None:
+            fails.add(ICMP_TYPE)
+            notes.append("ICMP %d/%d not mapped" % (icmp_type, icmp_code))
+            return None
         view.span(start, start + 8)
-        rest = bytes(view.span(start + 4, start + 8))
+        return mapped
+
+    @staticmethod
+    def _icmp4_mapping(icmp_type, icmp_code, rest):
         zero = bytes(4)
         if (icmp_type, icmp_code) == (8, 0):
             return 128, 0, rest
@@ -511,8 +524,6 @@ class Slice:
                 return 2, 0, mtu.to_bytes(4, "big")
         if icmp_type == 11 and icmp_code in (0, 1):
             return 3, icmp_code, zero
-        fails.add(ICMP_TYPE)
-        notes.append("ICMP %d/%d not mapped" % (icmp_type, icmp_code))
         return None
 
     def _inner_from_ipv4(self, view, start, fails):
@@ -585,6 +596,8 @@ class Slice:
 
     def _from_ipv6(self, data, fails, notes):
         view = Received(data)
+        if 7 < len(data) < 40 and data[7] <= 1:
+            fails.add(HOP_LIMIT)
         view.span(0, 40)
         if view[7] <= 1:
             fails.add(HOP_LIMIT)
@@ -670,8 +683,16 @@ class Slice:
     def _icmp6_header(self, view, start, fails, notes):
         icmp_type = view[start]
         icmp_code = view[start + 1]
+        mapped = self._icmp6_mapping(icmp_type, icmp_code, bytes(view.data[start + 4:start + 8]).ljust(4, b"\0"))
+        if mapped is None:
+            fails.add(ICMP_TYPE)
+            notes.append("ICMPv6 %d/%d not mapped" % (icmp_type, icmp_code))
+            return None
         view.span(start, start + 8)
-        rest = bytes(view.span(start + 4, start + 8))
+        return mapped
+
+    @staticmethod
+    def _icmp6_mapping(icmp_type, icmp_code, rest):
         zero = bytes(4)
         if (icmp_type, icmp_code) == (128, 0):
             return 8, 0, rest
@@ -692,8 +713,6 @@ class Slice:
             return 3, 4, bytes(2) + mtu.to_bytes(2, "big")
         if icmp_type == 3 and icmp_code in (0, 1):
             return 11, icmp_code, zero
-        fails.add(ICMP_TYPE)
-        notes.append("ICMPv6 %d/%d not mapped" % (icmp_type, icmp_code))
         return None
 
     def _inner_from_ipv6(self, view, start, fails):
