@@ -18,7 +18,9 @@
 #   pkt    BEATSd FLAGSh VARIANTSd input packet, followed by its beats and
 #                                  its expected outputs; flags bit 0 ICMP error
 #                                  type, bit 1 translated ICMP error, bit 2
-#                                  packet counted in the run figure
+#                                  packet counted in the run figure, bit 3
+#                                  code equal to the packet before, bit 16+c
+#                                  code c also accepted
 #   in     GAPd USERh KEEPh DATAh  input beat offered after GAP idle cycles
 #   out    BEATSd PORTh CODEh      expected output variant, followed by its beats
 #   ob     KEEPh DATAh             expected output beat (tlast on the last one)
@@ -69,6 +71,8 @@ CHECK_GAP_SPACING = 16
 FLAG_ICMP_ERROR = 1
 FLAG_ICMP_TRANSLATED = 2
 FLAG_MEASURED = 4
+FLAG_SAME_CODE = 8
+ALSO_CODE_BIT = 16
 
 
 # ---------------------------------------------------------------------------
@@ -358,7 +362,8 @@ class CaseWriter:
                 self.unwritten_reads.add(key)
         model.reads.clear()
 
-    def packet(self, data, port=None, upstream=False, gaps=None, noise=False, models=None, measure=False):
+    def packet(self, data, port=None, upstream=False, gaps=None, noise=False, models=None, measure=False, fill=None,
+               also=(), same_code=False):
         data = bytes(data)
         rng = self.rng
         port = rng.randrange(16) if port is None else port
@@ -395,6 +400,10 @@ class CaseWriter:
             flags |= FLAG_ICMP_TRANSLATED
         if measure:
             flags |= FLAG_MEASURED
+        if same_code:
+            flags |= FLAG_SAME_CODE
+        for code in also:
+            flags |= 1 << (ALSO_CODE_BIT + code)
         self.lines.append("pkt %d %x %d" % (beats, flags, len(results)))
         for number in range(beats):
             chunk = data[number * BEAT:(number + 1) * BEAT]
@@ -403,6 +412,8 @@ class CaseWriter:
             else:
                 keep = rng.getrandbits(32) if noise else 0xFFFFFFFF
             raw = bytearray(chunk) + bytes(rng.getrandbits(8) for _ in range(BEAT - len(chunk)))
+            if fill is not None and number == beats - 1:
+                raw = bytearray(chunk) + bytes(fill[len(chunk):BEAT])
             self.lines.append("in %d %02x %08x %064x" % (gaps[number], users[number], keep,
                                                          int.from_bytes(raw, "little")))
         for result in results:
@@ -599,6 +610,152 @@ def icmp6_error(rng, icmp_type, code, rest=None, inner=None, outer_source=None, 
     extension, _ = pk.chain(list(headers), 58)
     return v6_packet(rng, source, destination, 58, 40 + len(extension) + len(message), body=message,
                      hop_limit=hop_limit, headers=headers)
+
+
+# ---------------------------------------------------------------------------
+# Cut ICMP errors, later fragments and cut packets
+# ---------------------------------------------------------------------------
+
+def cut_error(writer, rng):
+    """ICMP error cut inside its inner IP header; 12 stands for the untranslatable inner header."""
+    kind = rng.randrange(3)
+    if kind == 0:
+        data = icmp4_error(rng, 3, 3)[:rng.randrange(29, 48)]
+    elif kind == 1:
+        data = icmp6_error(rng, 1, 4)[:rng.randrange(49, 88)]
+    else:
+        data = icmp6_error(rng, 1, 4, headers=[(60, 0)])[:rng.randrange(57, 96)]
+    writer.packet(data, also=(12, 14))
+
+
+def cut_error_stream(writer, rng):
+    for _ in range(80):
+        cut_error(writer, rng)
+    for _ in range(4):
+        writer.packet(any_packet(writer, rng, rng.choice((4, 6)), 64))
+
+
+def errors_behind_cut_errors(writer, rng):
+    for number in range(12):
+        for _ in range(3):
+            cut_error(writer, rng)
+        if number % 2:
+            writer.packet(tidy(writer, lambda: icmp4_error(rng, 3, 3)))
+        else:
+            writer.packet(tidy(writer, lambda: icmp6_error(rng, 1, 4)))
+    for _ in range(4):
+        writer.packet(any_packet(writer, rng, rng.choice((4, 6)), 64))
+
+
+def packets_behind_short_errors(writer, rng):
+    """One-beat errors cut after the type byte, and ICMPv6 errors whose type byte is in the tlast beat."""
+    for size in range(21, 28):
+        writer.packet(icmp4_error(rng, 3, 3)[:size], also=(12, 14))
+        for number in range(5):
+            writer.packet(any_packet(writer, rng, 4 + 2 * (number % 2), 28 + 20 * (number % 2)))
+    for size in range(41, 48):
+        writer.packet(icmp6_error(rng, 1, 4)[:size], also=(12, 14))
+        for number in range(5):
+            writer.packet(any_packet(writer, rng, 6 - 2 * (number % 2), 48 - 20 * (number % 2)))
+
+
+def later_fragments_like_errors(writer, rng):
+    """Later fragments whose data starts as an ICMP error, each followed by six packets at once."""
+    for number in range(12):
+        if number % 3 == 2:
+            message = icmp4_error(rng, rng.choice((3, 11)), rng.choice((0, 1)))[20:]
+            if number % 2:
+                message = message[:8] + icmp4_error(rng, 3, 3, inner=v4_packet(rng, pk.ip4("8.8.8.8"),
+                                                                               pool_address(0, rng), 17, 60))[28:]
+            source, destination = pair4(rng)
+            data = v4_packet(rng, source, destination, 1, 20 + len(message), dont_fragment=False,
+                             more=number % 4 == 0, offset=rng.randrange(1, 8192), body=message)
+        else:
+            source, destination = pair6(rng)
+            inner = None
+            if number % 4 == 1:
+                inner = v6_packet(rng, pk.ip6("2001:db9::1"), pair6(rng)[1], 17, 120)
+            message = icmp6_error(rng, rng.randrange(1, 5), 0, inner=inner)[40:]
+            headers = [(44, (rng.randrange(1, 8192), number % 2, rng.getrandbits(32)))]
+            if number % 3 == 1:
+                headers = [(60, 0)] + headers
+            extension, _ = pk.chain(list(headers), 58)
+            data = v6_packet(rng, source, destination, 58, 40 + len(extension) + len(message), headers=headers,
+                             body=message)
+        writer.packet(data)
+        for _ in range(6):
+            writer.packet(any_packet(writer, rng, rng.choice((4, 6)), 64))
+
+
+def unusable_domains(writer, rng):
+    """Extracted addresses whose domain has no valid entry get 9, not 10."""
+    for domain in (6, 7, 8, 20):
+        for prefix, code in (("2001:db8:200::", 2), ("64:ff9b::", 5), ("2001:db8:100::", 1)):
+            address = rfc6052(prefix, LENGTH_OF_CODE[code], pool_address(domain, rng))
+            writer.packet(v6_packet(rng, address, pair6(rng)[1], 17, 100))
+            writer.packet(v6_packet(rng, pair6(rng)[0], address, 6, 100))
+    inner = v6_packet(rng, rfc6052("2001:db8:200::", 48, pool_address(6, rng)), pair6(rng)[1], 17, 100)
+    writer.packet(icmp6_error(rng, 1, 4, inner=inner))
+
+
+def cut_packets_refilled(writer, rng):
+    """A cut packet sent three times with other bytes past tlast keeps its code.
+
+    The other codes accepted are those of checks whose bytes did not arrive.
+    """
+    def three_fills(data, size, also):
+        beat = (size - 1) // BEAT * BEAT
+        fills = (data[beat:beat + BEAT].ljust(BEAT, b"\0"), bytes(BEAT), bytes([0xFF]) * BEAT)
+        for number, fill in enumerate(fills):
+            writer.packet(data[:size], fill=fill, also=also, same_code=number > 0)
+
+    for size in (1, 2, 3):
+        three_fills(any_packet(writer, rng, 4, 64), size, (4,))
+    for size in range(4, 9):
+        three_fills(any_packet(writer, rng, 4, 64), size, (4, 6))
+    for size in range(20, 27):
+        three_fills(any_packet(writer, rng, 4, 64, (17,)), size, (11,))
+    for size in range(1, 8):
+        three_fills(any_packet(writer, rng, 6, 100), size, (6, 7, 8))
+    three_fills(tidy(writer, lambda: v4_packet(rng, *pair4(rng), 1, 64)), 20, (12,))
+    three_fills(tidy(writer, lambda: icmp4_error(rng, 3, 3)), 20, (12,))
+    three_fills(tidy(writer, lambda: v6_packet(rng, *pair6(rng), 58, 100)), 40, (12,))
+    three_fills(tidy(writer, lambda: icmp6_error(rng, 1, 4, headers=[(60, 0)])), 48, (12,))
+
+
+def cut_icmp_fragments(writer, rng):
+    """ICMP fragments cut inside the IPv4 header get 13, or 4 and 9 whose bytes did not arrive."""
+    for size in range(10, 20):
+        more = size % 3 == 0
+        data = v4_packet(rng, *pair4(rng), 1, 200, dont_fragment=False, more=more,
+                         offset=0 if more and size % 2 else rng.randrange(1, 8192))
+        writer.packet(data[:size], also=(4, 9))
+
+
+def cut_headers_checked(writer, rng):
+    """Cut packets whose received bytes fail check 5, 6 or 12 give that code, not 14."""
+    for size in (9, 14, 19):
+        writer.packet(v4_packet(rng, *pair4(rng), 17, 64, ttl=size % 2)[:size], also=(4,))
+    for ihl, size in ((6, 1), (6, 10), (6, 23), (15, 21), (15, 59)):
+        options = bytes(rng.getrandbits(8) for _ in range(4 * (ihl - 5)))
+        writer.packet(v4_packet(rng, *pair4(rng), 17, 100, options=options)[:size], also=(4,))
+    for size in (8, 23, 39):
+        writer.packet(v6_packet(rng, *pair6(rng), 17, 100, hop_limit=size % 2)[:size])
+    for icmp_type, code in ((13, 0), (5, 1), (8, 1)):
+        body = pk.icmp4(icmp_type, code, bytes(4), payload(rng, 36))
+        writer.packet(v4_packet(rng, *pair4(rng), 1, 64, body=body)[:rng.randrange(22, 28)])
+    for icmp_type, code in ((130, 0), (128, 1), (135, 0)):
+        body = icmp6_plain(rng, icmp_type, code, 32)
+        writer.packet(v6_packet(rng, *pair6(rng), 58, 80, body=body)[:rng.randrange(42, 48)])
+
+
+def transport_cut_past_window(writer, rng):
+    """Streams that end inside a transport header starting at byte 112 to 128 leave unchanged with 14."""
+    for count, protocol, needed in ((9, 6, 130), (10, 6, 138), (11, 17, 136), (11, 6, 146)):
+        headers = [(rng.choice((0, 43, 60)) if number else 0, 0) for number in range(count)]
+        data = tidy(writer, lambda: v6_packet(rng, *pair6(rng), protocol, 300, headers=headers))
+        for size in range(129, needed):
+            writer.packet(data[:size])
 
 
 # ---------------------------------------------------------------------------
@@ -828,6 +985,8 @@ def case_fragments():
             offset = rng.randrange(0, 2000) if rng.random() < 0.6 else 0
             writer.packet(six(rng.randrange(90, 1500), rng.choice((6, 17)),
                               [(44, (offset, rng.randrange(2), rng.getrandbits(32)))]))
+
+    later_fragments_like_errors(writer, rng)
     return end_case(writer)
 
 
@@ -1015,6 +1174,9 @@ def case_icmp():
                                  quote=rng.choice((40, 48, 56))))
     for _ in range(4):
         filler()
+
+    errors_behind_cut_errors(writer, rng)
+    packets_behind_short_errors(writer, rng)
     return end_case(writer)
 
 
@@ -1197,6 +1359,14 @@ def case_errors():
             results = send(make, upstream=code == 2)
             if results[0].code != code:
                 raise RuntimeError("counter carry packet gives code %d, not %d" % (results[0].code, code))
+    writer.drain()
+    writer.counters()
+
+    unusable_domains(writer, rng)
+    cut_packets_refilled(writer, rng)
+    cut_icmp_fragments(writer, rng)
+    cut_headers_checked(writer, rng)
+    transport_cut_past_window(writer, rng)
     writer.drain()
     writer.counters()
     return writer.finish()
@@ -1563,6 +1733,8 @@ def case_error_pairs():
         writer.ready(100)
     for _ in range(10):
         writer.packet(any_packet(writer, rng))
+
+    cut_error_stream(writer, rng)
     return end_case(writer)
 
 
