@@ -125,18 +125,29 @@ the next packet. Admission also waits for a free header window slot, a free
 descriptor and room in the payload FIFO.
 
 When the source offers beats without gaps and ``m_axis_tready`` stays high,
-and neither the packet nor the one before it is an ICMP error (section 3.6),
-admission meets the spacing ``S`` exactly, and the first output beat of a
-packet is valid at most 20 cycles after its first input beat was accepted.
-A gap of ``G`` cycles in the source stream within the packet's first four
-beats, or before its ``tlast`` beat if it is shorter, adds at most ``G``
-cycles to this latency. With minimum-size packets in either direction the
-slice sustains one packet every three cycles.
+and neither the packet nor the one before it is an ICMP error, admission
+meets the spacing ``S`` exactly, and the header latency is at most 20
+cycles. The latency is counted in ``clk`` edges, from the edge that takes
+the packet's first input beat to the first edge at which ``m_axis_tvalid``
+is high for its first output beat. A gap of ``G`` cycles in the source
+stream within the packet's first four beats, or before its ``tlast`` beat
+if it is shorter, adds at most ``G`` cycles to this latency. Source gaps
+within the first four beats of a packet that is still in the slice add in
+the same way to the latency bound of each packet admitted behind it. With
+minimum-size packets in either direction the slice sustains one packet
+every three cycles.
+
+For these rules a packet is an ICMP error when it is a first or only
+fragment whose received bytes hold an ICMP error type of section 3.6,
+whether it is translated or not. A later fragment is not an ICMP error, and
+neither is an ICMP packet that is cut before its type byte.
 
 An ICMP error message needs two builder passes. Admission of the next packet
-is held for a further ``S`` cycles after an ICMP error, so a stream made only
-of ICMP errors runs at half the packet rate. Packets behind an ICMP error
-still meet the 20-cycle latency from their own first beat.
+is held for a further ``S`` cycles after an ICMP error that is translated,
+so a stream made only of ICMP errors runs at half the packet rate. After an
+ICMP error that leaves unchanged, the next packet may be admitted after
+``S`` or ``2S`` cycles. Packets behind an ICMP error still meet the 20-cycle
+latency from their own first beat.
 
 2.5 Header window and payload FIFO
 ----------------------------------
@@ -157,10 +168,14 @@ the admission rule of section 2.4.
 
 The version field (the top four bits of byte 0) selects the direction: 4
 gives IPv4 to IPv6, 6 gives IPv6 to IPv4. Each check of section 4 is made on
-the received bytes. A packet that fails any check marked *unchanged* in
-section 4 leaves with the input's bytes and the lowest failing code. All
-other packets are translated by the rules below. Multi-byte fields are in
-network byte order. All sums are 16-bit one's complement sums.
+the received bytes. A check that reads a byte that was not received may
+fail or not, but the code given depends only on the received bytes. An
+ICMP error that is cut inside its inner header, and fails no check below 12
+on its received bytes, leaves with code 12 or 14. A packet that fails any check marked *unchanged* in section 4 leaves with
+the input's bytes and the lowest failing code. All other packets are
+translated by the rules below. Multi-byte fields are in network byte order.
+All sums are 16-bit one's complement sums. New length fields (total length
+and payload length) are computed modulo 2^16.
 
 3.2 IPv4 to IPv6
 ----------------
@@ -207,10 +222,12 @@ The walk of extension headers starts at the next header field of the IPv6
 header. Next header values 0 (hop-by-hop options), 43 (routing) and 60
 (destination options) are skipped by their length field (8 times the
 length byte, plus 8). Value 44 is the fragment header (8 bytes), which is
-read and removed. Any other value ends the walk and is the upper-layer
-protocol. The walk may cover at most 11 extension headers and must end
-within the first 128 bytes. The IPv4 header is 20 bytes, so ``D`` is
-``20 - 40 - E``, where ``E`` is the total length of the extension headers.
+read and removed. When the chain holds more than one fragment header, every
+one is removed and the last is mapped. Any other value ends the walk and is
+the upper-layer protocol. The walk may cover at most 11 extension headers
+and must end within the first 128 bytes. The IPv4 header is 20 bytes, so
+``D`` is ``20 - 40 - E``, where ``E`` is the total length of the extension
+headers.
 
 .. table:: IPv4 header from IPv6
 
@@ -304,7 +321,12 @@ extension headers are walked and an inner fragment header is mapped; the
 inner transport header and the data after it are copied unchanged. The
 inner version must be the outer one and an inner IPv4 header must have an
 IHL of 5, else check 12 fails. Checks 8, 9 and 10 apply to the inner
-addresses too. The outer length fields grow or shrink by the inner header
+addresses too, and when the inner header fails check 12 they may fail or
+not. An inner extension walk that does not end within the first 128 bytes
+or within 11 headers fails check 12, and may also fail check 7. An ICMPv6
+error behind more than 40 bytes of outer extension headers, whose inner
+header would end past the 128-byte header window, is not translated and
+fails check 12. The outer length fields grow or shrink by the inner header
 size change, which adds to ``D``. The ICMPv6 or ICMP checksum is updated by
 the rules of section 3.4 with the inner header's change included.
 
@@ -358,52 +380,59 @@ waits past the ``tlast`` beat, so a short packet cannot stall the slice.
 
 The registers are reached through the APB port, with 32-bit words at
 word-aligned byte addresses. The table below gives the map. Reads of write-
-only registers return 0. An access to an address not in the map completes
-with ``apb_pslverr``, and a write there has no effect. While ``rst_n`` is
-asserted, every access completes with ``apb_pslverr`` and has no effect. An
-access takes about three ``clk`` periods and four ``pclk`` periods beyond the
-APB minimum, because each request and its response cross between the
-clocks.
+only registers return 0. A write to a read-only register completes without
+``apb_pslverr`` and has no effect. An access to an address not in the map
+completes with ``apb_pslverr``, and a write there has no effect. While
+``rst_n`` is asserted, every access completes with ``apb_pslverr`` and has
+no effect. An access takes about three ``clk`` periods and four ``pclk``
+periods beyond the APB minimum, because each request and its response cross
+between the clocks.
 
 .. table:: Register map
 
-   =======  ============  ====  ==========  ==========================================================
+   =======  ============  ====  ==========  ====================================================================
    Address  Name          Type  Reset       Function
-   =======  ============  ====  ==========  ==========================================================
+   =======  ============  ====  ==========  ====================================================================
    0x0000   ID            RO    0x584C4154  Identification ("XLAT")
-   0x0004   STATUS        RO    0           Bit 0 trie access waiting, bits 12..8 descriptors in use
+   0x0004   STATUS        RO    0           Bit 0 trie access waiting, bits 12..8 descriptors in use, others 0
    0x0010   PFX_DATA0     RW    0           Shadow prefix bits 127..96
    0x0014   PFX_DATA1     RW    0           Shadow prefix bits 95..64
    0x0018   PFX_DATA2     RW    0           Shadow prefix bits 63..32
-   0x001C   PFX_COMMIT    WO    --          Bits 4..0 index, 10..8 length code, 16 valid
+   0x001C   PFX_COMMIT    WO    --          Bits 4..0 index, 10..8 length code, 16 valid, others ignored
    0x0020   TRIE_WDATA0   RW    0           Staged word bits 31..0
-   0x0024   TRIE_WDATA1   RW    0           Staged word bits 38..32 (root only)
-   0x0028   TRIE_CMD      WO    --          Bits 10..0 word, 14..12 level, 16 write
+   0x0024   TRIE_WDATA1   RW    0           Staged word bits 38..32 (root only) in bits 6..0, bits 31..7 read 0
+   0x0028   TRIE_CMD      WO    --          Bits 10..0 word, 14..12 level, 16 write, others ignored
    0x002C   TRIE_RDATA0   RO    0           Word read by the last read command, bits 31..0
-   0x0030   TRIE_RDATA1   RO    0           Bits 38..32 of that word
+   0x0030   TRIE_RDATA1   RO    0           Bits 38..32 of that word, 0 after a read of levels 1 to 5
    0x0040   COUNT_IN      RO    0           Packets accepted
    0x0044   COUNT_OUT     RO    0           Packets sent
    0x0048   COUNT_DROP1   RO    0           Packets sent with code 1, then one word per code to 15
-   =======  ============  ====  ==========  ==========================================================
+   =======  ============  ====  ==========  ====================================================================
 
 Counters count packets whose ``tlast`` beat has crossed the port. They wrap
-at 2^32 and are cleared by ``rst_n``. Registers RW are cleared by ``rst_n``.
-``presetn`` resets only the APB side of the crossing.
+at 2^32 and are cleared by ``rst_n``. A counter read returns a value that the
+counter held between the access's setup phase and its completion. Registers
+RW are cleared by ``rst_n``. ``presetn`` resets only the APB side of the
+crossing.
 
 5.2 Prefix table
 ----------------
 
 The prefix table holds ``PREFIX_ENTRIES`` entries (8 in this design), each
 with a valid bit, a length code and prefix bits 127 to 32. The length codes
-0 to 5 stand for 32, 40, 48, 56, 64 and 96 bits; codes 6 and 7 are stored
-but make the entry never match and never embed. A write of PFX_COMMIT copies
-the three shadow words, its length code and its valid bit into the entry
-named by its index, in one ``clk`` cycle. An index at or above
-``PREFIX_ENTRIES`` completes with ``apb_pslverr`` and changes nothing. Every
-packet is matched and embedded against the table as it stands in one cycle,
-so a packet sees either the old or the new entry, never a mix of the two.
-Which of the two a packet near the commit sees is free. ``rst_n`` clears
-every valid bit.
+0 to 5 stand for 32, 40, 48, 56, 64 and 96 bits. Codes 6 and 7 are stored
+but make the entry never match and never embed, and an IPv4 address whose
+domain names such an entry fails check 9. A write of PFX_COMMIT copies the
+three shadow words, its length code and its valid bit into the entry named
+by its index, in one ``clk`` cycle. An index at or above ``PREFIX_ENTRIES``
+completes with ``apb_pslverr`` and changes nothing. ``rst_n`` clears every
+valid bit.
+
+Each header is matched and embedded against the table as it stands in one
+cycle, so it sees either the old or the new entry, never a mix of the two.
+The inner header of an ICMP error is matched and embedded in its second
+pass, several cycles after the outer header, and may see a newer entry
+than the outer header. Which entry a header near the commit sees is free.
 
 5.3 Pool trie
 -------------
@@ -438,8 +467,9 @@ domain taken. A lookup that takes no domain finds no domain. A child pointer
 at level 5 is ignored.
 
 Two entries share a word. Root entry ``n`` is in word ``n / 2``, bits 18..0
-for even ``n`` and bits 37..19 for odd ``n``; bit 38 is unused. Entry ``e``
-of node ``k`` at a level is entry ``16k + e`` of that level, in word
+for even ``n`` and bits 37..19 for odd ``n``. Root word bit 38 is stored and
+read back, and lookups ignore it. Entry ``e`` of node ``k`` at a level is
+entry ``16k + e`` of that level, in word
 ``(16k + e) / 2``, bits 15..0 for even and 31..16 for odd entries.
 
 A write of TRIE_CMD with bit 16 set writes TRIE_WDATA1 and TRIE_WDATA0 as one
@@ -456,8 +486,10 @@ is written whole, and each lookup reads each level once, so a lookup sees a
 word either before or after a write. To change a subtree, software writes
 the new child nodes first, deepest level first, then the parent word that
 points to them, and reuses the old nodes only with a later access. A lookup
-then finds either the old or the new result, and which one, for lookups near
-the parent write, is free.
+then finds either the old or the new result. A packet's prefix matches and
+trie lookups are made between its first input beat and its last output
+beat, so the free choice of old or new result, here and in section 5.2,
+applies to writes in that span.
 
 6. Resets and Test Inputs
 =========================
@@ -469,7 +501,8 @@ the parent write, is free.
 of the core on the next ``clk`` edges; ``m_axis_tkeep``, ``m_axis_tlast`` and
 ``m_axis_tuser`` are then 0, and ``m_axis_tdata`` has no defined value. It must be held low for at least four
 ``clk`` cycles with ``clk`` running. It is released through a two-flop
-synchronizer, so ``s_axis_tready`` rises a few cycles after ``rst_n`` rises.
+synchronizer, and ``s_axis_tready`` rises within four ``clk`` cycles after
+``rst_n`` rises.
 Packets in the slice are lost. A packet cut on the egress is left without
 its ``tlast`` beat, and a packet cut on the ingress may be finished by the
 source after release. The first packet accepted after release therefore
