@@ -87,6 +87,9 @@ capacitance is that of run 19's Liberty models.
    ``pclk``  100 MHz (10 ns)   100 MHz (10 ns)   18.93 fF, 19.43 fF
    ========  ================  ================  ======================
 
+``pclk`` may stop while no APB access is in progress. The core translates
+on without it.
+
 3.2 Resets
 ----------
 
@@ -510,11 +513,13 @@ its own merge.
 The slice sustains one minimum-size packet every three cycles in either
 direction. An ICMP error needs two passes through the header builder, and
 admission of the next packet is held for a second spacing interval after
-it, so a stream made only of ICMP errors runs at half the packet rate. The
+a translated one, so a stream made only of ICMP errors runs at half the
+packet rate. The
 header latency is at most 20 cycles from the first input beat to the first
-output beat, ICMP errors aside, and a gap of ``G`` cycles from the source
-within the first four beats adds at most ``G`` cycles. The figures of the
-testbench on commit 3a82506, from the sign-off of run 19, are listed below.
+output beat, ICMP errors aside. A gap of ``G`` cycles from the source within
+the first four beats of the packet, or of a packet ahead of it that is still
+in the block, adds at most ``G`` cycles. The figures of the testbench on
+commit 3a82506, from the sign-off of run 19, are listed below.
 
 .. table:: Throughput and latency (testbench on commit 3a82506)
 
@@ -523,11 +528,11 @@ testbench on commit 3a82506, from the sign-off of run 19, are listed below.
    ==============================================  =======================  ==========
    Cycles per minimum-size packet, sustained       at most 3.0              3.00
    Cycles per packet, stream of ICMP errors        half the packet rate     7.04
-   Header latency, first beat in to first out      at most 20 cycles        18 cycles
+   Header latency, first beat in to first out      at most 20 cycles        19 cycles
    ==============================================  =======================  ==========
 
-The rules behind these figures are in "xlat_slice Interface and Function",
-section 2.4.
+The rules behind these figures, and the count of ``clk`` edges in which the
+latency is given, are in "xlat_slice Interface and Function", section 2.4.
 
 8.3 Open sign-off items
 -----------------------
