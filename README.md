@@ -123,7 +123,7 @@ recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 20'
 | Placed timing before routing | within 5% of the period (-45 ps) | -90.3 ps (func; runs 16 and 17 -89.7 ps, run 15 -58.7 ps) | run 20 placement, `d9f74f5` | open |
 | Hold | no violation at any corner | +33.8 ps at SS, +18.1 ps at TT, +2.8 ps at FF | run 20, `signoff run`, `47a901b` | met |
 | Throughput, minimum-size packets | at most 3.0 cycles per packet | 3.00 | bench workload, 37b2370 | met |
-| Header latency | at most 20 cycles | at most 18 | bench, 37b2370 | met |
+| Header latency | at most 20 cycles | at most 19 | bench, 37b2370 | met |
 | ICMP error stream | half rate (stated) | 7.04 cycles per packet | bench icmp, 37b2370 | as stated |
 | Size | about 50,000 placed cells | 95,478 synthesized, 124,832 placed (header bytes held in flip-flops) | run 20, `d9f74f5` | open |
 | Sign-off size ceiling | at most 100,050 synthesized cells | 95,478 by sign-off's count | run 20, `signoff run` | met |
@@ -182,7 +182,6 @@ These were found by reasoning or by probes outside the bench, and no test or ass
 | ICMP error stream rate | specification, bench `icmp` run | The icmp run measures 7.04 cycles per error. The specification states half the packet rate without naming the packet size it is measured against; half of the 3.0-cycle minimum spacing would be 6.0 cycles. |
 | Hand-off port reference | `flow/handoff_sdc.tcl`, hand-off views | In run 14's hand-off timing report at SS the reference clock pins arrive at 255.6 ps (`clk`) and 140.2 ps (`pclk`) with the late derates, against the mean arrivals of 231.4 and 129.6 ps that the integration notes list, so a timer using the hand-off SDC sees inputs due about 24 ps later than the resolved-times table gives. The shift SDC's `clk` mean (228.6 ps) also differs from sign-off's shift figure (231.4 ps). Not traced. |
 | Early ICMPv6 error with every context busy | `pkt_parser.sv` | Leaves untranslated. |
-| ICMPv6 errors whose outer extension chain exceeds 40 bytes | specification | Behaviour not specified. |
 | Tree splits load the net above | `flow/cts.tcl` | Each macro or fanout split buffer is fed from the input of the buffer it splits, so a branch with splits arrives later than one without, and nothing balances the tree after them. Run 17's worst setup path has 72.7 ps of clock skew from this. |
 | Macro split at one macro a net | `flow/cts.tcl` | A leaf net whose sinks span two macros keeps one crossing (run 17: `clknet_leaf_231_clk_regs` across `g_window[1]`, 132.6 ps of clock slew at TT). Repeating the split raised the insertion on the placement estimate, so it is not done. |
 | Late chains timed on the placement estimate | `flow/cts.tcl` | The tree stage sets each late chain's length from the placement estimate, which does not see the detours of the nets that cross a macro to a split buffer. On run 19 the chain behind `clkbuf_macro_27` read 341.9 ps there and 365.0 ps extracted, over the 350 ps limit. From run 20 such chains stop 20 ps lower, a margin taken from that one chain. |
