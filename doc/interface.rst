@@ -168,14 +168,15 @@ the admission rule of section 2.4.
 
 The version field (the top four bits of byte 0) selects the direction: 4
 gives IPv4 to IPv6, 6 gives IPv6 to IPv4. Each check of section 4 is made on
-the received bytes. A check that reads a byte that was not received may
-fail or not, but the code given depends only on the received bytes. An
+the received bytes, and a check that reads a byte that was not received may
+fail or not. The code given still depends only on the received bytes. An
 ICMP error that is cut inside its inner header, and fails no check below 12
-on its received bytes, leaves with code 12 or 14. A packet that fails any check marked *unchanged* in section 4 leaves with
-the input's bytes and the lowest failing code. All other packets are
-translated by the rules below. Multi-byte fields are in network byte order.
-All sums are 16-bit one's complement sums. New length fields (total length
-and payload length) are computed modulo 2^16.
+on its received bytes, leaves with code 12 or 14. A packet that fails any
+check marked *unchanged* in section 4 leaves with the input's bytes and the
+lowest failing code. All other packets are translated by the rules below.
+Multi-byte fields are in network byte order. All sums are 16-bit one's
+complement sums. New length fields (total length and payload length) are
+computed modulo 2^16.
 
 3.2 IPv4 to IPv6
 ----------------
