@@ -159,6 +159,13 @@ module header_builder
   assign read_slot  = sequence_slot;
   assign next_slot  = sequence_slot + 4'd1;
 
+  // The checksum delta is read at issue and carried with the beat, because
+  // the descriptor is freed as the last beat leaves stage 1, and a held
+  // stage 2 would read the delta of the packet given the descriptor next.
+  // The parser writes the delta one edge after the ready bit, which info
+  // takes one edge later, so the delta is in place at the first issue.
+  assign delta_read_index = descriptor;
+
   // -------------------------------------------------------------------------
   // Beat sequencing
   // -------------------------------------------------------------------------
@@ -399,6 +406,7 @@ module header_builder
   logic [3:0]   stage1_word;
   logic [1:0]   stage1_kind;
   logic [2:0]   stage1_index;
+  logic [15:0]  stage1_delta;
   logic [7:0]   stage1_release;
   logic         stage1_inner;
   logic [1:0]   stage1_inner_index;
@@ -421,6 +429,7 @@ module header_builder
     stage1_word           <= patch_word;
     stage1_kind           <= info.patch_kind;
     stage1_index          <= descriptor;
+    stage1_delta          <= read_delta;
     stage1_release        <= release_beats;
     stage1_inner          <= info.has_inner;
     stage1_inner_index    <= info.inner_index;
@@ -518,7 +527,7 @@ module header_builder
   logic         stage2_patch;
   logic [3:0]   stage2_word;
   logic [1:0]   stage2_kind;
-  logic [2:0]   stage2_index;
+  logic [15:0]  stage2_delta;
   logic         stage2_clock;
 
   clock_gate u_stage2_gate (
@@ -537,7 +546,7 @@ module header_builder
     stage2_patch     <= stage1_patch;
     stage2_word      <= stage1_word;
     stage2_kind      <= stage1_kind;
-    stage2_index     <= stage1_index;
+    stage2_delta     <= stage1_delta;
   end
 
   always_ff @(posedge clk) begin
@@ -553,8 +562,6 @@ module header_builder
   for (genvar b = 0; b < 32; b++) begin : g_merge
     assign merged[8*b +: 8] = stage2_mask[b] ? stage2_generated[8*b +: 8] : shifted[8*b +: 8];
   end
-
-  assign delta_read_index = stage2_index;
 
   // -------------------------------------------------------------------------
   // Stage 3: checksum patch
@@ -591,7 +598,7 @@ module header_builder
     stage3_word  <= stage2_word;
     stage3_kind  <= stage2_kind;
     stage3_old   <= old_word;
-    stage3_delta <= read_delta;
+    stage3_delta <= stage2_delta;
   end
 
   always_ff @(posedge clk) begin
