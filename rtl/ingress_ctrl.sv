@@ -275,12 +275,7 @@ module ingress_ctrl
   logic [7:0]  beat_class;
   logic [19:0] beat_next;
   logic [11:0] beat_flags;
-  logic [63:0]  beat_unit_sum;
-  logic [127:0] beat_unit_pairs;
-  logic [127:0] fold_pairs;
-  logic         fold_pending;
-  logic         fold_buffer;
-  logic [1:0]   fold_beat;
+  logic [63:0] beat_unit_sum;
 
   for (genvar u = 0; u < 4; u++) begin : g_unit
     logic [63:0] unit;
@@ -311,40 +306,26 @@ module ingress_ctrl
       .sum_b (sum_b)
     );
 
-    assign beat_unit_pairs[32*u +: 32] = {sum_a, sum_b};
-    assign beat_unit_sum[16*u +: 16]   = ones_add(fold_pairs[32*u+16 +: 16], fold_pairs[32*u +: 16]);
-  end
-
-  // The unit sums are folded a cycle after the beat arrives, into the
-  // buffer beat it was written to
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fold_pending <= 1'b0;
-    end else begin
-      fold_pending <= accepted & (beat_index < 12'd4);
-    end
-    if (accepted && beat_index < 12'd4) begin
-      fold_pairs  <= beat_unit_pairs;
-      fold_buffer <= slot[0];
-      fold_beat   <= beat_index[1:0];
-    end
+    assign beat_unit_sum[16*u +: 16] = ones_add(sum_a, sum_b);
   end
 
   // Beat 0 is held in the launch view, which covers every use of its bytes
-  // at the launch, so each buffer keeps only the unit sums of beat 0
+  // at the launch, so each buffer keeps only the unit sums of beat 0.
+  // The sums load with their beat, because a two-beat packet delayed by a
+  // source gap launches one edge after its last beat is taken.
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     for (genvar k = 0; k < 4; k++) begin : g_beat
+      logic        beat_clock;
       logic [63:0] sums;
-      logic        sum_clock;
 
-      clock_gate u_sum_gate (
+      clock_gate u_gate (
         .clk       (clk),
-        .enable    (fold_pending & (fold_buffer == 1'(b)) & (fold_beat == 2'(k))),
+        .enable    (accepted & (slot[0] == 1'(b)) & (beat_index == 12'(k))),
         .scan_en   (scan_en),
-        .gated_clk (sum_clock)
+        .gated_clk (beat_clock)
       );
 
-      always_ff @(posedge sum_clock) begin
+      always_ff @(posedge beat_clock) begin
         sums <= beat_unit_sum;
       end
 
@@ -356,18 +337,10 @@ module ingress_ctrl
         assign buffer_next[b][19:0]  = '0;
         assign buffer_flags[b][11:0] = '0;
       end else begin : g_held
-        logic         beat_clock;
         logic [255:0] data;
         logic [7:0]   classes;
         logic [19:0]  nexts;
         logic [11:0]  flags;
-
-        clock_gate u_gate (
-          .clk       (clk),
-          .enable    (accepted & (slot[0] == 1'(b)) & (beat_index == 12'(k))),
-          .scan_en   (scan_en),
-          .gated_clk (beat_clock)
-        );
 
         always_ff @(posedge beat_clock) begin
           data    <= in_data;
