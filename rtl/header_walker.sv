@@ -214,7 +214,7 @@ module header_walker
   // The error type test comes from the capture's per-unit flags, to keep
   // the data select off the hand-over path
   assign icmp_error_type   = (walk.next_header == 8'd58)
-                           & ((upper_unit == 5'd16) ? ((extra_unit[7:0] >= 8'd1) & (extra_unit[7:0] <= 8'd4))
+                           & ((upper_unit == 5'd16) ? (extra_valid & (extra_unit[7:0] >= 8'd1) & (extra_unit[7:0] <= 8'd4))
                                                     : unit_flags[3*upper_unit[3:0] + 1]);
   assign inner_unit        = upper_unit + 5'd1;
   assign inner_end_unit    = upper_unit + 5'd6;
@@ -282,6 +282,25 @@ module header_walker
   // Sequencing
   // -------------------------------------------------------------------------
 
+  // An upper-layer header at byte 128 lies in beat 4, which a source gap can
+  // hold back past the end of the walk. The outer end waits for it through
+  // the fourth cycle after the start and takes it as missing in the fifth,
+  // the last cycle before the next packet on this buffer can start a walk.
+  logic [2:0] start_age;
+  logic       extra_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_age <= 3'd7;
+    end else if (start) begin
+      start_age <= 3'd1;
+    end else if (start_age != 3'd7) begin
+      start_age <= start_age + 3'd1;
+    end
+  end
+
+  assign extra_wait = (phase == PHASE_OUTER_END) & (upper_unit == 5'd16) & ~extra_valid & (start_age < 3'd5);
+
   // The walk register loads the two steps of a start or walk cycle, or the
   // inner header's start as the outer walk ends
   always_comb begin
@@ -320,7 +339,7 @@ module header_walker
     end else if (start) begin
       phase                <= phase_t'(second_step.finished ? PHASE_OUTER_END : PHASE_OUTER);
       readable_units       <= readable;
-    end else begin
+    end else if (!extra_wait) begin
       case (phase)
         PHASE_OUTER, PHASE_INNER: begin
           if (second_step.finished) begin

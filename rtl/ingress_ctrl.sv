@@ -359,7 +359,8 @@ module ingress_ctrl
 
   // First eight bytes past the window, for an upper-layer header at byte 128.
   // They are tagged with their slot, since the next packet on the buffer
-  // may start before the walk reads them.
+  // may start before the walk reads them. A packet that takes the slot again
+  // clears them, so that they never stand for its own beat 4.
   for (genvar b = 0; b < 2; b++) begin : g_extra
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -369,6 +370,8 @@ module ingress_ctrl
         buffer_extra[b]       <= in_data[63:0];
         buffer_extra_valid[b] <= ~in_last | (last_bytes >= 6'd8);
         buffer_extra_slot[b]  <= slot;
+      end else if (first_beat && slot == buffer_extra_slot[b]) begin
+        buffer_extra_valid[b] <= 1'b0;
       end
     end
   end
