@@ -70,6 +70,7 @@ module header_walker
     logic       chain_fail;
     logic       truncated;
     logic       fragment;
+    logic       later_fragment;
     logic [4:0] fragment_unit;
   } walk_t;
 
@@ -90,9 +91,10 @@ module header_walker
         after.truncated = 1'b1;
       end else begin
         if (now.class_now == CLASS_FRAGMENT) begin
-          after.fragment      = 1'b1;
-          after.fragment_unit = now.position;
-          after.position      = now.position + 5'd1;
+          after.fragment       = 1'b1;
+          after.later_fragment = unit_flags[3*now.position[3:0] + 2];
+          after.fragment_unit  = now.position;
+          after.position       = now.position + 5'd1;
         end else begin
           after.position = nexts[5*now.position[3:0] +: 5];
         end
@@ -213,7 +215,7 @@ module header_walker
   end
   // The error type test comes from the capture's per-unit flags, to keep
   // the data select off the hand-over path
-  assign icmp_error_type   = (walk.next_header == 8'd58)
+  assign icmp_error_type   = (walk.next_header == 8'd58) & ~walk.later_fragment
                            & ((upper_unit == 5'd16) ? (extra_valid & (extra_unit[7:0] >= 8'd1) & (extra_unit[7:0] <= 8'd4))
                                                     : unit_flags[3*upper_unit[3:0] + 1]);
   assign inner_unit        = upper_unit + 5'd1;

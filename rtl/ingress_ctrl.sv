@@ -390,7 +390,8 @@ module ingress_ctrl
   assign total_length       = {in_data[23:16], in_data[31:24]};
   assign v4_translatable    = (in_data[7:4] == 4'd4) & (in_data[3:0] == 4'd5);
   assign v4_fragment_header = in_data[53] | ({in_data[52:48], in_data[63:56]} != 13'd0) | (~in_data[54] & (total_length > 16'd1260));
-  assign v4_icmp_error      = (in_data[7:4] == 4'd4) & (in_data[3:0] == 4'd5) & (in_data[79:72] == 8'd1) & ((in_data[167:160] == 8'd3) | (in_data[167:160] == 8'd11));
+  assign v4_icmp_error      = (in_data[7:4] == 4'd4) & (in_data[3:0] == 4'd5) & (in_data[79:72] == 8'd1) & ({in_data[52:48], in_data[63:56]} == 13'd0)
+                            & ((in_data[167:160] == 8'd3) | (in_data[167:160] == 8'd11));
   assign first_grow         = v4_translatable ? (v4_fragment_header ? 6'd28 : 6'd20) : 6'd0;
 
   logic [5:0] packet_grow;

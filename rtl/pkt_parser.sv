@@ -438,7 +438,7 @@ module pkt_parser
   logic v4_icmp_error_type;
 
   assign v4_udp_zero        = (view[79:72] == 8'd17) & ({view[52:48], view[63:56]} == 13'd0) & (word_of(view, 26) == 16'd0);
-  assign v4_icmp_error_type = (view[79:72] == 8'd1) & ((view[167:160] == 8'd3) | (view[167:160] == 8'd11));
+  assign v4_icmp_error_type = (view[79:72] == 8'd1) & ({view[52:48], view[63:56]} == 13'd0) & ((view[167:160] == 8'd3) | (view[167:160] == 8'd11));
 
   always_comb begin
     first                 = '0;
