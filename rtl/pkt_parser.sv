@@ -52,6 +52,7 @@ module pkt_parser
   input  logic [127:0]  embed_src_ipv6,
   input  logic          embed_dst_ok,
   input  logic [127:0]  embed_dst_ipv6,
+  input  logic [PREFIX_ENTRIES-1:0] prefix_valid,
 
   // Pool trie lookups
   output logic          lookup_valid,
@@ -1310,6 +1311,19 @@ module pkt_parser
   assign v6_destination_found  = result_hit;
   assign v6_destination_domain = result_domain;
 
+  // Prefix entries of the IPv6 domains
+  logic v6_source_usable;
+  logic v6_destination_usable;
+
+  always_comb begin
+    v6_source_usable      = 1'b0;
+    v6_destination_usable = 1'b0;
+    for (int i = 0; i < PREFIX_ENTRIES; i++) begin
+      v6_source_usable      = v6_source_usable | ((stage[9].source_domain == 5'(i)) & prefix_valid[i]);
+      v6_destination_usable = v6_destination_usable | ((v6_destination_domain == 5'(i)) & prefix_valid[i]);
+    end
+  end
+
   always_comb begin
     final_fail = stage[9].fail;
     // Checks beyond the received bytes of the IP header do not count
@@ -1322,9 +1336,12 @@ module pkt_parser
         final_fail[CODE_NO_DOMAIN] = 1'b1;
       end
     end else if (stage[9].v6) begin
-      if (!stage[9].source_found || !v6_destination_found) begin
+      // Code 9 wins over 10 in the lowest code, so the entry check stays
+      // off the compare
+      if (!stage[9].source_found || !v6_destination_found || !v6_source_usable || !v6_destination_usable) begin
         final_fail[CODE_NO_DOMAIN] = 1'b1;
-      end else if (stage[9].source_domain != stage[9].source_index || v6_destination_domain != stage[9].destination_index) begin
+      end
+      if (stage[9].source_domain != stage[9].source_index || v6_destination_domain != stage[9].destination_index) begin
         final_fail[CODE_DOMAIN_MISMATCH] = 1'b1;
       end
     end

@@ -35,7 +35,9 @@ module prefix_matcher #(
   output logic         embed_src_ok,
   output logic [127:0] embed_src_ipv6,
   output logic         embed_dst_ok,
-  output logic [127:0] embed_dst_ipv6
+  output logic [127:0] embed_dst_ipv6,
+
+  output logic [ENTRIES-1:0] prefix_valid
 );
 
   // ---------------------------------------------------------------------------
@@ -68,6 +70,8 @@ module prefix_matcher #(
   logic [95:0]        entry_prefix   [ENTRIES];
   logic [5:0]         entry_class    [ENTRIES];
   logic [4:0]         entry_segments [ENTRIES];
+
+  assign prefix_valid = entry_valid;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     assign entry_write[i] = commit & (commit_index == 5'(i));

@@ -262,6 +262,7 @@ module xlat_slice
   logic [127:0] embed_src_ipv6;
   logic         embed_dst_ok;
   logic [127:0] embed_dst_ipv6;
+  logic [PREFIX_ENTRIES-1:0] prefix_valid;
 
   logic         lookup_valid;
   logic [31:0]  lookup_addr;
@@ -332,6 +333,7 @@ module xlat_slice
     .embed_src_ipv6      (embed_src_ipv6),
     .embed_dst_ok        (embed_dst_ok),
     .embed_dst_ipv6      (embed_dst_ipv6),
+    .prefix_valid        (prefix_valid),
     .lookup_valid        (lookup_valid),
     .lookup_addr         (lookup_addr),
     .lookup_tag          (lookup_tag),
@@ -392,7 +394,8 @@ module xlat_slice
     .embed_src_ok       (embed_src_ok),
     .embed_src_ipv6     (embed_src_ipv6),
     .embed_dst_ok       (embed_dst_ok),
-    .embed_dst_ipv6     (embed_dst_ipv6)
+    .embed_dst_ipv6     (embed_dst_ipv6),
+    .prefix_valid       (prefix_valid)
   );
 
   logic        access_req;
