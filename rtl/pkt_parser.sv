@@ -363,6 +363,16 @@ module pkt_parser
   assign version4 = version == 4'd4;
   assign version6 = version == 4'd6;
 
+  // The view holds whole beats, so a field past the end of a short stream
+  // is left unchecked rather than read from the bytes after tlast
+  logic length_received;
+  logic ttl_received;
+  logic udp_sum_received;
+
+  assign length_received  = ~launch_short | (launch_bytes >= 8'd4);
+  assign ttl_received     = ~launch_short | (launch_bytes >= (version6 ? 8'd8 : 8'd9));
+  assign udp_sum_received = ~launch_short | (launch_bytes >= 8'd28);
+
   // IPv4 header sum over IHL words, checked against 0xFFFF. It is built
   // from the 8-byte unit sums of the capture, plus the first half of the
   // last unit when IHL is odd. The header and address sums of stage 0 are
@@ -479,10 +489,10 @@ module pkt_parser
     end else begin
       first.fail[CODE_RESET]      = launch_reset;
       first.fail[CODE_NOT_IP]     = ~version4 & ~version6;
-      first.fail[CODE_V4_HEADER]  = version4 & ((ihl < 4'd5) | (word_of(view, 2) < 16'd20));
+      first.fail[CODE_V4_HEADER]  = version4 & ((ihl < 4'd5) | (length_received & (word_of(view, 2) < 16'd20)));
       first.fail[CODE_V4_OPTIONS] = version4 & (ihl > 4'd5);
-      first.fail[CODE_HOP_LIMIT]  = (version4 & (view[71:64] <= 8'd1)) | (version6 & (view[63:56] <= 8'd1));
-      first.fail[CODE_UDP_ZERO]   = version4 & v4_udp_zero;
+      first.fail[CODE_HOP_LIMIT]  = ttl_received & ((version4 & (view[71:64] <= 8'd1)) | (version6 & (view[63:56] <= 8'd1)));
+      first.fail[CODE_UDP_ZERO]   = version4 & v4_udp_zero & udp_sum_received;
       first.fail[CODE_LENGTH]     = launch_short & (launch_bytes < (version6 ? 8'd40 : {2'd0, ihl, 2'd0}));
     end
   end
@@ -1234,14 +1244,40 @@ module pkt_parser
     end
   end
 
+  // Stream length for the checks past the header
+  logic       stream_ended;
+  logic [7:0] stream_bytes;
+  logic [8:0] icmp_end;
+  logic [8:0] fragment_end;
+  logic       icmp_cut;
+  logic       fragment_cut;
+
+  assign stream_ended  = stage[8].short_packet;
+  assign stream_bytes  = stage[8].bytes;
+
+  // The ICMP header, and for an error also the first byte of its inner
+  // header. The fragment fields are the IPv4 flags and protocol, or every
+  // IPv6 extension header.
+  assign icmp_end     = stage[8].v6 ? 9'(9'd48 + 9'(stage[8].extension_bytes)) : 9'd28;
+  assign fragment_end = stage[8].v6 ? 9'(9'd40 + 9'(stage[8].extension_bytes)) : 9'd10;
+  assign icmp_cut     = stream_ended & (stage[8].has_context ? (9'(stream_bytes) <= icmp_end) : (9'(stream_bytes) < icmp_end));
+  assign fragment_cut = stream_ended & (9'(stream_bytes) < fragment_end);
+
   always_comb begin
     stage_next[9] = stage[8];
     if (!stage[8].inner) begin
-      if (stage[8].short_packet && 9'(stage[8].bytes) < stage[8].needed_bytes) begin
+      if (stream_ended && 9'(stream_bytes) < stage[8].needed_bytes) begin
         stage_next[9].fail[CODE_LENGTH] = 1'b1;
       end
       if (stage[8].ip_length < 17'(stage[8].needed_bytes)) begin
         stage_next[9].fail[CODE_LENGTH] = 1'b1;
+      end
+      // ICMP type and fragment checks only on bytes that were received
+      if (icmp_cut) begin
+        stage_next[9].fail[CODE_ICMP_TYPE] = 1'b0;
+      end
+      if (fragment_cut) begin
+        stage_next[9].fail[CODE_ICMP_FRAGMENT] = 1'b0;
       end
     end
     stage_next[9].header_a = v4_header_a;
@@ -1326,9 +1362,10 @@ module pkt_parser
 
   always_comb begin
     final_fail = stage[9].fail;
-    // Checks beyond the received bytes of the IP header do not count
+    // Checks beyond the received bytes of the IP header do not count. The
+    // fragment check keeps its own bound from stage 8.
     if (!stage[9].header_complete && !stage[9].inner) begin
-      final_fail = stage[9].fail & 15'b100_0000_0111_1010;
+      final_fail = stage[9].fail & 15'b110_0000_0111_1010;
     end
     if (!stage[9].header_complete && !stage[9].inner) begin
     end else if (stage[9].v4) begin
