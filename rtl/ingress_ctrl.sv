@@ -40,6 +40,9 @@ module ingress_ctrl
   output logic [63:0]   buffer_extra [2],
   output logic          buffer_extra_valid [2],
   output logic [3:0]    buffer_extra_slot [2],
+  output logic          buffer_end_valid [2],
+  output logic [3:0]    buffer_end_slot [2],
+  output logic [7:0]    buffer_end_bytes [2],
 
   // Launch of a complete header into the parser
   output logic          capture_busy_next,
@@ -396,6 +399,26 @@ module ingress_ctrl
         buffer_extra[b]       <= in_data[63:0];
         buffer_extra_valid[b] <= ~in_last | (last_bytes >= 6'd8);
         buffer_extra_slot[b]  <= slot;
+      end
+    end
+  end
+
+  // Byte count of a stream that ends in beat 4, for the length checks on
+  // transport headers past the window. The parser reads it eight cycles
+  // after the launch, before the next packet on the buffer can write its
+  // own. A record is dropped when its slot starts again, so that a packet
+  // never sees the end of the one 16 slots before it.
+  for (genvar b = 0; b < 2; b++) begin : g_end
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        buffer_end_valid[b] <= 1'b0;
+        buffer_end_slot[b]  <= 4'd0;
+      end else if (accepted && slot[0] == 1'(b) && beat_index == 12'd4 && in_last) begin
+        buffer_end_valid[b] <= 1'b1;
+        buffer_end_slot[b]  <= slot;
+        buffer_end_bytes[b] <= {2'b10, last_bytes};
+      end else if (first_beat && slot == buffer_end_slot[b]) begin
+        buffer_end_valid[b] <= 1'b0;
       end
     end
   end

@@ -18,6 +18,9 @@ module pkt_parser
   input  logic [63:0]   buffer_extra [2],
   input  logic          buffer_extra_valid [2],
   input  logic [3:0]    buffer_extra_slot [2],
+  input  logic          buffer_end_valid [2],
+  input  logic [3:0]    buffer_end_slot [2],
+  input  logic [7:0]    buffer_end_bytes [2],
   input  logic          capture_busy_next,
   input  logic          launch_next,
   input  logic [383:0]  launch_view_next,
@@ -1244,7 +1247,12 @@ module pkt_parser
     end
   end
 
-  // Stream length for the checks past the header
+  // Stream length for the checks past the header: the launch count of a
+  // stream of four beats or fewer, or the count of one that ended in beat 4.
+  // Beat 4 is seen here only when the source sends it within seven idle
+  // cycles after beat 3. A later one counts as a longer stream.
+  logic       end_buffer;
+  logic       ended_in_tail;
   logic       stream_ended;
   logic [7:0] stream_bytes;
   logic [8:0] icmp_end;
@@ -1252,8 +1260,10 @@ module pkt_parser
   logic       icmp_cut;
   logic       fragment_cut;
 
-  assign stream_ended  = stage[8].short_packet;
-  assign stream_bytes  = stage[8].bytes;
+  assign end_buffer    = stage[8].slot[0];
+  assign ended_in_tail = buffer_end_valid[end_buffer] & (buffer_end_slot[end_buffer][3:1] == stage[8].slot[3:1]);
+  assign stream_ended  = stage[8].short_packet | ended_in_tail;
+  assign stream_bytes  = stage[8].short_packet ? stage[8].bytes : buffer_end_bytes[end_buffer];
 
   // The ICMP header, and for an error also the first byte of its inner
   // header. The fragment fields are the IPv4 flags and protocol, or every

@@ -106,6 +106,9 @@ module xlat_slice
   logic [63:0]   buffer_extra [2];
   logic          buffer_extra_valid [2];
   logic [3:0]    buffer_extra_slot [2];
+  logic          buffer_end_valid [2];
+  logic [3:0]    buffer_end_slot [2];
+  logic [7:0]    buffer_end_bytes [2];
   logic          capture_busy_next;
   logic          launch_next;
   logic [383:0]  launch_view_next;
@@ -168,6 +171,9 @@ module xlat_slice
     .buffer_extra       (buffer_extra),
     .buffer_extra_valid (buffer_extra_valid),
     .buffer_extra_slot  (buffer_extra_slot),
+    .buffer_end_valid   (buffer_end_valid),
+    .buffer_end_slot    (buffer_end_slot),
+    .buffer_end_bytes   (buffer_end_bytes),
     .capture_busy_next  (capture_busy_next),
     .launch_next        (launch_next),
     .launch_view_next   (launch_view_next),
@@ -301,6 +307,9 @@ module xlat_slice
     .buffer_extra        (buffer_extra),
     .buffer_extra_valid  (buffer_extra_valid),
     .buffer_extra_slot   (buffer_extra_slot),
+    .buffer_end_valid    (buffer_end_valid),
+    .buffer_end_slot     (buffer_end_slot),
+    .buffer_end_bytes    (buffer_end_bytes),
     .capture_busy_next   (capture_busy_next),
     .launch_next         (launch_next),
     .launch_view_next    (launch_view_next),
