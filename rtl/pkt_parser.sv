@@ -18,6 +18,9 @@ module pkt_parser
   input  logic [63:0]   buffer_extra [2],
   input  logic          buffer_extra_valid [2],
   input  logic [3:0]    buffer_extra_slot [2],
+  input  logic          buffer_end_valid [2],
+  input  logic [3:0]    buffer_end_slot [2],
+  input  logic [7:0]    buffer_end_bytes [2],
   input  logic          capture_busy_next,
   input  logic          launch_next,
   input  logic [383:0]  launch_view_next,
@@ -52,6 +55,7 @@ module pkt_parser
   input  logic [127:0]  embed_src_ipv6,
   input  logic          embed_dst_ok,
   input  logic [127:0]  embed_dst_ipv6,
+  input  logic [PREFIX_ENTRIES-1:0] prefix_valid,
 
   // Pool trie lookups
   output logic          lookup_valid,
@@ -362,6 +366,16 @@ module pkt_parser
   assign version4 = version == 4'd4;
   assign version6 = version == 4'd6;
 
+  // The view holds whole beats, so a field past the end of a short stream
+  // is left unchecked rather than read from the bytes after tlast
+  logic length_received;
+  logic ttl_received;
+  logic udp_sum_received;
+
+  assign length_received  = ~launch_short | (launch_bytes >= 8'd4);
+  assign ttl_received     = ~launch_short | (launch_bytes >= (version6 ? 8'd8 : 8'd9));
+  assign udp_sum_received = ~launch_short | (launch_bytes >= 8'd28);
+
   // IPv4 header sum over IHL words, checked against 0xFFFF. It is built
   // from the 8-byte unit sums of the capture, plus the first half of the
   // last unit when IHL is odd. The header and address sums of stage 0 are
@@ -478,10 +492,10 @@ module pkt_parser
     end else begin
       first.fail[CODE_RESET]      = launch_reset;
       first.fail[CODE_NOT_IP]     = ~version4 & ~version6;
-      first.fail[CODE_V4_HEADER]  = version4 & ((ihl < 4'd5) | (word_of(view, 2) < 16'd20));
+      first.fail[CODE_V4_HEADER]  = version4 & ((ihl < 4'd5) | (length_received & (word_of(view, 2) < 16'd20)));
       first.fail[CODE_V4_OPTIONS] = version4 & (ihl > 4'd5);
-      first.fail[CODE_HOP_LIMIT]  = (version4 & (view[71:64] <= 8'd1)) | (version6 & (view[63:56] <= 8'd1));
-      first.fail[CODE_UDP_ZERO]   = version4 & v4_udp_zero;
+      first.fail[CODE_HOP_LIMIT]  = ttl_received & ((version4 & (view[71:64] <= 8'd1)) | (version6 & (view[63:56] <= 8'd1)));
+      first.fail[CODE_UDP_ZERO]   = version4 & v4_udp_zero & udp_sum_received;
       first.fail[CODE_LENGTH]     = launch_short & (launch_bytes < (version6 ? 8'd40 : {2'd0, ihl, 2'd0}));
     end
   end
@@ -1233,14 +1247,47 @@ module pkt_parser
     end
   end
 
+  // Stream length for the checks past the header: the launch count of a
+  // stream of four beats or fewer, or the count of one that ended in beat 4.
+  // Beat 4 is seen here only when the source sends it within seven idle
+  // cycles after beat 3. A later one counts as a longer stream.
+  logic       end_buffer;
+  logic       ended_in_tail;
+  logic       stream_ended;
+  logic [7:0] stream_bytes;
+  logic [8:0] icmp_end;
+  logic [8:0] fragment_end;
+  logic       icmp_cut;
+  logic       fragment_cut;
+
+  assign end_buffer    = stage[8].slot[0];
+  assign ended_in_tail = buffer_end_valid[end_buffer] & (buffer_end_slot[end_buffer][3:1] == stage[8].slot[3:1]);
+  assign stream_ended  = stage[8].short_packet | ended_in_tail;
+  assign stream_bytes  = stage[8].short_packet ? stage[8].bytes : buffer_end_bytes[end_buffer];
+
+  // The ICMP header, and for an error also the first byte of its inner
+  // header. The fragment fields are the IPv4 flags and protocol, or every
+  // IPv6 extension header.
+  assign icmp_end     = stage[8].v6 ? 9'(9'd48 + 9'(stage[8].extension_bytes)) : 9'd28;
+  assign fragment_end = stage[8].v6 ? 9'(9'd40 + 9'(stage[8].extension_bytes)) : 9'd10;
+  assign icmp_cut     = stream_ended & (stage[8].has_context ? (9'(stream_bytes) <= icmp_end) : (9'(stream_bytes) < icmp_end));
+  assign fragment_cut = stream_ended & (9'(stream_bytes) < fragment_end);
+
   always_comb begin
     stage_next[9] = stage[8];
     if (!stage[8].inner) begin
-      if (stage[8].short_packet && 9'(stage[8].bytes) < stage[8].needed_bytes) begin
+      if (stream_ended && 9'(stream_bytes) < stage[8].needed_bytes) begin
         stage_next[9].fail[CODE_LENGTH] = 1'b1;
       end
       if (stage[8].ip_length < 17'(stage[8].needed_bytes)) begin
         stage_next[9].fail[CODE_LENGTH] = 1'b1;
+      end
+      // ICMP type and fragment checks only on bytes that were received
+      if (icmp_cut) begin
+        stage_next[9].fail[CODE_ICMP_TYPE] = 1'b0;
+      end
+      if (fragment_cut) begin
+        stage_next[9].fail[CODE_ICMP_FRAGMENT] = 1'b0;
       end
     end
     stage_next[9].header_a = v4_header_a;
@@ -1310,11 +1357,25 @@ module pkt_parser
   assign v6_destination_found  = result_hit;
   assign v6_destination_domain = result_domain;
 
+  // Prefix entries of the IPv6 domains
+  logic v6_source_usable;
+  logic v6_destination_usable;
+
+  always_comb begin
+    v6_source_usable      = 1'b0;
+    v6_destination_usable = 1'b0;
+    for (int i = 0; i < PREFIX_ENTRIES; i++) begin
+      v6_source_usable      = v6_source_usable | ((stage[9].source_domain == 5'(i)) & prefix_valid[i]);
+      v6_destination_usable = v6_destination_usable | ((v6_destination_domain == 5'(i)) & prefix_valid[i]);
+    end
+  end
+
   always_comb begin
     final_fail = stage[9].fail;
-    // Checks beyond the received bytes of the IP header do not count
+    // Checks beyond the received bytes of the IP header do not count. The
+    // fragment check keeps its own bound from stage 8.
     if (!stage[9].header_complete && !stage[9].inner) begin
-      final_fail = stage[9].fail & 15'b100_0000_0111_1010;
+      final_fail = stage[9].fail & 15'b110_0000_0111_1010;
     end
     if (!stage[9].header_complete && !stage[9].inner) begin
     end else if (stage[9].v4) begin
@@ -1322,9 +1383,12 @@ module pkt_parser
         final_fail[CODE_NO_DOMAIN] = 1'b1;
       end
     end else if (stage[9].v6) begin
-      if (!stage[9].source_found || !v6_destination_found) begin
+      // Code 9 wins over 10 in the lowest code, so the entry check stays
+      // off the compare
+      if (!stage[9].source_found || !v6_destination_found || !v6_source_usable || !v6_destination_usable) begin
         final_fail[CODE_NO_DOMAIN] = 1'b1;
-      end else if (stage[9].source_domain != stage[9].source_index || v6_destination_domain != stage[9].destination_index) begin
+      end
+      if (stage[9].source_domain != stage[9].source_index || v6_destination_domain != stage[9].destination_index) begin
         final_fail[CODE_DOMAIN_MISMATCH] = 1'b1;
       end
     end

@@ -106,6 +106,9 @@ module xlat_slice
   logic [63:0]   buffer_extra [2];
   logic          buffer_extra_valid [2];
   logic [3:0]    buffer_extra_slot [2];
+  logic          buffer_end_valid [2];
+  logic [3:0]    buffer_end_slot [2];
+  logic [7:0]    buffer_end_bytes [2];
   logic          capture_busy_next;
   logic          launch_next;
   logic [383:0]  launch_view_next;
@@ -168,6 +171,9 @@ module xlat_slice
     .buffer_extra       (buffer_extra),
     .buffer_extra_valid (buffer_extra_valid),
     .buffer_extra_slot  (buffer_extra_slot),
+    .buffer_end_valid   (buffer_end_valid),
+    .buffer_end_slot    (buffer_end_slot),
+    .buffer_end_bytes   (buffer_end_bytes),
     .capture_busy_next  (capture_busy_next),
     .launch_next        (launch_next),
     .launch_view_next   (launch_view_next),
@@ -262,6 +268,7 @@ module xlat_slice
   logic [127:0] embed_src_ipv6;
   logic         embed_dst_ok;
   logic [127:0] embed_dst_ipv6;
+  logic [PREFIX_ENTRIES-1:0] prefix_valid;
 
   logic         lookup_valid;
   logic [31:0]  lookup_addr;
@@ -300,6 +307,9 @@ module xlat_slice
     .buffer_extra        (buffer_extra),
     .buffer_extra_valid  (buffer_extra_valid),
     .buffer_extra_slot   (buffer_extra_slot),
+    .buffer_end_valid    (buffer_end_valid),
+    .buffer_end_slot     (buffer_end_slot),
+    .buffer_end_bytes    (buffer_end_bytes),
     .capture_busy_next   (capture_busy_next),
     .launch_next         (launch_next),
     .launch_view_next    (launch_view_next),
@@ -332,6 +342,7 @@ module xlat_slice
     .embed_src_ipv6      (embed_src_ipv6),
     .embed_dst_ok        (embed_dst_ok),
     .embed_dst_ipv6      (embed_dst_ipv6),
+    .prefix_valid        (prefix_valid),
     .lookup_valid        (lookup_valid),
     .lookup_addr         (lookup_addr),
     .lookup_tag          (lookup_tag),
@@ -392,7 +403,8 @@ module xlat_slice
     .embed_src_ok       (embed_src_ok),
     .embed_src_ipv6     (embed_src_ipv6),
     .embed_dst_ok       (embed_dst_ok),
-    .embed_dst_ipv6     (embed_dst_ipv6)
+    .embed_dst_ipv6     (embed_dst_ipv6),
+    .prefix_valid       (prefix_valid)
   );
 
   logic        access_req;
