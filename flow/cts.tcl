@@ -784,23 +784,38 @@ unset ::clock_tree_built
 # ---------------------------------------------------------------------------
 # Trunk rule
 # ---------------------------------------------------------------------------
-# Every clock net that drives a tree buffer is trunk, and takes the grade's
-# double-width, double-spacing rule on M5 to M7. Nets that drive only
-# registers, clock gates, SRAMs and balancing loads are leaves and keep the
-# default rule.
+# The trunk is every clock net above the leaf buffers, the nets into the
+# gate clones included: a net with a load that is a tree buffer, inverter
+# or clock gate driving a net of its own. It takes the grade's double-width,
+# double-spacing rule on M5 to M7. Nets that drive only registers, SRAMs
+# and balancing loads are leaves and keep the default rule.
 source [file dirname $grade_lib]/clock_rule.tcl
 set trunk_rule [$block findNonDefaultRule CLOCK_TRUNK]
 set trunk_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+set clock_nets [list [$block findNet clk] [$block findNet pclk]]
+set clock_seen [dict create]
+while {[llength $clock_nets]} {
+  set net [lindex $clock_nets 0]
+  set clock_nets [lrange $clock_nets 1 end]
+  if {[dict exists $clock_seen [$net getName]]} continue
+  dict set clock_seen [$net getName] 1
+  set trunk 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set output [[$iterm getInst] findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    if {[[$output getNet] getSigType] ne "CLOCK"} continue
+    set inst [$iterm getInst]
+    if {![string match {BUF*} [[$inst getMaster] getName]] &&
+        ![string match {INV*} [[$inst getMaster] getName]] &&
+        ![string match {ICG*} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      if {[llength [[$output getNet] getITerms]] < 2} continue
+      set trunk 1
+      lappend clock_nets [$output getNet]
+    }
+  }
+  if {$trunk} {
     $net setNonDefaultRule $trunk_rule
     incr trunk_nets
-    break
   }
 }
 puts "cts: $trunk_nets trunk nets under CLOCK_TRUNK"
