@@ -363,7 +363,7 @@ class CaseWriter:
         model.reads.clear()
 
     def packet(self, data, port=None, upstream=False, gaps=None, noise=False, models=None, measure=False, fill=None,
-               also=(), same_code=False):
+               same_code=False):
         data = bytes(data)
         rng = self.rng
         port = rng.randrange(16) if port is None else port
@@ -402,7 +402,9 @@ class CaseWriter:
             flags |= FLAG_MEASURED
         if same_code:
             flags |= FLAG_SAME_CODE
-        for code in also:
+
+        # Other codes the interface allows, from checks that read bytes not received
+        for code in set().union(*(result.allowed - {result.code} for result in results)):
             flags |= 1 << (ALSO_CODE_BIT + code)
         self.lines.append("pkt %d %x %d" % (beats, flags, len(results)))
         for number in range(beats):
@@ -625,7 +627,7 @@ def cut_error(writer, rng):
         data = icmp6_error(rng, 1, 4)[:rng.randrange(49, 88)]
     else:
         data = icmp6_error(rng, 1, 4, headers=[(60, 0)])[:rng.randrange(57, 96)]
-    writer.packet(data, also=(12, 14))
+    writer.packet(data)
 
 
 def cut_error_stream(writer, rng):
@@ -650,11 +652,11 @@ def errors_behind_cut_errors(writer, rng):
 def packets_behind_short_errors(writer, rng):
     """One-beat errors cut after the type byte, and ICMPv6 errors whose type byte is in the tlast beat."""
     for size in range(21, 28):
-        writer.packet(icmp4_error(rng, 3, 3)[:size], also=(12, 14))
+        writer.packet(icmp4_error(rng, 3, 3)[:size])
         for number in range(5):
             writer.packet(any_packet(writer, rng, 4 + 2 * (number % 2), 28 + 20 * (number % 2)))
     for size in range(41, 48):
-        writer.packet(icmp6_error(rng, 1, 4)[:size], also=(12, 14))
+        writer.packet(icmp6_error(rng, 1, 4)[:size])
         for number in range(5):
             writer.packet(any_packet(writer, rng, 6 - 2 * (number % 2), 48 - 20 * (number % 2)))
 
@@ -703,24 +705,24 @@ def cut_packets_refilled(writer, rng):
 
     The other codes accepted are those of checks whose bytes did not arrive.
     """
-    def three_fills(data, size, also):
+    def three_fills(data, size):
         beat = (size - 1) // BEAT * BEAT
         fills = (data[beat:beat + BEAT].ljust(BEAT, b"\0"), bytes(BEAT), bytes([0xFF]) * BEAT)
         for number, fill in enumerate(fills):
-            writer.packet(data[:size], fill=fill, also=also, same_code=number > 0)
+            writer.packet(data[:size], fill=fill, same_code=number > 0)
 
     for size in (1, 2, 3):
-        three_fills(any_packet(writer, rng, 4, 64), size, (4,))
+        three_fills(any_packet(writer, rng, 4, 64), size)
     for size in range(4, 9):
-        three_fills(any_packet(writer, rng, 4, 64), size, (4, 6))
+        three_fills(any_packet(writer, rng, 4, 64), size)
     for size in range(20, 27):
-        three_fills(any_packet(writer, rng, 4, 64, (17,)), size, (11,))
+        three_fills(any_packet(writer, rng, 4, 64, (17,)), size)
     for size in range(1, 8):
-        three_fills(any_packet(writer, rng, 6, 100), size, (6, 7, 8))
-    three_fills(tidy(writer, lambda: v4_packet(rng, *pair4(rng), 1, 64)), 20, (12,))
-    three_fills(tidy(writer, lambda: icmp4_error(rng, 3, 3)), 20, (12,))
-    three_fills(tidy(writer, lambda: v6_packet(rng, *pair6(rng), 58, 100)), 40, (12,))
-    three_fills(tidy(writer, lambda: icmp6_error(rng, 1, 4, headers=[(60, 0)])), 48, (12,))
+        three_fills(any_packet(writer, rng, 6, 100), size)
+    three_fills(tidy(writer, lambda: v4_packet(rng, *pair4(rng), 1, 64)), 20)
+    three_fills(tidy(writer, lambda: icmp4_error(rng, 3, 3)), 20)
+    three_fills(tidy(writer, lambda: v6_packet(rng, *pair6(rng), 58, 100)), 40)
+    three_fills(tidy(writer, lambda: icmp6_error(rng, 1, 4, headers=[(60, 0)])), 48)
 
 
 def cut_icmp_fragments(writer, rng):
@@ -729,16 +731,16 @@ def cut_icmp_fragments(writer, rng):
         more = size % 3 == 0
         data = v4_packet(rng, *pair4(rng), 1, 200, dont_fragment=False, more=more,
                          offset=0 if more and size % 2 else rng.randrange(1, 8192))
-        writer.packet(data[:size], also=(4, 9))
+        writer.packet(data[:size])
 
 
 def cut_headers_checked(writer, rng):
     """Cut packets whose received bytes fail check 5, 6 or 12 give that code, not 14."""
     for size in (9, 14, 19):
-        writer.packet(v4_packet(rng, *pair4(rng), 17, 64, ttl=size % 2)[:size], also=(4,))
+        writer.packet(v4_packet(rng, *pair4(rng), 17, 64, ttl=size % 2)[:size])
     for ihl, size in ((6, 1), (6, 10), (6, 23), (15, 21), (15, 59)):
         options = bytes(rng.getrandbits(8) for _ in range(4 * (ihl - 5)))
-        writer.packet(v4_packet(rng, *pair4(rng), 17, 100, options=options)[:size], also=(4,))
+        writer.packet(v4_packet(rng, *pair4(rng), 17, 100, options=options)[:size])
     for size in (8, 23, 39):
         writer.packet(v6_packet(rng, *pair6(rng), 17, 100, hop_limit=size % 2)[:size])
     for icmp_type, code in ((13, 0), (5, 1), (8, 1)):

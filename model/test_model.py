@@ -8,6 +8,7 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import packets as pk
 import xlat_model as xm
 
 WELL_KNOWN_1 = "0064ff9b 00000000 00000000 c0000201"
@@ -203,6 +204,89 @@ class Drops(unittest.TestCase):
         self.assertEqual(model.packet(packet).code, 0)
 
 
+def udp4(source, destination, length=48):
+    segment = pk.udp(1024, 53, bytes(length - 28), lambda size: pk.pseudo4(source, destination, 17, size))
+    return pk.ipv4_header(source, destination, 17, len(segment)) + segment
+
+
+def udp6(source, destination, length=88, headers=()):
+    extension, next_header = pk.chain(list(headers), 17)
+    size = length - 40 - len(extension)
+    segment = pk.udp(1024, 53, bytes(size - 8), lambda count: pk.pseudo6(source, destination, 17, count))
+    return pk.ipv6_header(source, destination, next_header, len(extension) + size) + extension + segment
+
+
+def error6(source, destination, inner, headers=()):
+    message = pk.icmp6(1, 4, bytes(4), inner, source, destination)
+    extension, next_header = pk.chain(list(headers), 58)
+    return pk.ipv6_header(source, destination, next_header, len(extension) + len(message)) + extension + message
+
+
+class CutPackets(unittest.TestCase):
+    HOST_1 = hexbytes(WELL_KNOWN_1)
+    HOST_2 = hexbytes(WELL_KNOWN_2)
+
+    def test_ipv6_source_without_prefix(self):
+        model = well_known_slice()
+        packet = udp6(pk.ip6("2001:db8::1"), self.HOST_2)
+        for size in range(24, 40):
+            result = model.translate(packet[:size])
+            self.assertEqual((result.code, result.allowed, result.data), (8, {8}, packet[:size]))
+
+        # A source not yet whole leaves checks 8 to 10 open
+        self.assertEqual(model.translate(packet[:23]).allowed, {8, 9, 10, 14})
+
+    def test_ipv4_source_without_domain(self):
+        model = well_known_slice()
+        packet = udp4(pk.ip4("10.0.0.1"), pk.ip4("192.0.2.2"))
+        for size in range(16, 20):
+            result = model.translate(packet[:size])
+            self.assertEqual((result.code, result.allowed), (9, {4, 9}))
+        self.assertEqual(model.translate(packet[:15]).allowed, {4, 9, 11, 14})
+
+    def test_error_cut_in_inner_header(self):
+        model = well_known_slice()
+        inner = udp4(pk.ip4("192.0.2.2"), pk.ip4("192.0.2.1"))
+        message = pk.icmp4(3, 3, bytes(4), inner)
+        packet = pk.ipv4_header(pk.ip4("192.0.2.9"), pk.ip4("192.0.2.2"), 1, len(message)) + message
+        self.assertEqual(model.translate(packet).code, 0)
+        for size in range(29, 48):
+            result = model.translate(packet[:size])
+            self.assertEqual((result.code, result.allowed), (14, {12, 14}))
+
+    def test_cut_walk(self):
+        # The walk stops at a header that did not arrive, so checks 7, 12 and 13 stay open
+        model = well_known_slice()
+        packet = udp6(self.HOST_1, self.HOST_2, headers=[(60, 0), (0, 0)])
+        self.assertEqual(model.translate(packet[:49]).allowed, {7, 12, 13, 14})
+        self.assertEqual(model.translate(packet[:50]).allowed, {14})
+
+
+class InnerHeaderWindow(unittest.TestCase):
+    HOST_1 = hexbytes(WELL_KNOWN_1)
+    HOST_2 = hexbytes(WELL_KNOWN_2)
+
+    def test_outer_extension_headers(self):
+        model = well_known_slice()
+        inner = udp6(self.HOST_2, self.HOST_1)
+        packet = error6(self.HOST_1, self.HOST_2, inner, headers=[(60, 4)])
+        self.assertEqual(model.translate(packet).code, 0)
+        packet = error6(self.HOST_1, self.HOST_2, inner, headers=[(60, 5)])
+        result = model.translate(packet)
+        self.assertEqual((result.code, result.data), (12, packet))
+        self.assertEqual(result.allowed, {8, 9, 10, 12})
+
+    def test_inner_walk_past_window(self):
+        model = well_known_slice()
+        inner = udp6(self.HOST_2, self.HOST_1, length=160, headers=[(60, 0)] * 5)
+        self.assertEqual(model.translate(error6(self.HOST_1, self.HOST_2, inner)).code, 0)
+        inner = udp6(self.HOST_2, self.HOST_1, length=160, headers=[(60, 0)] * 6)
+        packet = error6(self.HOST_1, self.HOST_2, inner)
+        result = model.translate(packet)
+        self.assertEqual((result.code, result.data), (12, packet))
+        self.assertEqual(result.allowed, {7, 8, 9, 10, 12})
+
+
 class GeneratedCases(unittest.TestCase):
     """Every whole, unfragmented packet that leaves with code 0 carries valid checksums."""
 
@@ -256,6 +340,40 @@ class GeneratedCases(unittest.TestCase):
                     if upper[0] in (3, 11):
                         self.assertEqual(full_checksum(upper[8:28]), 0, data.hex())
         self.assertGreater(checked, 300)
+
+    def test_cut_checks_on_whole_packets(self):
+        # On a packet whose bytes all arrived, the checks for cut packets decide what the translator does
+        checked = 0
+        for name in self.NAMES:
+            model = xm.Slice()
+            model.after_reset = False
+            for data in self.inputs(name, model):
+                if data[0] >> 4 not in (4, 6):
+                    continue
+                result = model.translate(data)
+                failed, undecided = model.cut_checks(data)
+                if result.translated:
+                    self.assertEqual((min(failed), undecided), (14, set()), data.hex())
+                else:
+                    self.assertEqual(min(failed), result.code, data.hex())
+                checked += 1
+        self.assertGreater(checked, 3000)
+
+    def inputs(self, name, model):
+        """Input packets of a case file, with its APB writes applied to the model on the way."""
+        path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", name + ".txt")
+        with open(path) as handle:
+            records = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+        for index, words in enumerate(records):
+            if words[0] == "apbw":
+                model.apb_write(int(words[1], 16), int(words[2], 16))
+            elif words[0] == "pkt":
+                beats = records[index + 1:index + 1 + int(words[1])]
+                data = bytearray()
+                for number, beat in enumerate(beats):
+                    raw = int(beat[4], 16).to_bytes(32, "little")
+                    data += raw if number < len(beats) - 1 else raw[:bin(int(beat[3], 16)).count("1")]
+                yield bytes(data)
 
 
 if __name__ == "__main__":

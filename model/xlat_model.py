@@ -149,6 +149,7 @@ class PacketResult:
     translated: bool
     icmp_error: bool = False
     notes: list = field(default_factory=list)
+    allowed: frozenset = frozenset()
 
 
 class Missing(Exception):
@@ -157,6 +158,49 @@ class Missing(Exception):
 
 class Unchanged(Exception):
     """A check that sends the packet unchanged has failed."""
+
+
+# ---------------------------------------------------------------------------
+# Checks that may be undecided
+# ---------------------------------------------------------------------------
+
+# Outcomes are True (fails), False (passes) or None (reads a byte that was not received)
+
+def known(value, test):
+    return None if value is None else bool(test(value))
+
+
+def both(*outcomes):
+    if any(outcome is False for outcome in outcomes):
+        return False
+    if any(outcome is None for outcome in outcomes):
+        return None
+    return True
+
+
+def negate(outcome):
+    return None if outcome is None else not outcome
+
+
+class Decisions:
+    def __init__(self):
+        self.failed = set()
+        self.undecided = set()
+
+    def decide(self, code, outcome):
+        if outcome is None:
+            self.undecided.add(code)
+        elif outcome:
+            self.failed.add(code)
+
+
+@dataclass
+class Walk:
+    overrun: object = None
+    upper: object = None
+    extension_length: object = None
+    first: object = True
+    real_fragment: object = False
 
 
 class Slice:
@@ -348,7 +392,9 @@ class Slice:
         return result
 
     def translate(self, data, port=0, upstream=False):
+        """Translates one packet; allowed holds every code that its received bytes permit."""
         fails = set()
+        undecided = set()
         unchanged = False
         output = None
         icmp_error = False
@@ -356,14 +402,14 @@ class Slice:
         try:
             version = data[0] >> 4
             if version == 4:
-                output, icmp_error = self._from_ipv4(data, fails, notes)
+                output, icmp_error = self._from_ipv4(data, fails, undecided, notes)
             elif version == 6:
-                output, icmp_error = self._from_ipv6(data, fails, notes)
+                output, icmp_error = self._from_ipv6(data, fails, undecided, notes)
             else:
                 fails.add(NOT_IP)
                 raise Unchanged()
         except Missing:
-            fails.add(LENGTH)
+            fails, undecided = self.cut_checks(data)
             unchanged = True
             notes.append("stream ends before a byte the translator reads")
         except Unchanged:
@@ -371,28 +417,187 @@ class Slice:
         if upstream:
             fails.add(UPSTREAM)
         code = min(fails) if fails else NONE
+        allowed = frozenset({code} | {other for other in undecided if other < code})
         if unchanged:
-            return PacketResult(data, port, code, False, icmp_error, notes)
-        return PacketResult(output, port, code, True, icmp_error, notes)
+            return PacketResult(data, port, code, False, icmp_error, notes, allowed)
+        return PacketResult(output, port, code, True, icmp_error, notes, allowed)
+
+    # -----------------------------------------------------------------------
+    # Checks on a cut packet
+    # -----------------------------------------------------------------------
+
+    def cut_checks(self, data):
+        """Checks of a packet cut before a byte that the translator reads.
+
+        Returns the codes that fail on the received bytes and those that read a byte not received.
+        """
+        checks = Decisions()
+        view = Received(data)
+        if data[0] >> 4 == 4:
+            self._cut_ipv4(view, checks)
+        else:
+            self._cut_ipv6(view, checks)
+        checks.decide(LENGTH, True)
+        return checks.failed, checks.undecided
+
+    def _cut_ipv4(self, view, checks):
+        ihl = view[0] & 0xF
+        checks.decide(V4_HEADER, ihl < 5)
+        checks.decide(V4_HEADER, known(view.get16(2), lambda total: total < 20))
+        if ihl >= 5:
+            checks.decide(V4_HEADER, known(view.part(0, 4 * ihl), lambda header: header_checksum(header) != 0))
+        checks.decide(V4_OPTIONS, ihl > 5)
+        checks.decide(HOP_LIMIT, known(view.get(8), lambda ttl: ttl <= 1))
+        if ihl != 5:
+            return
+        for start in (12, 16):
+            checks.decide(NO_DOMAIN, known(view.part(start, start + 4), lambda address: self.domain_of(address) is None))
+
+        # Transport and ICMP checks
+        flags = view.get16(6)
+        first = known(flags, lambda value: value & 0x1FFF == 0)
+        whole = known(flags, lambda value: value & 0x3FFF == 0)
+        protocol = view.get(9)
+        icmp = known(protocol, lambda value: value == 1)
+        udp = known(protocol, lambda value: value == 17)
+        checks.decide(UDP_ZERO, both(udp, first, known(view.get16(26), lambda value: value == 0)))
+        checks.decide(ICMP_FRAGMENT, both(icmp, negate(whole)))
+        icmp_type = view.get(20)
+        unmapped = self._cut_unmapped(icmp_type, view.get(21), self._icmp4_mapping, (0, 3, 8, 11))
+        checks.decide(ICMP_TYPE, both(icmp, first, unmapped))
+        error = known(icmp_type, lambda value: value in (3, 11))
+        inner_due = both(icmp, whole, negate(unmapped), error)
+        if inner_due is False:
+            return
+
+        # Inner IPv4 header
+        inner_bad = known(view.get(28), lambda value: value != 0x45)
+        checks.decide(ICMP_TYPE, both(inner_due, inner_bad))
+        if inner_bad:
+            for code in (NO_PREFIX, NO_DOMAIN, DOMAIN_MISMATCH):
+                checks.decide(code, both(inner_due, None))
+            return
+        if view.part(28, 48) is None:
+            checks.decide(ICMP_TYPE, both(inner_due, None))
+        for start in (40, 44):
+            address = view.part(start, start + 4)
+            if address is not None:
+                checks.decide(NO_DOMAIN, both(inner_due, self.domain_of(address) is None))
+
+    def _cut_ipv6(self, view, checks):
+        checks.decide(HOP_LIMIT, known(view.get(7), lambda hop_limit: hop_limit <= 1))
+        for start in (8, 24):
+            self._cut_address6(view, start, checks, True, True)
+        walk = self._cut_walk(view, 0)
+        checks.decide(EXT_CHAIN, walk.overrun)
+        if walk.overrun:
+            return
+
+        # ICMPv6 checks
+        icmp = known(walk.upper, lambda value: value == 58)
+        checks.decide(ICMP_FRAGMENT, both(icmp, walk.real_fragment))
+        transport = None if walk.overrun is None else 40 + walk.extension_length
+        if transport is None:
+            checks.decide(ICMP_TYPE, both(icmp, None))
+            return
+        icmp_type = view.get(transport)
+        unmapped = self._cut_unmapped(icmp_type, view.get(transport + 1), self._icmp6_mapping, (1, 2, 3, 4, 128, 129))
+        checks.decide(ICMP_TYPE, both(icmp, walk.first, unmapped))
+        error = known(icmp_type, lambda value: 1 <= value <= 4)
+        inner_due = both(icmp, negate(walk.real_fragment), negate(unmapped), error)
+        if inner_due is False:
+            return
+
+        # Inner IPv6 header, which must end inside the header window
+        start = transport + 8
+        inner_bad = known(view.get(start), lambda value: value >> 4 != 6)
+        if walk.extension_length > 40:
+            inner_bad = True
+        inner_walk = None
+        if inner_bad is False:
+            inner_walk = self._cut_walk(view, start)
+            if inner_walk.overrun:
+                checks.decide(EXT_CHAIN, both(inner_due, None))
+                inner_bad = True
+        checks.decide(ICMP_TYPE, both(inner_due, inner_bad))
+        if inner_bad:
+            for code in (NO_PREFIX, NO_DOMAIN, DOMAIN_MISMATCH):
+                checks.decide(code, both(inner_due, None))
+            return
+        end = None if inner_walk is None or inner_walk.overrun is None else start + 40 + inner_walk.extension_length
+        if end is None or view.part(start, end) is None:
+            checks.decide(ICMP_TYPE, both(inner_due, None))
+        for address_start in (start + 8, start + 24):
+            self._cut_address6(view, address_start, checks, inner_due, False)
+
+    def _cut_address6(self, view, start, checks, condition, cut_undecided):
+        """Checks 8, 9 and 10 on one IPv6 address; a cut inner address decides nothing."""
+        address = view.part(start, start + 16)
+        if address is None:
+            if cut_undecided:
+                for code in (NO_PREFIX, NO_DOMAIN, DOMAIN_MISMATCH):
+                    checks.decide(code, both(condition, None))
+            return
+        fails = set()
+        self.check_ipv6_address(address, fails)
+        for code in (NO_PREFIX, NO_DOMAIN, DOMAIN_MISMATCH):
+            checks.decide(code, both(condition, code in fails))
+
+    @staticmethod
+    def _cut_unmapped(icmp_type, icmp_code, mapping, mapped_types):
+        if icmp_type is None:
+            return None
+        if icmp_type not in mapped_types:
+            return True
+        if icmp_code is None:
+            return None
+        return mapping(icmp_type, icmp_code, bytes(4)) is None
+
+    @staticmethod
+    def _cut_walk(view, start):
+        """Extension header walk on the received bytes; overrun is None when a byte it reads is missing."""
+        walk = Walk()
+        next_header = view.get(start + 6)
+        offset = start + 40
+        count = 0
+        while next_header is not None and next_header in EXTENSION_SKIPPED + (EXTENSION_FRAGMENT,):
+            count += 1
+            if count > WALK_HEADERS or offset + 8 > WINDOW_BYTES:
+                walk.overrun = True
+                return walk
+            if next_header == EXTENSION_FRAGMENT:
+                length = 8
+                field_value = view.get16(offset + 2)
+                walk.first = known(field_value, lambda value: value >> 3 == 0)
+                walk.real_fragment = known(field_value, lambda value: value & 0xFFF9 != 0)
+            else:
+                size = view.get(offset + 1)
+                if size is None:
+                    break
+                length = 8 * size + 8
+                if offset + length > WINDOW_BYTES:
+                    walk.overrun = True
+                    return walk
+            next_header = view.get(offset)
+            offset += length
+        if next_header is None or next_header in EXTENSION_SKIPPED + (EXTENSION_FRAGMENT,):
+            walk.first = None
+            walk.real_fragment = None
+            return walk
+        walk.overrun = False
+        walk.upper = next_header
+        walk.extension_length = offset - start - 40
+        return walk
 
     # -----------------------------------------------------------------------
     # IPv4 to IPv6
     # -----------------------------------------------------------------------
 
-    def _from_ipv4(self, data, fails, notes):
+    def _from_ipv4(self, data, fails, undecided, notes):
         view = Received(data)
         ihl = view[0] & 0xF
         if ihl < 5:
             fails.add(V4_HEADER)
-
-        # Checks 5, 6 and 13 are made on a cut header too, from the bytes that arrived
-        if len(data) < 4 * max(ihl, 5):
-            if ihl > 5:
-                fails.add(V4_OPTIONS)
-            if len(data) > 8 and data[8] <= 1:
-                fails.add(HOP_LIMIT)
-            if len(data) >= 10 and data[9] == 1 and be16(data, 6) & 0x3FFF:
-                fails.add(ICMP_FRAGMENT)
         total = view.u16(2)
         if total < 20:
             fails.add(V4_HEADER)
@@ -446,10 +651,12 @@ class Slice:
             fails.add(ICMP_FRAGMENT)
         inner = None
         if icmp is not None and icmp_error and not fragment:
-            inner = self._inner_from_ipv4(view, 28, fails)
+            inner = self._inner_from_ipv4(view, 28, fails, undecided)
         view.span(0, needed)
         if total < needed:
-            raise Missing()
+            fails.add(LENGTH)
+            notes.append("IP length %d is below the %d bytes read" % (total, needed))
+            raise Unchanged()
         if fails:
             raise Unchanged()
         inner_new, inner_old_length, inner_change = inner if inner else (b"", 0, (0, 0))
@@ -526,10 +733,11 @@ class Slice:
             return 3, icmp_code, zero
         return None
 
-    def _inner_from_ipv4(self, view, start, fails):
+    def _inner_from_ipv4(self, view, start, fails, undecided):
         """Inner IPv4 header of an ICMP error; returns (new header, old length, (old sum, new sum))."""
         if view[start] >> 4 != 4 or view[start] & 0xF != 5:
             fails.add(ICMP_TYPE)
+            undecided.update((NO_PREFIX, NO_DOMAIN, DOMAIN_MISMATCH))
             return None
         old = bytes(view.span(start, start + 20))
         source6 = self.check_ipv4_address(old[12:16], fails)
@@ -594,10 +802,8 @@ class Slice:
             offset += length
         return next_header, offset - start - 40, fragment
 
-    def _from_ipv6(self, data, fails, notes):
+    def _from_ipv6(self, data, fails, undecided, notes):
         view = Received(data)
-        if 7 < len(data) < 40 and data[7] <= 1:
-            fails.add(HOP_LIMIT)
         view.span(0, 40)
         if view[7] <= 1:
             fails.add(HOP_LIMIT)
@@ -631,13 +837,20 @@ class Slice:
             fails.add(ICMP_FRAGMENT)
         view.span(0, needed)
 
+        # An inner header behind more than 40 bytes of extension headers ends past the window
         inner = None
-        if icmp is not None and icmp_error and not real_fragment:
-            inner = self._inner_from_ipv6(view, transport + 8, fails)
+        if icmp is not None and icmp_error and not real_fragment and extension_length > 40:
+            fails.add(ICMP_TYPE)
+            undecided.update((NO_PREFIX, NO_DOMAIN, DOMAIN_MISMATCH))
+            notes.append("inner header ends past the header window")
+        elif icmp is not None and icmp_error and not real_fragment:
+            inner = self._inner_from_ipv6(view, transport + 8, fails, undecided)
             if inner:
                 needed = transport + 8 + inner[1]
         if payload_length + 40 < needed:
-            raise Missing()
+            fails.add(LENGTH)
+            notes.append("IP length %d is below the %d bytes read" % (payload_length + 40, needed))
+            raise Unchanged()
         if fails:
             raise Unchanged()
         inner_new, inner_old_length, inner_change = inner if inner else (b"", 0, (0, 0))
@@ -715,15 +928,23 @@ class Slice:
             return 11, icmp_code, zero
         return None
 
-    def _inner_from_ipv6(self, view, start, fails):
+    def _inner_from_ipv6(self, view, start, fails, undecided):
         """Inner IPv6 header of an ICMPv6 error; returns (new header, old length, (old sum, new sum))."""
         if view[start] >> 4 != 6:
             fails.add(ICMP_TYPE)
+            undecided.update((NO_PREFIX, NO_DOMAIN, DOMAIN_MISMATCH))
             return None
         old_base = bytes(view.span(start, start + 40))
+
+        # An inner walk past the window or the header count fails 12, and 7 may show too
+        try:
+            upper, extension_length, fragment = self._walk(view, start, set())
+        except Unchanged:
+            fails.add(ICMP_TYPE)
+            undecided.update((EXT_CHAIN, NO_PREFIX, NO_DOMAIN, DOMAIN_MISMATCH))
+            return None
         source4 = self.check_ipv6_address(old_base[8:24], fails)
         destination4 = self.check_ipv6_address(old_base[24:40], fails)
-        upper, extension_length, fragment = self._walk(view, start, fails)
         if source4 is None or destination4 is None:
             return None
         old = bytes(view.span(start, start + 40 + extension_length))
@@ -781,6 +1002,15 @@ class Received:
         if end > len(self.data):
             raise Missing()
         return self.data[start:end]
+
+    def get(self, index):
+        return self.data[index] if index < len(self.data) else None
+
+    def get16(self, offset):
+        return be16(self.data, offset) if offset + 2 <= len(self.data) else None
+
+    def part(self, start, end):
+        return self.data[start:end] if end <= len(self.data) else None
 
 
 # ---------------------------------------------------------------------------
