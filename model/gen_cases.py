@@ -760,6 +760,44 @@ def transport_cut_past_window(writer, rng):
             writer.packet(data[:size])
 
 
+def expect_codes(results, codes):
+    if results[0].allowed != codes:
+        raise RuntimeError("packet allows codes %s, not %s" % (sorted(results[0].allowed), sorted(codes)))
+
+
+def cut_addresses_checked(writer, rng):
+    """Headers cut after a source that fails check 8 or 9; a cut IPv4 checksum leaves 4 open."""
+    for size in range(24, 40):
+        text = ("2001:db9::1", "3fff:6:0:c000:200:100::", "3fff:7:0:c000:200::", "fe80::1")[size % 4]
+        data = v6_packet(rng, pk.ip6(text), pair6(rng)[1], rng.choice((6, 17, 58)), 100)
+        expect_codes(writer.packet(data[:size]), {8})
+    for size in range(16, 20):
+        for text in ("8.8.8.8", "192.0.0.9", "192.0.0.100", "198.51.100.200", "172.16.0.1"):
+            data = v4_packet(rng, pk.ip4(text), pool_address(2, rng), rng.choice((1, 6, 17)), 80)
+            expect_codes(writer.packet(data[:size]), {4, 9})
+
+
+def errors_past_window(writer, rng):
+    """ICMPv6 errors whose inner header or inner walk ends past the header window fail 12, or 7 for the walk."""
+    kinds = ((1, 4, None), (3, 0, None), (1, 0, None), (2, 0, (1400).to_bytes(4, "big")))
+
+    def error(number, outer=(), inner=()):
+        icmp_type, code, rest = kinds[number % len(kinds)]
+        quoted = v6_packet(rng, *pair6(rng), rng.choice((6, 17)), 200, headers=inner)
+        return tidy(writer, lambda: icmp6_error(rng, icmp_type, code, rest, inner=quoted, headers=outer))
+
+    # Outer extension headers of 40 bytes, then more
+    for number, outer in enumerate(([(60, 4)], [(0, 2), (60, 1)], [(60, 5)], [(0, 0), (43, 0)] + [(60, 0)] * 4,
+                                    [(0, 8)], [(0, 0), (44, (0, 0, 0xCAFE0005)), (60, 3)])):
+        expect_codes(writer.packet(error(number, outer=outer)), {0} if number < 2 else {8, 9, 10, 12})
+
+    # Inner walks ending at byte 128, then past it
+    walks = (((), [(60, 0)] * 5), ([(60, 0)], [(60, 0)] * 4), ((), [(60, 0)] * 6), ((), [(0, 5)]),
+             ([(60, 0)], [(60, 0)] * 5), ((), [(44, (0, 1, 0xCAFE0006))] + [(60, 0)] * 5))
+    for number, (outer, inner) in enumerate(walks):
+        expect_codes(writer.packet(error(number, outer, inner)), {0} if number < 2 else {7, 8, 9, 10, 12})
+
+
 # ---------------------------------------------------------------------------
 # Runs
 # ---------------------------------------------------------------------------
@@ -1369,6 +1407,8 @@ def case_errors():
     cut_icmp_fragments(writer, rng)
     cut_headers_checked(writer, rng)
     transport_cut_past_window(writer, rng)
+    cut_addresses_checked(writer, rng)
+    errors_past_window(writer, rng)
     writer.drain()
     writer.counters()
     return writer.finish()
