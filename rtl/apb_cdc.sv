@@ -29,7 +29,7 @@ module apb_cdc (
   // The request word is loaded before the request flop rises and held for at
   // least a pclk cycle after it falls, so the core reads it without a
   // synchronizer. The response word is loaded with the acknowledge and held
-  // until the next access.
+  // until the request falls.
   logic        request_pclk;
   logic        acknowledge_clk;
   logic [31:0] response_data;
@@ -81,9 +81,8 @@ module apb_cdc (
   logic       reset_error;
 
   // The core counts as in reset only after four pclk cycles of rst_n low
-  // through the synchronizer. A short pulse, or one seen late, then leaves
-  // the request standing, and the core serves it again after release, so
-  // an access just after rst_n rises is not failed.
+  // through the synchronizer. A shorter pulse, or one seen late, leaves the
+  // access pending, and the core side refuses its request after release.
   assign core_dead     = ~core_alive & (dead_count == 2'd3);
   assign start_request = (apb_state == APB_START) & core_alive & ~acknowledge_pclk;
   assign reset_error   = ((apb_state == APB_START) | (apb_state == APB_WAIT)) & ~acknowledge_pclk & core_dead;
@@ -136,6 +135,21 @@ module apb_cdc (
     end
   end
 
+  // The pending level rises in the edge that takes the access, a cycle or
+  // more before the request, and falls with the answer. It tells the core
+  // side which requests belong to an access taken before a core reset.
+  logic access_pending;
+
+  always_ff @(posedge pclk) begin
+    if (!preset_n_sync) begin
+      access_pending <= 1'b0;
+    end else if (apb_state == APB_IDLE && apb_psel) begin
+      access_pending <= 1'b1;
+    end else if (answer) begin
+      access_pending <= 1'b0;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Handshake and response (cleared at once by presetn)
   // ---------------------------------------------------------------------------
@@ -172,10 +186,15 @@ module apb_cdc (
   // Core side (clk)
   // ===========================================================================
 
-  logic request_clk;
-  logic core_busy;
-  logic abandoned;
-  logic acknowledge_now;
+  logic       request_clk;
+  logic       pending_clk;
+  logic       core_busy;
+  logic       abandoned;
+  logic       stale_request;
+  logic [1:0] release_wait;
+  logic       take_request;
+  logic       served_now;
+  logic       acknowledge_now;
 
   sync_2ff #(.WIDTH(1)) u_request_sync (
     .clk (clk),
@@ -183,19 +202,36 @@ module apb_cdc (
     .q   (request_clk)
   );
 
+  sync_2ff #(.WIDTH(1)) u_pending_sync (
+    .clk (clk),
+    .d   (access_pending),
+    .q   (pending_clk)
+  );
+
+  // The request of an access taken before rst_n is released is refused and
+  // never served, because rst_n has cleared the registers its command reads.
+  // It is acknowledged with the response word as it stands, which holds the
+  // result if the command completed before rst_n and an error otherwise. An
+  // access counts as new once its request and pending level are seen low two
+  // edges after release, when both synchronizers have flushed.
+  assign take_request = request_clk & ~core_busy & ~acknowledge_clk & ~stale_request;
+
   // A request that falls while the core is busy was given up by the APB
   // side (presetn or a core reset seen there). It still completes in the
   // core but is not acknowledged.
-  assign acknowledge_now = core_busy & core_done & request_clk & ~abandoned;
+  assign served_now      = core_busy & core_done & request_clk & ~abandoned;
+  assign acknowledge_now = served_now | (stale_request & request_clk);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_req  <= 1'b0;
-      core_busy <= 1'b0;
-      abandoned <= 1'b0;
+      core_req      <= 1'b0;
+      core_busy     <= 1'b0;
+      abandoned     <= 1'b0;
+      stale_request <= 1'b1;
+      release_wait  <= 2'b11;
     end else begin
-      core_req <= request_clk & ~core_busy & ~acknowledge_clk;
-      if (request_clk && !core_busy && !acknowledge_clk) begin
+      core_req <= take_request;
+      if (take_request) begin
         core_busy <= 1'b1;
         abandoned <= 1'b0;
       end else if (core_busy && core_done) begin
@@ -204,13 +240,22 @@ module apb_cdc (
       if (core_busy && !request_clk) begin
         abandoned <= 1'b1;
       end
+      release_wait <= {release_wait[0], 1'b0};
+      if (!request_clk && !pending_clk && !release_wait[1]) begin
+        stale_request <= 1'b0;
+      end
     end
   end
 
+  // Held at an error between accesses, so that a refused request that was
+  // never served answers with one
   always_ff @(posedge clk) begin
-    if (acknowledge_now) begin
+    if (served_now) begin
       response_data  <= core_rdata;
       response_error <= core_error;
+    end else if (!request_clk) begin
+      response_data  <= 32'd0;
+      response_error <= 1'b1;
     end
   end
 
