@@ -819,8 +819,9 @@ buffer is moved 30.0 um east, and the port register skew at SS fell to
                                        fed three levels above their leaf
    Tree buffers                        ``BUFx4``, ``BUFx8``, ``BUFx12f``,
                                        ``BUFx16f`` (SLVT), root ``BUFx16f``
-   Trunk rule                          double width and spacing on the root
-                                       nets, M5 to M7 in global routing
+   Trunk rule                          ``CLOCK_TRUNK``, double width and
+                                       spacing on M5 to M7, on every trunk
+                                       net
    SRAM clock pins                     one ``BUFx12f`` leaf buffer for each
                                        macro, beside its pins, fed from the
                                        net above the nearest register leaf
@@ -968,7 +969,8 @@ committed. It applies the items below.
   corners, on top of OCV (section 9.1)
 - Transition limits of 70 ps on data nets and 45 ps on clock nets, in
   place of the library's
-- Routing of every clock net above the leaf buffers on M5 to M7 only
+- Routing of every clock net above the leaf buffers on M5 to M7 only, under
+  a non-default rule of double width and double spacing (``CLOCK_TRUNK``)
 - Copies of the four macro Liberty files without internal power
   (section 8.4)
 

@@ -84,8 +84,8 @@ reason = "the slave takes the request in the setup phase and ends the access wit
 # ---------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_cdc.request_pclk", "u_apb_cdc.acknowledge_clk"]
-reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer"
+from   = ["u_apb_cdc.request_pclk", "u_apb_cdc.acknowledge_clk", "u_apb_cdc.access_pending"]
+reason = "four-phase request and acknowledge levels and the access-pending level, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -100,4 +100,4 @@ reason = "the request word is loaded before the request rises and held until aft
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_cdc.response_data", "u_apb_cdc.response_error"]
-reason = "the response word is loaded before the acknowledge rises and held until the next access, and the APB side reads it only once the synchronized acknowledge is seen"
+reason = "the response word is loaded before the acknowledge rises and held until the request falls, and the APB side reads it only once the synchronized acknowledge is seen"
