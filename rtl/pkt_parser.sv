@@ -263,24 +263,53 @@ module pkt_parser
   logic       inner_record_busy [INNER_RECORDS];
   logic [1:0] inner_record_next;
   logic       inner_record_free;
+  logic       context_before [CONTEXTS][CONTEXTS];
 
   // The launch of an inner pass is decided a cycle ahead from the state
   // that the next cycle will have, so that it leaves a register
   logic [1:0] next_context;
   logic       recirculate_next;
 
+  // The oldest packet's context goes first, as the builder takes packets
+  // in order and an inner record is held until its packet leaves
+  logic context_ready [CONTEXTS];
+  logic context_first [CONTEXTS];
+
   always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      context_ready[c] = context_pending[c] & (context_wait[c] <= 2'd1);
+    end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      context_first[c] = context_ready[c];
+      for (int j = 0; j < CONTEXTS; j++) begin
+        if (j != c && context_ready[j] && context_before[j][c]) begin
+          context_first[c] = 1'b0;
+        end
+      end
+    end
     recirculate_found = 1'b0;
     next_context      = 2'd0;
-    for (int c = CONTEXTS - 1; c >= 0; c--) begin
-      if (context_pending[c] && context_wait[c] <= 2'd1) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (context_first[c]) begin
         recirculate_found = 1'b1;
         next_context      = 2'(c);
       end
     end
   end
 
-  assign inner_record_free = ~inner_record_busy[inner_record_next];
+  // First free inner record. Records are freed in packet order, which a
+  // late take can make differ from the order in which they were taken.
+  always_comb begin
+    inner_record_free = 1'b0;
+    inner_record_next = 2'd0;
+    for (int r = INNER_RECORDS - 1; r >= 0; r--) begin
+      if (!inner_record_busy[r]) begin
+        inner_record_free = 1'b1;
+        inner_record_next = 2'(r);
+      end
+    end
+  end
+
   assign recirculate_next  = recirculate_found & ~recirculate & ~launch & ~capture_busy_next
                            & (since_launch >= 2'd2) & inner_record_free;
 
@@ -1753,11 +1782,66 @@ module pkt_parser
     end
   end
 
+  // -------------------------------------------------------------------------
+  // Packet order of the contexts
+  // -------------------------------------------------------------------------
+
+  // A context's age is the number of launches since its packet's, taken
+  // from its descriptor as it loads. A late take can follow the early take
+  // of a younger packet, so the order is not the order of the takes. Two
+  // loads in one cycle are a late and an early one, and the late one is
+  // the older.
+  logic       context_load       [CONTEXTS];
+  logic [2:0] context_descriptor [CONTEXTS];
+  logic [2:0] context_age        [CONTEXTS];
+
+  function automatic logic [2:0] age_of(input logic [2:0] descriptor, input logic [2:0] next_descriptor);
+    logic [3:0] distance;
+    distance = {1'b0, next_descriptor} - {1'b0, descriptor} - 4'd1;
+    return distance[3] ? 3'(distance + 4'(DESCRIPTORS)) : distance[2:0];
+  endfunction
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_age
+    assign context_load[c]       = load_early[c] | load_late[c];
+    assign context_descriptor[c] = load_early[c] ? early_descriptor
+                                 : load_late[c]  ? late_descriptor
+                                                 : contexts[c].descriptor;
+    assign context_age[c]        = age_of(context_descriptor[c], launch_descriptor);
+  end
+
+  logic context_older [CONTEXTS][CONTEXTS];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inner_record_next <= 2'd0;
-    end else if (recirculate) begin
-      inner_record_next <= (inner_record_next == 2'(INNER_RECORDS - 1)) ? 2'd0 : inner_record_next + 2'd1;
+      for (int i = 0; i < CONTEXTS; i++) begin
+        for (int j = i + 1; j < CONTEXTS; j++) begin
+          context_older[i][j] <= 1'b0;
+        end
+      end
+    end else begin
+      for (int i = 0; i < CONTEXTS; i++) begin
+        for (int j = i + 1; j < CONTEXTS; j++) begin
+          if (context_load[i] && context_load[j]) begin
+            context_older[i][j] <= load_late[i];
+          end else if (context_load[i] || context_load[j]) begin
+            context_older[i][j] <= context_age[i] > context_age[j];
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      for (int j = 0; j < CONTEXTS; j++) begin
+        if (i < j) begin
+          context_before[i][j] = context_older[i][j];
+        end else if (i > j) begin
+          context_before[i][j] = ~context_older[j][i];
+        end else begin
+          context_before[i][j] = 1'b0;
+        end
+      end
     end
   end
 
