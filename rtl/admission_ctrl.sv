@@ -16,6 +16,7 @@ module admission_ctrl
   // Translated growth and ICMP error flag of the packet on the pins
   input  logic [5:0]  grow_bytes,
   input  logic        error_packet,
+  input  logic        error_in_last,
   input  logic [6:0]  error_grow_bytes,
   input  logic [31:0] ingress_keep,
 
@@ -43,11 +44,19 @@ module admission_ctrl
   assign first_take = take & ~in_packet;
   assign last_take  = take & s_axis_tlast;
 
+  // The cycle after a tlast beat is taken, with that beat in the ingress
+  // register
+  logic after_last;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_packet <= 1'b0;
-    end else if (take) begin
-      in_packet <= ~s_axis_tlast;
+      in_packet  <= 1'b0;
+      after_last <= 1'b0;
+    end else begin
+      after_last <= last_take;
+      if (take) begin
+        in_packet <= ~s_axis_tlast;
+      end
     end
   end
 
@@ -121,6 +130,7 @@ module admission_ctrl
   // point, first + max(S, elapsed) + S. Admission is held while S and the
   // pace are worked out over three cycles, one operation a cycle.
   logic [1:0]  error_stage;
+  logic        late_error;
   logic [11:0] error_beats;
   logic [11:0] error_elapsed;
   logic [12:0] error_spacing;
@@ -151,6 +161,8 @@ module admission_ctrl
   assign error_pace_long_value  = {error_spacing[11:0], 1'b0} - 13'(error_elapsed) - 13'd3;
   assign error_pace_short_value = error_spacing - 13'd3;
   assign error_longer_value     = error_spacing >= 13'(error_elapsed);
+
+  assign late_error = after_last & error_packet & (error_stage == 2'd0);
 
   // The wait for the extra output beats is at most two cycles
   logic [1:0] extra_wait;
@@ -186,14 +198,16 @@ module admission_ctrl
       pace_low <= pace_next[12:1] == 12'd0;
       case (error_stage)
         2'd0: begin
-          // The flags of a one-beat packet are not known yet and still
-          // belong to the packet before, so a one-beat packet never starts
-          // the hold. It cannot carry a whole ICMP error. The counts are
-          // taken in every idle cycle, so that only the stage waits for the
-          // error flag.
-          error_beats   <= beat_count + 12'd1;
+          // The counts are taken in every idle cycle, so that only the
+          // stage waits for the error flag. An error whose flag shows only
+          // once its tlast beat is in the ingress register (a one-beat
+          // packet, or an ICMPv6 header behind an extension header that
+          // starts in the tlast beat) starts a cycle late, with its final
+          // beat count and one cycle more elapsed. Its hold then ends where
+          // it would have, or a cycle later after source gaps.
+          error_beats   <= beat_count + 12'(in_packet);
           error_elapsed <= elapsed + 12'd1;
-          if (last_take && error_packet && !first_take) begin
+          if ((last_take && (error_packet || error_in_last) && !first_take) || late_error) begin
             error_stage <= 2'd1;
           end
         end
@@ -324,9 +338,9 @@ module admission_ctrl
   // the earliest start it allows
   assign block = recirculation_block | (error_stage == 2'd1) | (error_stage == 2'd2);
 
-  assign admit_after_last = pace_low & (extra_beats <= gaps) & ~error_packet & ~block
+  assign admit_after_last = pace_low & (extra_beats <= gaps) & ~error_packet & ~error_in_last & ~block
                           & (error_stage != 2'd3);
-  assign admit_idle       = ((error_stage == 2'd3) ? error_pace_zero : pace_low) & ~block;
+  assign admit_idle       = ((error_stage == 2'd3) ? error_pace_zero : pace_low) & ~block & ~late_error;
 
   always_comb begin
     if (take) begin

@@ -27,6 +27,7 @@ module ingress_ctrl
   // Growth and ICMP error flag of the packet being received, for admission
   output logic [5:0]    grow_bytes,
   output logic          error_packet,
+  output logic          error_in_last,
   output logic [6:0]    error_grow_bytes,
   output logic          packet_in,
   output logic [31:0]   ingress_keep,
@@ -594,14 +595,80 @@ module ingress_ctrl
                        & (((find.count < 4'd10) & one_after_fragment[find_unit])
                         | ((find.count < 4'd9) & two_after_fragment[find_unit])));
 
+  // An ICMPv6 header may start in the tlast beat at the pins. Its unit is
+  // found from the registered walk (or the first beat's next header), or
+  // by following the headers of the registered beat from the walk's unit,
+  // and only the type byte is read from the pins. Each unit's reach is
+  // formed from the units after it, so the walk state only selects. The
+  // walk ends at beat 3.
+  logic [1:0] pins_beat;
+  logic [3:0] reach_skip [4];
+  logic [3:0] reach_fragment [4];
+  logic [3:0] icmp_at_pins;
+  logic [3:0] type_at_pins;
+
+  assign pins_beat = accepted ? walk_beat + 2'd1 : walk_beat;
+
+  function automatic logic [3:0] unit_at_pins(input logic [4:0] position, input logic [1:0] beat);
+    return (position[4:2] == {1'b0, beat}) ? 4'(1 << position[1:0]) : 4'd0;
+  endfunction
+
+  always_comb begin
+    for (int u = 3; u >= 0; u--) begin
+      reach_skip[u] = unit_icmp[u] ? unit_at_pins(skip_next[u], pins_beat) : 4'd0;
+      for (int t = u + 1; t < 4; t++) begin
+        if (to_unit[u][t] && unit_skip[u]) begin
+          reach_skip[u] = reach_skip[u] | reach_skip[t];
+        end
+        if (to_unit[u][t] && unit_fragment[u]) begin
+          reach_skip[u] = reach_skip[u] | reach_fragment[t];
+        end
+      end
+      reach_fragment[u] = 4'd0;
+      if (!unit_offset[u]) begin
+        if (u == 3) begin
+          reach_fragment[u] = {3'd0, unit_icmp[u]};
+        end else if (unit_skip[u]) begin
+          reach_fragment[u] = reach_skip[(u + 1) % 4];
+        end else if (unit_fragment[u]) begin
+          reach_fragment[u] = reach_fragment[(u + 1) % 4];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    icmp_at_pins = '0;
+    if (first_beat) begin
+      icmp_at_pins[1] = (in_data[7:4] == 4'd6) & (in_data[55:48] == 8'd58);
+    end else if (find.active && find.position < 5'd16 && find.position[3:2] == pins_beat && find.class_now == CLASS_OTHER
+                 && find.icmp && find.count != 4'd11) begin
+      icmp_at_pins = 4'(1 << find.position[1:0]);
+    end
+    if (find_open && walk_beat != 2'd3) begin
+      if (find.class_now == CLASS_SKIP) begin
+        icmp_at_pins = icmp_at_pins | reach_skip[find_unit];
+      end
+      if (find.class_now == CLASS_FRAGMENT) begin
+        icmp_at_pins = icmp_at_pins | reach_fragment[find_unit];
+      end
+    end
+  end
+
+  for (genvar u = 0; u < 4; u++) begin : g_type_at_pins
+    assign type_at_pins[u] = (s_axis_tdata[64*u +: 8] >= 8'd1) & (s_axis_tdata[64*u +: 8] <= 8'd4);
+  end
+
+  assign error_in_last = |(icmp_at_pins & type_at_pins);
+
   // The packet on the pins is the one whose first beat is here now, or the
   // one recorded in the registers
   logic ingress_holds_first;
 
   assign ingress_holds_first = first_beat & ~in_last;
   assign grow_bytes          = ingress_holds_first ? first_grow : packet_grow;
-  assign error_packet = ingress_holds_first ? v4_icmp_error
-                                             : (packet_error | find_error | (find_open & (type_now | type_after)));
+  assign error_packet = first_beat ? v4_icmp_error
+                                    : (packet_error | find_error | (find_open & (type_now | type_after)));
   // The hold after an ICMP error counts the outer growth only
   assign error_grow_bytes = 7'(packet_grow);
 

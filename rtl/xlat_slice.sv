@@ -61,6 +61,7 @@ module xlat_slice
 
   logic [5:0]   grow_bytes;
   logic         error_packet;
+  logic         error_in_last;
   logic [6:0]   error_grow_bytes;
   logic [31:0]  ingress_keep;
   logic         recirculation_block;
@@ -80,6 +81,7 @@ module xlat_slice
     .s_axis_tready       (s_axis_tready),
     .grow_bytes          (grow_bytes),
     .error_packet        (error_packet),
+    .error_in_last       (error_in_last),
     .error_grow_bytes    (error_grow_bytes),
     .ingress_keep        (ingress_keep),
     .recirculation_block (recirculation_block),
@@ -157,6 +159,7 @@ module xlat_slice
     .fifo_data          (fifo_write_data),
     .grow_bytes         (grow_bytes),
     .error_packet       (error_packet),
+    .error_in_last      (error_in_last),
     .error_grow_bytes   (error_grow_bytes),
     .packet_in          (packet_in),
     .ingress_keep       (ingress_keep),
