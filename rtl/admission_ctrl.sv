@@ -21,6 +21,7 @@ module admission_ctrl
   input  logic [31:0] ingress_keep,
 
   input  logic        recirculation_block,
+  input  logic        context_free,
   input  logic        trie_access_waiting,
 
   input  logic        slot_free,
@@ -335,8 +336,10 @@ module admission_ctrl
   logic ready_next;
 
   // The pace of an ICMP error is known in the third stage, in time for
-  // the earliest start it allows
-  assign block = recirculation_block | (error_stage == 2'd1) | (error_stage == 2'd2);
+  // the earliest start it allows. A first beat also waits until an error
+  // context will be free at its launch. An error admitted before has taken
+  // its context by then, since its hold outlasts its launch.
+  assign block = recirculation_block | (error_stage == 2'd1) | (error_stage == 2'd2) | ~context_free;
 
   assign admit_after_last = pace_low & (extra_beats <= gaps) & ~error_packet & ~error_in_last & ~block
                           & (error_stage != 2'd3);

@@ -61,6 +61,7 @@ module pkt_parser
   input  logic [4:0]    result_domain,
 
   output logic          recirculation_block,
+  output logic          context_free,
 
   // Descriptor writes
   output logic          record_write,
@@ -339,6 +340,24 @@ module pkt_parser
     for (int c = 0; c < CONTEXTS; c++) begin
       if (context_pending[c] && !(context_early[c] && context_wait[c] <= 2'd2 && inner_record_free)) begin
         recirculation_block = 1'b1;
+      end
+    end
+  end
+
+  // Admission waits for a context that will be free at the launch, so
+  // that an error found there always gets one. A first beat let in now
+  // launches four cycles on at the earliest, and by then an inner pass in
+  // stage 6 or later has freed its context.
+  always_comb begin
+    context_free = 1'b0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (!context_busy[c]) begin
+        context_free = 1'b1;
+      end
+    end
+    for (int k = 6; k <= LAST_STAGE; k++) begin
+      if (stage_valid[k] && stage[k].inner) begin
+        context_free = 1'b1;
       end
     end
   end

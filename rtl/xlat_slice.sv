@@ -65,6 +65,7 @@ module xlat_slice
   logic [6:0]   error_grow_bytes;
   logic [31:0]  ingress_keep;
   logic         recirculation_block;
+  logic         context_free;
   logic         access_waiting;
   logic         slot_free;
   logic         descriptor_free;
@@ -85,6 +86,7 @@ module xlat_slice
     .error_grow_bytes    (error_grow_bytes),
     .ingress_keep        (ingress_keep),
     .recirculation_block (recirculation_block),
+    .context_free        (context_free),
     .trie_access_waiting (access_waiting),
     .slot_free           (slot_free),
     .descriptor_free     (descriptor_free),
@@ -341,6 +343,7 @@ module xlat_slice
     .result_hit          (result_hit),
     .result_domain       (result_domain),
     .recirculation_block (recirculation_block),
+    .context_free        (context_free),
     .record_write        (record_write),
     .record_index        (record_index),
     .record              (record),
