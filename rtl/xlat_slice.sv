@@ -61,9 +61,11 @@ module xlat_slice
 
   logic [5:0]   grow_bytes;
   logic         error_packet;
+  logic         error_in_last;
   logic [6:0]   error_grow_bytes;
   logic [31:0]  ingress_keep;
   logic         recirculation_block;
+  logic         context_free;
   logic         access_waiting;
   logic         slot_free;
   logic         descriptor_free;
@@ -80,9 +82,11 @@ module xlat_slice
     .s_axis_tready       (s_axis_tready),
     .grow_bytes          (grow_bytes),
     .error_packet        (error_packet),
+    .error_in_last       (error_in_last),
     .error_grow_bytes    (error_grow_bytes),
     .ingress_keep        (ingress_keep),
     .recirculation_block (recirculation_block),
+    .context_free        (context_free),
     .trie_access_waiting (access_waiting),
     .slot_free           (slot_free),
     .descriptor_free     (descriptor_free),
@@ -160,6 +164,7 @@ module xlat_slice
     .fifo_data          (fifo_write_data),
     .grow_bytes         (grow_bytes),
     .error_packet       (error_packet),
+    .error_in_last      (error_in_last),
     .error_grow_bytes   (error_grow_bytes),
     .packet_in          (packet_in),
     .ingress_keep       (ingress_keep),
@@ -349,6 +354,7 @@ module xlat_slice
     .result_hit          (result_hit),
     .result_domain       (result_domain),
     .recirculation_block (recirculation_block),
+    .context_free        (context_free),
     .record_write        (record_write),
     .record_index        (record_index),
     .record              (record),
