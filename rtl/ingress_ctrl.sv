@@ -296,9 +296,10 @@ module ingress_ctrl
     always_comb begin
       beat_class[2*u +: 2] = header_class(unit[7:0]);
       beat_next[5*u +: 5]  = (unit_after > 9'd31) ? 5'd31 : unit_after[4:0];
-      // ICMPv6 next header, ICMPv6 error type, fragment offset not zero
+      // ICMPv6 next header, ICMPv6 error type, fragment offset not zero.
+      // The type flag stays clear for a byte past tlast, which was not received.
       beat_flags[3*u]   = unit[7:0] == 8'd58;
-      beat_flags[3*u+1] = (unit[7:0] >= 8'd1) & (unit[7:0] <= 8'd4);
+      beat_flags[3*u+1] = (unit[7:0] >= 8'd1) & (unit[7:0] <= 8'd4) & (~in_last | in_keep[8*u]);
       beat_flags[3*u+2] = {unit[23:16], unit[31:27]} != 13'd0;
     end
 
@@ -414,7 +415,7 @@ module ingress_ctrl
   assign v4_translatable    = (in_data[7:4] == 4'd4) & (in_data[3:0] == 4'd5);
   assign v4_fragment_header = in_data[53] | ({in_data[52:48], in_data[63:56]} != 13'd0) | (~in_data[54] & (total_length > 16'd1260));
   assign v4_icmp_error      = (in_data[7:4] == 4'd4) & (in_data[3:0] == 4'd5) & (in_data[79:72] == 8'd1) & ({in_data[52:48], in_data[63:56]} == 13'd0)
-                            & ((in_data[167:160] == 8'd3) | (in_data[167:160] == 8'd11));
+                            & ((in_data[167:160] == 8'd3) | (in_data[167:160] == 8'd11)) & (~in_last | in_keep[20]);
   assign first_grow         = v4_translatable ? (v4_fragment_header ? 6'd28 : 6'd20) : 6'd0;
 
   logic [5:0] packet_grow;

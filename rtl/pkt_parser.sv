@@ -371,10 +371,12 @@ module pkt_parser
   logic length_received;
   logic ttl_received;
   logic udp_sum_received;
+  logic type_received;
 
   assign length_received  = ~launch_short | (launch_bytes >= 8'd4);
   assign ttl_received     = ~launch_short | (launch_bytes >= (version6 ? 8'd8 : 8'd9));
   assign udp_sum_received = ~launch_short | (launch_bytes >= 8'd28);
+  assign type_received    = ~launch_short | (launch_bytes >= 8'd21);
 
   // IPv4 header sum over IHL words, checked against 0xFFFF. It is built
   // from the 8-byte unit sums of the capture, plus the first half of the
@@ -452,7 +454,8 @@ module pkt_parser
   logic v4_icmp_error_type;
 
   assign v4_udp_zero        = (view[79:72] == 8'd17) & ({view[52:48], view[63:56]} == 13'd0) & (word_of(view, 26) == 16'd0);
-  assign v4_icmp_error_type = (view[79:72] == 8'd1) & ({view[52:48], view[63:56]} == 13'd0) & ((view[167:160] == 8'd3) | (view[167:160] == 8'd11));
+  assign v4_icmp_error_type = (view[79:72] == 8'd1) & ({view[52:48], view[63:56]} == 13'd0) & ((view[167:160] == 8'd3) | (view[167:160] == 8'd11))
+                            & type_received;
 
   always_comb begin
     first                 = '0;
