@@ -1373,25 +1373,37 @@ module pkt_parser
     end
   end
 
+  // Address checks count per address. The source is received from byte 16
+  // (IPv4) or 24 (IPv6). The destination is taken with the whole header,
+  // since a header of other than 20 bytes fails check 4 or 5 first.
+  logic destination_received;
+  logic source_received;
+
+  assign destination_received = stage[9].header_complete | stage[9].inner;
+  assign source_received      = destination_received | (stage[9].bytes >= (stage[9].v6 ? 8'd24 : 8'd16));
+
   always_comb begin
     final_fail = stage[9].fail;
     // Checks beyond the received bytes of the IP header do not count. The
     // fragment check keeps its own bound from stage 8.
-    if (!stage[9].header_complete && !stage[9].inner) begin
+    if (!destination_received) begin
       final_fail = stage[9].fail & 15'b110_0000_0111_1010;
+      final_fail[CODE_NO_PREFIX] = source_received & stage[9].v6 & ~stage[9].source_hit;
     end
-    if (!stage[9].header_complete && !stage[9].inner) begin
-    end else if (stage[9].v4) begin
-      if (!stage[9].source_found || !stage[9].destination_found || !embed_src_ok || !embed_dst_ok) begin
+    if (stage[9].v4) begin
+      if ((source_received && (!stage[9].source_found || !embed_src_ok))
+          || (destination_received && (!stage[9].destination_found || !embed_dst_ok))) begin
         final_fail[CODE_NO_DOMAIN] = 1'b1;
       end
     end else if (stage[9].v6) begin
       // Code 9 wins over 10 in the lowest code, so the entry check stays
       // off the compare
-      if (!stage[9].source_found || !v6_destination_found || !v6_source_usable || !v6_destination_usable) begin
+      if ((source_received && (!stage[9].source_found || !v6_source_usable))
+          || (destination_received && (!v6_destination_found || !v6_destination_usable))) begin
         final_fail[CODE_NO_DOMAIN] = 1'b1;
       end
-      if (stage[9].source_domain != stage[9].source_index || v6_destination_domain != stage[9].destination_index) begin
+      if ((source_received && stage[9].source_domain != stage[9].source_index)
+          || (destination_received && v6_destination_domain != stage[9].destination_index)) begin
         final_fail[CODE_DOMAIN_MISMATCH] = 1'b1;
       end
     end
