@@ -1259,6 +1259,7 @@ module pkt_parser
   logic       stream_ended;
   logic [7:0] stream_bytes;
   logic [8:0] icmp_end;
+  logic [8:0] type_end;
   logic [8:0] fragment_end;
   logic       icmp_cut;
   logic       fragment_cut;
@@ -1268,12 +1269,14 @@ module pkt_parser
   assign stream_ended  = stage[8].short_packet | ended_in_tail;
   assign stream_bytes  = stage[8].short_packet ? stage[8].bytes : buffer_end_bytes[end_buffer];
 
-  // The ICMP header, and for an error also the first byte of its inner
-  // header. The fragment fields are the IPv4 flags and protocol, or every
-  // IPv6 extension header.
+  // The type check reads the ICMP type and code, and for an error with a
+  // context the whole ICMP header and the first byte of its inner header.
+  // The fragment fields are the IPv4 flags and protocol, or every IPv6
+  // extension header.
   assign icmp_end     = stage[8].v6 ? 9'(9'd48 + 9'(stage[8].extension_bytes)) : 9'd28;
+  assign type_end     = stage[8].v6 ? 9'(9'd42 + 9'(stage[8].extension_bytes)) : 9'd22;
   assign fragment_end = stage[8].v6 ? 9'(9'd40 + 9'(stage[8].extension_bytes)) : 9'd10;
-  assign icmp_cut     = stream_ended & (stage[8].has_context ? (9'(stream_bytes) <= icmp_end) : (9'(stream_bytes) < icmp_end));
+  assign icmp_cut     = stream_ended & (stage[8].has_context ? (9'(stream_bytes) <= icmp_end) : (9'(stream_bytes) < type_end));
   assign fragment_cut = stream_ended & (9'(stream_bytes) < fragment_end);
 
   always_comb begin
