@@ -419,10 +419,12 @@ module pkt_parser
   logic length_received;
   logic ttl_received;
   logic udp_sum_received;
+  logic type_received;
 
   assign length_received  = ~launch_short | (launch_bytes >= 8'd4);
   assign ttl_received     = ~launch_short | (launch_bytes >= (version6 ? 8'd8 : 8'd9));
   assign udp_sum_received = ~launch_short | (launch_bytes >= 8'd28);
+  assign type_received    = ~launch_short | (launch_bytes >= 8'd21);
 
   // IPv4 header sum over IHL words, checked against 0xFFFF. It is built
   // from the 8-byte unit sums of the capture, plus the first half of the
@@ -500,7 +502,8 @@ module pkt_parser
   logic v4_icmp_error_type;
 
   assign v4_udp_zero        = (view[79:72] == 8'd17) & ({view[52:48], view[63:56]} == 13'd0) & (word_of(view, 26) == 16'd0);
-  assign v4_icmp_error_type = (view[79:72] == 8'd1) & ({view[52:48], view[63:56]} == 13'd0) & ((view[167:160] == 8'd3) | (view[167:160] == 8'd11));
+  assign v4_icmp_error_type = (view[79:72] == 8'd1) & ({view[52:48], view[63:56]} == 13'd0) & ((view[167:160] == 8'd3) | (view[167:160] == 8'd11))
+                            & type_received;
 
   always_comb begin
     first                 = '0;
@@ -1304,6 +1307,7 @@ module pkt_parser
   logic       stream_ended;
   logic [7:0] stream_bytes;
   logic [8:0] icmp_end;
+  logic [8:0] type_end;
   logic [8:0] fragment_end;
   logic       icmp_cut;
   logic       fragment_cut;
@@ -1313,12 +1317,14 @@ module pkt_parser
   assign stream_ended  = stage[8].short_packet | ended_in_tail;
   assign stream_bytes  = stage[8].short_packet ? stage[8].bytes : buffer_end_bytes[end_buffer];
 
-  // The ICMP header, and for an error also the first byte of its inner
-  // header. The fragment fields are the IPv4 flags and protocol, or every
-  // IPv6 extension header.
+  // The type check reads the ICMP type and code, and for an error with a
+  // context the whole ICMP header and the first byte of its inner header.
+  // The fragment fields are the IPv4 flags and protocol, or every IPv6
+  // extension header.
   assign icmp_end     = stage[8].v6 ? 9'(9'd48 + 9'(stage[8].extension_bytes)) : 9'd28;
+  assign type_end     = stage[8].v6 ? 9'(9'd42 + 9'(stage[8].extension_bytes)) : 9'd22;
   assign fragment_end = stage[8].v6 ? 9'(9'd40 + 9'(stage[8].extension_bytes)) : 9'd10;
-  assign icmp_cut     = stream_ended & (stage[8].has_context ? (9'(stream_bytes) <= icmp_end) : (9'(stream_bytes) < icmp_end));
+  assign icmp_cut     = stream_ended & (stage[8].has_context ? (9'(stream_bytes) <= icmp_end) : (9'(stream_bytes) < type_end));
   assign fragment_cut = stream_ended & (9'(stream_bytes) < fragment_end);
 
   always_comb begin
@@ -1418,25 +1424,37 @@ module pkt_parser
     end
   end
 
+  // Address checks count per address. The source is received from byte 16
+  // (IPv4) or 24 (IPv6). The destination is taken with the whole header,
+  // since a header of other than 20 bytes fails check 4 or 5 first.
+  logic destination_received;
+  logic source_received;
+
+  assign destination_received = stage[9].header_complete | stage[9].inner;
+  assign source_received      = destination_received | (stage[9].bytes >= (stage[9].v6 ? 8'd24 : 8'd16));
+
   always_comb begin
     final_fail = stage[9].fail;
     // Checks beyond the received bytes of the IP header do not count. The
     // fragment check keeps its own bound from stage 8.
-    if (!stage[9].header_complete && !stage[9].inner) begin
+    if (!destination_received) begin
       final_fail = stage[9].fail & 15'b110_0000_0111_1010;
+      final_fail[CODE_NO_PREFIX] = source_received & stage[9].v6 & ~stage[9].source_hit;
     end
-    if (!stage[9].header_complete && !stage[9].inner) begin
-    end else if (stage[9].v4) begin
-      if (!stage[9].source_found || !stage[9].destination_found || !embed_src_ok || !embed_dst_ok) begin
+    if (stage[9].v4) begin
+      if ((source_received && (!stage[9].source_found || !embed_src_ok))
+          || (destination_received && (!stage[9].destination_found || !embed_dst_ok))) begin
         final_fail[CODE_NO_DOMAIN] = 1'b1;
       end
     end else if (stage[9].v6) begin
       // Code 9 wins over 10 in the lowest code, so the entry check stays
       // off the compare
-      if (!stage[9].source_found || !v6_destination_found || !v6_source_usable || !v6_destination_usable) begin
+      if ((source_received && (!stage[9].source_found || !v6_source_usable))
+          || (destination_received && (!v6_destination_found || !v6_destination_usable))) begin
         final_fail[CODE_NO_DOMAIN] = 1'b1;
       end
-      if (stage[9].source_domain != stage[9].source_index || v6_destination_domain != stage[9].destination_index) begin
+      if ((source_received && stage[9].source_domain != stage[9].source_index)
+          || (destination_received && v6_destination_domain != stage[9].destination_index)) begin
         final_fail[CODE_DOMAIN_MISMATCH] = 1'b1;
       end
     end
