@@ -657,7 +657,7 @@ module ingress_ctrl
   end
 
   for (genvar u = 0; u < 4; u++) begin : g_type_at_pins
-    assign type_at_pins[u] = (s_axis_tdata[64*u +: 8] >= 8'd1) & (s_axis_tdata[64*u +: 8] <= 8'd4);
+    assign type_at_pins[u] = s_axis_tkeep[8*u] & (s_axis_tdata[64*u +: 8] >= 8'd1) & (s_axis_tdata[64*u +: 8] <= 8'd4);
   end
 
   assign error_in_last = |(icmp_at_pins & type_at_pins);
