@@ -119,6 +119,14 @@ from ``rst_n`` and ``presetn`` to their synchronizers. A miss there moves
 the release by one cycle and does no other harm, since the release is
 synchronized.
 
+An APB access in flight when ``rst_n`` asserts is never run after the
+release. It completes with its result if its command finished before the
+reset, and otherwise with ``apb_pslverr``. That
+``apb_pslverr`` does not show that the command had no effect. A core reset
+that lies wholly inside the setup phase of an access is not seen by the APB
+side, and the access runs after it with the registers that the reset
+cleared.
+
 3.3 First access after each reset
 ---------------------------------
 
@@ -159,9 +167,13 @@ Function", section 5.
 3. Write the trie. At power-up the trie memories hold no defined contents,
    so every root word (2,048) and every level word that a root entry can
    reach must be written before traffic starts. TRIE_WDATA0 and TRIE_WDATA1
-   keep their values, so a run of equal words needs one TRIE_CMD write per
-   word.
+   keep their values until ``rst_n``, so a run of equal words needs one
+   TRIE_CMD write per word.
 4. Start traffic.
+
+An access that fails because of ``rst_n`` is repeated only after its staging
+registers (TRIE_WDATA0 and TRIE_WDATA1, or PFX_DATA0 to PFX_DATA2) have been
+written again, because the reset clears them.
 
 The prefix table is written before the trie, so that a domain is valid by
 the time a trie entry first names it. A lookup that finds a domain whose

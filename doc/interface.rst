@@ -122,7 +122,9 @@ as if translated, computed from the bytes actually received once its
 implies: 20 bytes, or 28 with a fragment header, for an IPv4 packet with an
 IHL of 5, and none for any other packet. A length field that claims more bytes than arrive does not delay
 the next packet. Admission also waits for a free header window slot, a free
-descriptor and room in the payload FIFO.
+descriptor, room in the payload FIFO, and one of the three ICMP error
+contexts to be free by the time the packet's header is parsed, so that an
+ICMP error always finds a context.
 
 When the source offers beats without gaps and ``m_axis_tready`` stays high,
 and neither the packet nor the one before it is an ICMP error, admission
@@ -146,8 +148,11 @@ An ICMP error message needs two builder passes. Admission of the next packet
 is held for a further ``S`` cycles after an ICMP error that is translated,
 so a stream made only of ICMP errors runs at half the packet rate. After an
 ICMP error that leaves unchanged, the next packet may be admitted after
-``S`` or ``2S`` cycles. Packets behind an ICMP error still meet the 20-cycle
-latency from their own first beat.
+``S`` or ``2S`` cycles. When the source has gaps, the hold may end one cycle
+later after an error that is seen only in its ``tlast`` beat: a one-beat
+IPv4 error, or an ICMPv6 error whose ICMPv6 header follows an extension
+header in the ``tlast`` beat. Packets behind an ICMP error still meet the
+20-cycle latency from their own first beat.
 
 2.5 Header window and payload FIFO
 ----------------------------------
@@ -169,7 +174,12 @@ the admission rule of section 2.4.
 The version field (the top four bits of byte 0) selects the direction: 4
 gives IPv4 to IPv6, 6 gives IPv6 to IPv4. Each check of section 4 is made on
 the received bytes, and a check that reads a byte that was not received may
-fail or not. The code given still depends only on the received bytes. An
+fail or not. The code given still depends only on the received bytes.
+Checks 8, 9 and 10 are made for each address alone, so a source address
+that fails counts once its bytes are received, even when the destination
+address is cut. Check 12 on an ICMP message that is not an ICMP error
+(section 2.4) reads only its type and code, and check 13 on an IPv4 packet
+reads bytes 6 to 9, so each counts once those bytes are received. An
 ICMP error that is cut inside its inner header, and fails no check below 12
 on its received bytes, leaves with code 12 or 14. A packet that fails any
 check marked *unchanged* in section 4 leaves with the input's bytes and the
@@ -213,8 +223,10 @@ IPv4/IPv6 Translators" (RFC 6052), section 2.2, from prefix entry ``d`` of
 the prefix table and the IPv4 address. For lengths 32 to 64 the IPv4
 address is split around bits 64 to 71, which are 0. Bits after the IPv4
 address are 0. Prefix bits beyond the entry's length are taken as stored,
-so software must write them as 0. A lookup that finds no domain, or a
-domain whose prefix entry is not valid, fails check 9.
+so software must write them as 0. A prefix entry is usable when its valid
+bit is set and its length code is 0 to 5, and a domain of
+``PREFIX_ENTRIES`` or above names no entry. A lookup that finds no domain,
+or a domain without a usable prefix entry, fails check 9.
 
 3.3 IPv6 to IPv4
 ----------------
@@ -257,8 +269,10 @@ Each IPv6 address is compared with every valid prefix entry. Entry ``i``
 matches when the address's top ``L_i`` bits equal the entry's. When several
 match, the lowest index wins. The IPv4 address is extracted from the
 matching entry as in RFC 6052, section 2.2. Bits 64 to 71 and the suffix are
-not checked. The extracted address is then looked up in the pool trie, and
-its domain must equal the index of the matching entry (checks 8, 9, 10).
+not checked. The extracted address is then looked up in the pool trie. A
+lookup that finds no domain, or a domain without a usable prefix entry
+(section 3.2), fails check 9, and a domain other than the index of the
+matching entry fails check 10.
 
 3.4 Transport checksums
 -----------------------
@@ -353,7 +367,7 @@ otherwise translated. Each code has a counter (section 5).
    6     hop_limit          unchanged  TTL or hop limit of 0 or 1
    7     ext_chain          unchanged  Extension header walk not ended in 128 bytes or in 11 headers
    8     no_prefix          unchanged  An IPv6 address matches no valid prefix entry
-   9     no_domain          unchanged  An IPv4 address has no domain with a valid prefix entry
+   9     no_domain          unchanged  An IPv4 address has no domain with a usable prefix entry
    10    domain_mismatch    unchanged  Domain of an extracted IPv4 address differs from its entry
    11    udp_zero           unchanged  IPv4 UDP checksum of 0 in a first or only fragment
    12    icmp_type          unchanged  ICMP type or code not mapped, or inner header not translatable
@@ -422,10 +436,10 @@ crossing.
 The prefix table holds ``PREFIX_ENTRIES`` entries (8 in this design), each
 with a valid bit, a length code and prefix bits 127 to 32. The length codes
 0 to 5 stand for 32, 40, 48, 56, 64 and 96 bits. Codes 6 and 7 are stored
-but make the entry never match and never embed, and an IPv4 address whose
-domain names such an entry fails check 9. A write of PFX_COMMIT copies the
-three shadow words, its length code and its valid bit into the entry named
-by its index, in one ``clk`` cycle. An index at or above ``PREFIX_ENTRIES``
+but make the entry never match and never embed, since it is not usable
+(section 3.2). A write of PFX_COMMIT copies the three
+shadow words, its length code and its valid bit into the entry named by its
+index, in one ``clk`` cycle. An index at or above ``PREFIX_ENTRIES``
 completes with ``apb_pslverr`` and changes nothing. ``rst_n`` clears every
 valid bit.
 
@@ -511,9 +525,19 @@ leaves unchanged with code 1, so that the next stage drops a cut packet on
 either stream whole. The prefix table's valid bits, the RW registers and the
 counters are cleared; the trie memories keep their contents. At power-up the
 trie memories hold no defined value, so software writes every root word and
-every level word that a child pointer can reach before traffic starts. While ``rst_n``
-is asserted, APB accesses complete with ``apb_pslverr``. An access in flight
-when ``rst_n`` asserts either takes effect or does not, and completes.
+every level word that a child pointer can reach before traffic starts.
+
+While ``rst_n`` is asserted, APB accesses complete with ``apb_pslverr``. An
+access taken before ``rst_n`` is released is never executed after the
+release. It completes with its result if its command finished before
+``rst_n`` asserted, and otherwise with ``apb_pslverr``. Such an
+``apb_pslverr`` does not guarantee that the command had no effect. After an
+access that failed because of ``rst_n``, TRIE_WDATA0, TRIE_WDATA1 and
+PFX_DATA0 to PFX_DATA2 are cleared, and they must be written again before
+the command is repeated. A core reset that lies wholly inside the setup
+phase of an access, before the slave takes the access, is not seen by the
+APB side. The access then runs after the reset with the cleared
+registers.
 
 6.2 APB reset
 -------------

@@ -305,7 +305,11 @@ The first beat leaves in cycle 17, 3 cycles inside the limit. The front
 end (parser, matcher and trie) does not stall. Each of its steps starts once
 the beat that holds its field has been accepted. A gap in the source stream
 then delays the packet by the length of the gap, and no step reads a stale
-beat. The back end (builder, crossbar, checksum and
+beat. Two of these waits are bounded. An outer extension walk that ends at
+byte 128 waits for beat 4 through the fourth cycle after its start and then
+takes those bytes as missing. The byte count of a stream that ends in beat
+4 is kept for the parser only when beat 4 comes within seven idle cycles
+after beat 3. The back end (builder, crossbar, checksum and
 egress) stalls on ``m_axis_tready``, which feeds a two-entry skid buffer,
 and on an empty payload FIFO. Each header window slot keeps an end record
 (ring index and byte count) written at ``tlast``, and the output packet ends
@@ -316,8 +320,10 @@ spacing rule ``S = max(3, N_in, N_out)`` is stated in "xlat_slice Interface
 and Function", section 2.4. Admission computes ``N_out`` at the ``tlast``
 beat from the bytes received and the header size change that the first
 beats imply. It also waits for a free header window slot, a free
-descriptor entry and room for the packet's header beats in the payload
-FIFO. ``s_axis_tready`` is a register. Its next value is computed from
+descriptor entry, room for the packet's header beats in the payload FIFO,
+and an ICMP error context that is free, or whose inner pass has reached
+parser stage 6 and so frees it before the packet's launch four cycles
+later. ``s_axis_tready`` is a register. Its next value is computed from
 ``s_axis_tvalid``, ``s_axis_tlast`` and ``s_axis_tkeep`` at the pins, which
 holds the cycle after a one-beat packet.
 
@@ -459,9 +465,15 @@ other.
 
 APB requests cross to ``clk`` as a held request word qualified by a
 four-phase request and acknowledge pair through two-flop synchronizers.
-Read data returns the same way. Each crossing path has a
-``set_max_delay -ignore_clock_latency`` of one ``clk`` period and a hold
-false path, each with its reason in the SDC.
+Read data returns the same way, held until the request falls. A third
+level, raised in the ``pclk`` edge that takes an access and lowered with
+its answer, crosses through its own synchronizer. ``rst_n`` marks the
+``clk`` side stale until the request and this level are both seen low two
+edges after release. A request seen while stale is never served, and is
+acknowledged with the response word as it stands, which holds the result
+of a command that completed before the reset and an error otherwise. Each
+crossing path has a ``set_max_delay -ignore_clock_latency`` of one ``clk``
+period and a hold false path, each with its reason in the SDC.
 
 Each domain has its own active-low reset, described in the table below.
 Both are asserted asynchronously and released through a ``reset_sync``.
