@@ -108,7 +108,8 @@ The findings of the first review are listed below.
        admission is held during the second pass. A stream made only of
        ICMP errors runs at half rate, which is stated, because ICMP errors
        are rate-limited where they are generated.
-     - ``+test=icmp``
+     - ``+test=icmp``, for errors that take their context at launch. No
+       run makes a late context take.
    * - R9
      - A 1,500-byte IPv4 packet whose stream ends at byte 640, or whose
        upstream drop flag comes on its last beat, cannot leave unchanged
@@ -188,8 +189,12 @@ The findings of the first review are listed below.
      - An SRAM write that completes as a reset asserts is kept, so an
        access in flight cannot be promised to have no effect.
      - Minor
-     - Such an access may or may not take effect, and the testbench
-       accepts both outcomes.
+     - An access in flight across ``presetn`` may or may not take effect.
+       One in flight across ``rst_n`` is never run after release, and
+       completes with its result if its command finished before the reset,
+       or with ``apb_pslverr``, which does not promise that it had no
+       effect. The testbench accepts both outcomes, also for short ``rst_n``
+       pulses inside a trie write or a prefix commit.
      - ``+test=core_reset``, ``+test=apb_reset``
    * - m5
      - The window holds eleven 8-byte extension headers, but the walk
