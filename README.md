@@ -148,25 +148,29 @@ recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 20'
 
 ### Mutant survivors
 
-Five mutants of the default draw survive, and none of them can be caught by a test of the ports. The draw on run 15's
-RTL numbers them 10, 17, 19, 99 and 103; on run 14's RTL the last two were 100 and 104, with the same changes (the
-walker's line moved from 265 to 320 with the seventh change). Sign-off's own proof runs under a CPU limit of 20 s on
-the whole slice, and on run 14 it ended undecided on 10, 19, 100 and 104; for 17 its log reported a combinational
-miter that is satisfiable. Its outcome on run 15 was not read. None is replaced.
+Six mutants of the default draw on `b3d5563` survive: 11, 17, 19 and 26 of the 30 drawn over all modules, and 104 and
+108 of the 20 in control logic, where mutant 103 was set aside by rule, without proof, and drawn again. Five of them make the same changes as
+mutants 10, 17, 19, 99 and 103 of the draw on run 15's RTL (100 and 104 for the last two on run 14's RTL), and none of
+those can be caught by a test of the ports. The walker's line moved from 265 to 320 with the seventh change and is now
+341. Mutant 26 is new with the admission wait for an ICMP error context, and no test or argument covers it yet.
+Sign-off's own proof runs under a CPU limit of 20 s on the whole slice. On `b3d5563` its logs give no verdict for
+11, 19, 26, 104 and 108, and for 17 the log reports a combinational miter that is satisfiable. None is replaced.
 
-The arguments below were checked against the twelve bench runs with copies of the bench that are not kept in the
-repository. A trace copy on sign-off's mutated netlist compared every output port in every cycle, with and without
-each of mutants 10, 17, 19 and 104 (now 103). A probe copy on the RTL counted the spacings that the arguments rely on. The
-shortest spacing of request gate enables was 3 cycles, the shortest spacing of two walks on one walker 6 cycles, and
-the longest time from a walk's start to the end of its inner walk 5 cycles.
+The arguments below were checked on the earlier RTL named above, against the twelve bench runs, with copies of the
+bench that are not kept in the repository, and have not been checked again on `b3d5563`. A trace copy on sign-off's
+mutated netlist compared every output port in every cycle, with and without each of the mutants now numbered 11, 17,
+19 and 108. A probe copy on the RTL counted the spacings that the arguments rely on. The shortest spacing of request
+gate enables was 3 cycles, the shortest spacing of two walks on one walker 6 cycles, and the longest time from a
+walk's start to the end of its inner walk 5 cycles.
 
 | Mutant | Change | Reason |
 |---|---|---|
-| 10 | `pool_trie.sv` line 141, level 2 read enable stuck at 1 | Equivalent. The extra reads come in cycles with neither a lookup at level 2 nor a granted access. Level 2 read data is used only in the next cycle, by stage 3 of the lookup that read level 2 or by the access that was granted, so no extra read reaches a result or TRIE_RDATA. The comparison showed no difference at any port. |
+| 11 | `pool_trie.sv` line 141, level 2 read enable stuck at 1 | Equivalent. The extra reads come in cycles with neither a lookup at level 2 nor a granted access. Level 2 read data is used only in the next cycle, by stage 3 of the lookup that read level 2 or by the access that was granted, so no extra read reaches a result or TRIE_RDATA. The comparison showed no difference at any port. |
 | 17 | `clock_gate.sv` line 12, clock pin of the parser's request gate (`u_parser.u_request_gate`) inverted | Equivalent. The match request, the stage 0 view and the inner pass fields behind the gate then load on the falling edge within the cycle in which the enable is high, half a cycle early, with the same data, because that data comes only from registers. The enable (`launch_next` or `recirculate_next`) is never high twice within three cycles. A launch needs a capture age of three cycles after a first beat and ends the capture. An inner pass starts only with no launch or inner pass in its own cycle or the two before, and with no header in capture, so no launch follows within two cycles. Every reader takes these registers in the cycle after they load (stage 0, the matcher) or one cycle later (the early context load), so the earlier load never reaches one. The comparison showed no difference at any port, `m_axis_tdata` included. |
 | 19 | `sram_1r1w_128x64.sv` line 23, read enable of the second payload FIFO macro stuck at 1 | The extra reads replace the held read data only for beats that use no FIFO beat. These are header beats before the first copied beat, whose next beat takes its low half from the window, and beats past the input's end, which end the packet. So they reach `m_axis_tdata` only in bytes whose `tkeep` bit is low and while `m_axis_tvalid` is low, which "xlat_slice Interface and Function", section 2.1, leaves undefined. The comparison found raw `m_axis_tdata` differences only on `tlast` beats and in idle cycles, and none in a defined byte. |
-| 99 | `apb_regs.sv` line 263, carry into the top byte of COUNT_DROP7 stuck at 0 | Needs 2^24 packets with code 7, about 84 million cycles at five beats each. The counters have no preload, and the bench simulates 70,000 to 110,000 cycles a second against its 40 s budget. The errors run takes every counter from code 2 to 14 past 255, which tests the carry into the second byte. |
-| 103 | `header_walker.sv` line 320, walker 1's start ignored by `inner_extension_bytes` | Equivalent. It differs only when walker 1 starts a walk in the cycle in which it ends an inner walk. A walker takes the launches whose header window slot has bit 0 equal to its number, and slots are taken in packet order, so its walks start at least two launches, or six cycles, apart. An inner walk ends at most five cycles after its start. The inner header must begin by unit 11, so the outer and inner walks cover at most five extension headers between them, at two steps a cycle, with one cycle at the end of the outer walk. |
+| 26 | `pkt_parser.sv` line 363, the inner-pass bit of one parser stage from 6 on stuck at 1 in `context_free` | Not argued. Admission then takes any packet in that stage as an inner pass about to free its context, so an ICMP error could be launched with every context busy and leave with code 12. No bench run catches it. |
+| 104 | `apb_regs.sv` line 263, carry into the top byte of COUNT_DROP7 stuck at 0 | Needs 2^24 packets with code 7, about 84 million cycles at five beats each. The counters have no preload, and the bench simulates 70,000 to 110,000 cycles a second against its 40 s budget. The errors run takes every counter from code 2 to 14 past 255, which tests the carry into the second byte. |
+| 108 | `header_walker.sv` line 341, walker 1's start ignored by `inner_extension_bytes` | Equivalent. It differs only when walker 1 starts a walk in the cycle in which it ends an inner walk. A walker takes the launches whose header window slot has bit 0 equal to its number, and slots are taken in packet order, so its walks start at least two launches, or six cycles, apart. An inner walk ends at most five cycles after its start. The inner header must begin by unit 11, so the outer and inner walks cover at most five extension headers between them, at two steps a cycle, with one cycle at the end of the outer walk. |
 
 ### Known weaknesses
 
@@ -174,14 +178,22 @@ These were found by reasoning or by probes outside the bench, and no test or ass
 
 | Weakness | Where | Effect |
 |---|---|---|
-| A new walk takes priority over the end of an inner walk | `header_walker.sv` | The earlier packet's inner results would be lost if both fell in one cycle. Launch spacing keeps them at least a cycle apart today (mutant 103). |
+| A new walk takes priority over the end of an inner walk | `header_walker.sv` | The earlier packet's inner results would be lost if both fell in one cycle. Launch spacing keeps an inner walk's end at least a cycle ahead of the next start today (mutant 108). |
+| A new walk takes priority over the end of an outer walk | `header_walker.sv` | The walker drops an outer walk's results when it starts a new walk in the cycle in which that walk ends, which launch spacing does not prevent for an outer walk of 10 or 11 extension headers. A 122 to 128-byte IPv6 packet with 10 or 11 extension headers, followed without gaps by two 64-byte packets, was seen translated with stale walk results where it should leave unchanged with code 14. |
 | Request gate enable spacing | `pkt_parser.sv` | The early context load reads the stage 0 view a cycle after it loads, and the next request gate enable can come a cycle after that. A change in launch timing could break this with no port test noticing (mutant 17). |
 | Counter carries at 2^16 and 2^24 | `apb_regs.sv` | Never reached by a bench run. COUNT_DROP1 never passes 1 and COUNT_DROP15 never counts. |
 | ICMP context load | `pkt_parser.sv` | Relies on the capture data staying valid for one cycle after the load, with no assertion. |
-| Walker-found ICMPv6 errors | `header_walker.sv`, `pkt_parser.sv` | Not exercised by the bench: no run makes a late context take, and coverage lists `pkt_parser.sv` lines 1651, 1681 and 1734 as not reached (`d9f74f5`). Their latency is 28 cycles. |
+| Walker-found ICMPv6 errors | `header_walker.sv`, `pkt_parser.sv` | Not exercised by the bench: no run makes a late context take, and coverage lists `pkt_parser.sv` lines 1781, 1811, 1864 and 1908 as not reached (`b3d5563`). |
 | ICMP error stream rate | specification, bench `icmp` run | The icmp run measures 7.04 cycles per error. The specification states half the packet rate without naming the packet size it is measured against; half of the 3.0-cycle minimum spacing would be 6.0 cycles. |
 | Hand-off port reference | `flow/handoff_sdc.tcl`, hand-off views | In run 14's hand-off timing report at SS the reference clock pins arrive at 255.6 ps (`clk`) and 140.2 ps (`pclk`) with the late derates, against the mean arrivals of 231.4 and 129.6 ps that the integration notes list, so a timer using the hand-off SDC sees inputs due about 24 ps later than the resolved-times table gives. The shift SDC's `clk` mean (228.6 ps) also differs from sign-off's shift figure (231.4 ps). Not traced. |
-| Early ICMPv6 error with every context busy | `pkt_parser.sv` | Leaves untranslated. |
+| Cut ICMP error with an unmapped code | `pkt_parser.sv` | An ICMP error that holds a context and has an unmapped code, cut after its type and code but before its inner header, leaves with code 14 where its received bytes give 12. |
+| Checksum delta read without a spare edge | `pkt_parser.sv`, `header_builder.sv` | The parser writes a descriptor's checksum delta in stage 10, one edge after the record that makes the packet ready, and the builder reads it at the packet's first issue. A delta written any later would be read stale, and only checksum mismatches would show it. |
+| Outer walk ending at byte 128 behind a long gap | `header_walker.sv` | The walk waits for beat 4 through the fourth cycle after its start. An IPv6 packet whose outer extension walk ends at byte 128, and whose source waits 5 or more idle cycles before beat 4, leaves unchanged with code 14 instead of being translated. |
+| Stream end in beat 4 behind a long gap | `ingress_ctrl.sv`, `pkt_parser.sv` | The byte count of a stream that ends in beat 4 or later reaches the parser only when beat 4 comes within seven idle cycles after beat 3. A stream that ends in beat 4 before the last byte that the translator reads, and whose beat 4 comes 8 or more idle cycles after beat 3, is translated and flagged 14 where it should leave unchanged. |
+| Late admission hold of a short ICMPv6 error | `ingress_ctrl.sv`, `admission_ctrl.sv` | An ICMPv6 error of 3 or 4 beats whose ICMPv6 header follows an extension header that starts in its `tlast` beat starts the admission hold a cycle late, so packets behind it can exceed the 20-cycle latency (42 cycles seen in a probe). |
+| Core reset inside the APB setup phase | `apb_cdc.sv` | A core reset that lies wholly inside the setup phase of an access, before the slave takes it, is not seen by the APB side. The access then runs after the reset with TRIE_WDATA0/1 or PFX_DATA0..2 as the reset cleared them, so a TRIE_CMD write stores a zero word and a PFX_COMMIT can make a valid entry with an all-zero prefix, without `apb_pslverr`. |
+| Also-accepted codes per packet | `tb/xlat_slice_tb.sv`, `model/gen_cases.py` | The bench flags the other codes that a cut packet allows once per packet, as the union over its output variants, so a code allowed for one variant is accepted for every variant. |
+| Open codes of cut packets | `model/xlat_model.py`, `tests/cases/` | Cut-packet cases accept every code that the interface leaves open for checks on bytes not received, which loosens some cases that accepted a single code before. |
 | Tree splits load the net above | `flow/cts.tcl` | Each macro or fanout split buffer is fed from the input of the buffer it splits, so a branch with splits arrives later than one without, and nothing balances the tree after them. Run 17's worst setup path has 72.7 ps of clock skew from this. |
 | Macro split at one macro a net | `flow/cts.tcl` | A leaf net whose sinks span two macros keeps one crossing (run 17: `clknet_leaf_231_clk_regs` across `g_window[1]`, 132.6 ps of clock slew at TT). Repeating the split raised the insertion on the placement estimate, so it is not done. |
 | Late chains timed on the placement estimate | `flow/cts.tcl` | The tree stage sets each late chain's length from the placement estimate, which does not see the detours of the nets that cross a macro to a split buffer. On run 19 the chain behind `clkbuf_macro_27` read 341.9 ps there and 365.0 ps extracted, over the 350 ps limit. From run 20 such chains stop 20 ps lower, a margin taken from that one chain. |
