@@ -152,7 +152,9 @@ Six mutants of the default draw on `b3d5563` survive: 11, 17, 19 and 26 of the 3
 108 of the 20 in control logic, where mutant 103 was set aside by rule, without proof, and drawn again. Five of them make the same changes as
 mutants 10, 17, 19, 99 and 103 of the draw on run 15's RTL (100 and 104 for the last two on run 14's RTL), and none of
 those can be caught by a test of the ports. The walker's line moved from 265 to 320 with the seventh change and is now
-341. Mutant 26 is new with the admission wait for an ICMP error context, and no test or argument covers it yet.
+341. Mutant 26 is new with the admission wait for an ICMP error context. Its argument below holds while every
+context is taken at a launch, which is all that the bench and the probe streams ever made, and was measured on
+`b3d5563` with a probe copy of the bench that is not kept in the repository.
 Sign-off's own proof runs under a CPU limit of 20 s on the whole slice. On `b3d5563` its logs give no verdict for
 11, 19, 26, 104 and 108, and for 17 the log reports a combinational miter that is satisfiable. None is replaced.
 
@@ -168,7 +170,7 @@ walk's start to the end of its inner walk 5 cycles.
 | 11 | `pool_trie.sv` line 141, level 2 read enable stuck at 1 | Equivalent. The extra reads come in cycles with neither a lookup at level 2 nor a granted access. Level 2 read data is used only in the next cycle, by stage 3 of the lookup that read level 2 or by the access that was granted, so no extra read reaches a result or TRIE_RDATA. The comparison showed no difference at any port. |
 | 17 | `clock_gate.sv` line 12, clock pin of the parser's request gate (`u_parser.u_request_gate`) inverted | Equivalent. The match request, the stage 0 view and the inner pass fields behind the gate then load on the falling edge within the cycle in which the enable is high, half a cycle early, with the same data, because that data comes only from registers. The enable (`launch_next` or `recirculate_next`) is never high twice within three cycles. A launch needs a capture age of three cycles after a first beat and ends the capture. An inner pass starts only with no launch or inner pass in its own cycle or the two before, and with no header in capture, so no launch follows within two cycles. Every reader takes these registers in the cycle after they load (stage 0, the matcher) or one cycle later (the early context load), so the earlier load never reaches one. The comparison showed no difference at any port, `m_axis_tdata` included. |
 | 19 | `sram_1r1w_128x64.sv` line 23, read enable of the second payload FIFO macro stuck at 1 | The extra reads replace the held read data only for beats that use no FIFO beat. These are header beats before the first copied beat, whose next beat takes its low half from the window, and beats past the input's end, which end the packet. So they reach `m_axis_tdata` only in bytes whose `tkeep` bit is low and while `m_axis_tvalid` is low, which "xlat_slice Interface and Function", section 2.1, leaves undefined. The comparison found raw `m_axis_tdata` differences only on `tlast` beats and in idle cycles, and none in a defined byte. |
-| 26 | `pkt_parser.sv` line 363, the inner-pass bit of one parser stage from 6 on stuck at 1 in `context_free` | Not argued. Admission then takes any packet in that stage as an inner pass about to free its context, so an ICMP error could be launched with every context busy and leave with code 12. No bench run catches it. |
+| 26 | `pkt_parser.sv` line 363, `stage[9].inner` stuck at 1 in `context_free` | No change at the ports while every context is taken early, at the launch of its packet. `context_free` feeds only the admission hold, and it is low only when all three contexts are busy and no inner pass is in stages 6 to 10. The mutant adds stage 9's valid bit, so it matters only in such a cycle. A context taken in cycle T whose inner pass recirculates in cycle R is busy from T+1 and has its inner pass in stage 6 from R+6, so it counts against `context_free` from T+1 to R+5. R is at least T+3, inner passes recirculate in packet order and at least 3 cycles apart, and each take comes at least 3 cycles after the recirculation of the context taken before it. With an inner record free, the error hold gives that last figure, since the inner pass goes at T+3 and the next error launches at least 6 cycles after T. With none free, the pending context holds admission (`recirculation_block`), the inner pass goes in the cycle after a record frees, and a first beat let in from that cycle on launches at least 5 cycles after its admission decision. For three takes T1 < T2 < T3, all three contexts would count in a cycle t with T3+1 <= t <= R1+5, but T3 >= R2+3 >= R1+6. The probe saw inner passes in stage 6 at exactly R+6, contexts free at exactly R+11, launches 3 to 25 cycles after the first beat reached the ingress register, R-T from 3 to 378 cycles, no inner pass slot missed while a record was free, admission held in every cycle of a wait for a record, takes at least 6 cycles apart and at least 3 cycles after the previous context's recirculation, and never more than two contexts counting at once. It covered the twelve runs and 20 streams of 1,000 to 2,000 packets (short ICMPv4 and ICMPv6 errors among plain packets with source gaps and egress stalls, and ICMPv6 errors behind up to seven extension headers). The sign-off bench with this mutant passes all twelve runs and seven of the 2,000-packet streams. A late take by a walker is not covered, because no run or stream made one. |
 | 104 | `apb_regs.sv` line 263, carry into the top byte of COUNT_DROP7 stuck at 0 | Needs 2^24 packets with code 7, about 84 million cycles at five beats each. The counters have no preload, and the bench simulates 70,000 to 110,000 cycles a second against its 40 s budget. The errors run takes every counter from code 2 to 14 past 255, which tests the carry into the second byte. |
 | 108 | `header_walker.sv` line 341, walker 1's start ignored by `inner_extension_bytes` | Equivalent. It differs only when walker 1 starts a walk in the cycle in which it ends an inner walk. A walker takes the launches whose header window slot has bit 0 equal to its number, and slots are taken in packet order, so its walks start at least two launches, or six cycles, apart. An inner walk ends at most five cycles after its start. The inner header must begin by unit 11, so the outer and inner walks cover at most five extension headers between them, at two steps a cycle, with one cycle at the end of the outer walk. |
 
