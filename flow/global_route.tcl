@@ -32,9 +32,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # over the die in runs 15 and 16).
 set_global_routing_layer_adjustment M6 0.0
 
-# Run 9 stopped after 5 congestion rounds with 85 overflowed edges; the
-# rounds now go on to 20, and the stage fails if any overflow is left.
-# The overflow is read from the router's final congestion table.
+# Run 9 stopped after 5 congestion rounds with 85 overflowed edges, and
+# run 21, with the trunk rule on 523 nets, left 7 edges in two gcells by
+# the south macro row after 20 rounds. The rounds go on to 50, and the
+# stage fails if any overflow is left. The overflow is read from the
+# router's final congestion table.
 proc overflow_of {output} {
   if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $output -> count]} {
     error "global_route.tcl: no congestion table in the router's output"
@@ -43,7 +45,7 @@ proc overflow_of {output} {
 }
 
 utl::teeStringBegin
-global_route -congestion_iterations 20 -allow_congestion -verbose \
+global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $reports/5_global_route_congestion.rpt
 set overflow_first [overflow_of [utl::teeStringEnd]]
 
@@ -78,7 +80,7 @@ if {$overflow_first == 0} {
     error $message
   }
   utl::teeStringBegin
-  global_route -congestion_iterations 20 -allow_congestion -verbose \
+  global_route -congestion_iterations 50 -allow_congestion -verbose \
     -congestion_report_file $reports/5_global_route_second_congestion.rpt
   set overflow_second [overflow_of [utl::teeStringEnd]]
 
