@@ -11,106 +11,32 @@ is built for ASAP7 at 1.1 GHz (909 ps) with 14 SRAM macros, to be signed off at 
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit `ab6dc47`: from here on an RTL change needs a
-reason from a report, a review or a failing test. One change has been made since, in commit `37b2370`: the egress
-output register clears `m_axis_tkeep`, `m_axis_tlast` and `m_axis_tuser` on the core reset, because the four-state
-reset simulation failed on them.
+The design is **not signed off**. RUN21_STATUS
 
-Three more changes have been made since, each with its reason in a run record: the builder's window select and the
-parser's context selects are registered in copies (`b415932`, worst paths of run 9), and `PREFIX_ENTRIES` is 8,
-the lowest accepted value, with the cases regenerated from the model (`6bd3e6d`, size of run 9). Synthesis merged
-those copies back into one register each (run 12's netlist holds a single `low_window` flop), because `read_slang`
-drops a `keep` attribute on a procedural block, and a `keep` on the signal declaration did not hold them either. Each
-copy is now an instance of `rtl/keep_reg.sv`, a register module whose hierarchy synthesis keeps until technology
-mapping; the Makefile then flattens the mapped netlist. This is the fifth change since freeze (`11a9b59`; reason: run 12's
-worst path, the merged `low_window` select behind nine buffers). Run 13's netlist holds 8 `low_window`, 9
-`coarse_select`, 8 `fine_issue` and 8 `fine_select` copies, and the parser's match request and walker buffer copy.
+RTL freeze is declared at commit `ab6dc47`. From there an RTL change needs a reason from a report, a review or a
+failing test. The changes since freeze are listed below with their reasons, and run 21's layout holds all of them.
+Bench, mutants and coverage pass on the RTL at `b3d5563` (`make function`: bench 16 of 16, latency at most 19 in the
+count of interface 2.4, 3.00 cycles per packet, coverage 98.1% of lines and 97.4% of branches, mutants 26 of 30 and
+18 of 20).
 
-The sixth change since freeze (`73d04fa`) has two reasons from run 13's reports. Sign-off's RTL comparison found the crossbar's
-coarse stage differing in the first cycles, because the select copies had no reset and started from unequal values:
-every copy of a select group now clears on the core reset (`RESET` of `rtl/keep_reg.sv`), so the copies
-agree from reset on. The `low_window` copies load on `advance` from the ungated clock rather than through stage 1's
-clock gate, whose delay made them launch late. And run 13's worst parser path (-29.4 ps at SS) started at the
-capture-buffer select of the context headers, which synthesis had merged with `early_slot[0]` and which drove 640
-mux selects through six buffers into the reuse compare: the early and late buffer selects are now registered in one
-copy per 64-bit unit of the header window, and one more for the upper-layer unit. Bench, mutants and coverage pass on
-the change (`make function`), and run 14's RTL comparison passes.
-
-The seventh change since freeze (`32ec521`) has its reasons in run 14's sign-off timing report, whose three worst
-parser paths it answers. The walk position register drove all 64 bits of the 17-unit upper-layer header select
-through a buffer tree (-92.5 ps, the worst path): four copies of the position (`keep_reg`, loaded and cleared with the
-walk register) now drive 16 bits each. The late header's unit select is decoded from five copies of the walker select,
-one per 64-bit unit of the header, instead of one (-25.5 ps). The context reuse compare is made at each of the six
-header starts and then selected, instead of after the six-way header select (-38.2 ps); `early_select` is one-hot for
-an IPv6 packet, so the two forms are equal. Bench, mutants and coverage pass on the change (`make function`,
-latency at most 18, 3.00 cycles per packet).
-
-The eighth change since freeze (`fd84403`, `371c669`) has its reason in run 15's placement and ECO timing reports:
-the worst placed path (-58.7 ps, 41 parser endpoints) and the stage 7 paths after routing (-60.9 ps) start at the
-single copy of the stage 7 walk buffer bit, whose select net runs through about ten buffers (about 400 ps) to the
-walker result muxes. Six copies now share those selects, one per 16-bit slice of the upper-layer header, one for the
-fragment header and one for the narrow fields, and every copy clears on the core reset as the other select copies do.
-Bench, mutants and coverage pass on the change (`make function`, latency at most 18, 3.00 cycles per packet), and
-synthesis keeps each copy (93,693 to 94,050 cells). Run 16 took it through the flow with the ninth and tenth changes.
-
-The ninth and tenth changes since freeze have their reasons in run 15's sign-off timing report, whose two worst
-groups they answer. Ninth (`b186f2f`): the crossbar's coarse stage mux was a chain of `if` statements, which
-synthesis strung through each candidate byte in turn; the candidates of one output byte lie in up to five macros
-along the south edge, so a window macro's read data crossed the die through seven gates and seventeen wire buffers
-(-164.8 ps, 24 endpoints). Each output bit is now one OR reduction over its candidates under a one-hot decode of its
-group's select; on the unplaced netlist the worst window read path into the coarse stage went from nine gate levels to
-seven. Tenth (`edbb332`): each of the six context reuse compares reads the capture buffer through a `keep_reg` copy
-of the launch buffer select of its own, with a reset, instead of through the header select's copies, whose mux
-outputs also feed the four contexts' raw header (-105.7 ps, 6 endpoints). Both forms are equal from reset on, since
-every copy loads the same value on every edge. Bench, mutants and coverage pass on the eighth to tenth changes
-together (`make function`: bench 16 of 16, latency at most 18, 3.00 cycles per packet, the same five survivors).
-
-The eleventh change since freeze (`d9f74f5`) has its reason in run 19's sign-off timing report, whose worst path
-(-49.9 ps at SS) ran from `start_view[197]` through the reuse compare and 14 buffers into `contexts[1][153]`, a flop
-already clocked at the insertion limit. The compare now ends in one flop, `reuse_now`, which the context takes in the
-cycle after the rest of its load. The inner pass may be chosen in that cycle, the earliest in which the reuse bit is
-read, so the context select takes `reuse_now` there. Bench, mutants and coverage pass on the change (`make function`:
-bench 16 of 16, latency at most 18, 3.00 cycles per packet, coverage 98.4% of lines and 97.7% of branches, the same
-five survivors).
-
-Run 18 (`runs/18_skewed_clocks.rst`) took the same RTL and run 17's placed database through the flow of `a6c3280`
-from the tree stage to GDS and a full `make signoff` (SIGNOFF FAIL). The tree stage clocks the walk position copies and
-two context bits late and the reuse compare copies early, where run 17's final database showed one side of each group
-missing setup and the other with time to spare, repeats the leaf split at every macro, and keeps the scan chain ends
-off those flops; the ECO stage swaps the cells of the last hold paths at FF to RVT. Setup at SS improved from -122.3 to
--45.1 ps (31 endpoints, worst a window macro's read data into the coarse stage), the clocks check passes at every
-corner (port register skew 25.3 ps, clock slew at TT 42.9 ps), and the DRC deck found no marker in the windows it ran
-on. Hold, IR drop, routing, LVS, power, the RTL comparison, mutants, coverage and every function check pass. Still
-open: setup; 263 data pins over the slew limit at SS (worst 340.0 ps, the scan enable nets round the south macro row);
-13 of 19,046 clock sinks over the 350 ps insertion limit (360.4 ps, the late clocked walk copies of the second walker);
-clock slew at SS in the project's check and the trunk layer share; placement at -89.7 ps. The slice is not signed off.
-Runs 9 to 17 are recorded in `runs/` as well.
-
-Run 19 (`runs/19_timed_chains.rst`) took the same RTL and placed database through the flow of `77587cb` and `3a82506`
-from the tree stage to GDS and a full `make signoff` (SIGNOFF FAIL, figures in `runs/signoff.csv`). The tree stage
-times each late chain on the placement estimate and shortens it while its flops arrive after 342 ps (or lengthens the
-chains of groups that still missed), splits the nets of the buffers that the macro split adds, and clocks
-`g_window[0]`, `g_window[1]`, `g_fifo[0]` and the reuse compare copies from higher in the tree. Setup TNS at SS fell
-from -0.53 to -0.20 ns and the missing endpoints from 31 to 12, but the worst path is now -49.9 ps, from
-`start_view[197]` through the reuse compare into `contexts[1][153]`, which has no room left under the insertion limit
-and needs an RTL change. Hold (+0.2 ps at FF), IR drop, routing, LVS, power, the RTL comparison, mutants, coverage and
-every function check pass. Still open: setup; 259 data pins over the slew limit at SS (worst 244.6 ps, scan enable nets
-round the south macros); 5 clock pins over 45 ps at TT in sign-off (55.2 ps, one gate clone's long net) and 127 at SS
-in the project's check; 6 clock sinks over the 350 ps insertion limit (365.0 ps, a late chain behind a macro split
-buffer whose crossing net the placement estimate reads 23.1 ps short); two V1.S.2 markers; the trunk layer share
-(87.12%); placement at -89.7 ps. The slice is not signed off. Every open item is listed in `signoff/pending`.
-
-Run 20 (`runs/20_reuse_flop.rst`) took the eleventh change through the whole flow of `af56825` and `47a901b`, from
-synthesis to GDS, and a full `make signoff` (SIGNOFF FAIL, figures in `runs/signoff.csv`). The tree stage also splits
-gate clone groups that span more than 40 um and holds late chains behind macro split buffers 20 ps lower, and the ECO
-stage swaps the cells of every path under 5 ps. Setup at SS went from -49.9 ps on 12 endpoints to -0.14 ps on one, an
-input path (`s_axis_tkeep[12]` into `u_admission.pace[0]`) that the flow reads with more slack than sign-off, for a
-reason not yet found. Sign-off's clocks check now passes at every corner (clock slew at TT 36.4 ps), and the project's
-insertion check passes (337.9 ps worst). Hold (+2.8 ps at FF), IR drop, routing, LVS, power, the RTL comparison,
-mutants, coverage and every function check pass. Still open: setup by 0.14 ps; 179 data pins over the slew limit at
-SS (worst 204.0 ps, scan enable nets under the south macros); three V1.S.2 markers; clock slew at SS in the project's
-check (105 pins, worst 92.6 ps) and the trunk layer share (87.42%); the 280 ps insertion target; placement at
--90.3 ps. The slice is not signed off. Every open item is listed in `signoff/pending`.
+| Change | Commits | What changed | Reason |
+|---|---|---|---|
+| 1 | `37b2370` | The egress output register clears `m_axis_tkeep`, `m_axis_tlast` and `m_axis_tuser` on the core reset | Four-state reset simulation |
+| 2, 3 | `b415932` | The builder's window select and the parser's context selects are registered in copies | Worst paths of run 9 |
+| 4 | `6bd3e6d` | `PREFIX_ENTRIES` is 8, the lowest accepted value, with the cases regenerated from the model | Size of run 9 |
+| 5 | `11a9b59` | Each select copy is an instance of `rtl/keep_reg.sv`, which synthesis keeps until technology mapping; the Makefile then flattens the mapped netlist | Run 12's worst path: synthesis had merged the copies, since `read_slang` drops a `keep` attribute on a procedural block |
+| 6 | `73d04fa` | Every select copy clears on the core reset, the `low_window` copies load from the ungated clock, and the parser's buffer selects are copied per header unit | Run 13's RTL comparison (copies started unequal) and worst parser path (-29.4 ps) |
+| 7 | `32ec521` | The walk position is copied per upper-header slice, the late unit select is decoded per header unit, and the reuse compare is made per header start | Run 14's three worst parser paths (-92.5, -25.5 and -38.2 ps) |
+| 8 | `fd84403`, `371c669` | The stage 7 walk buffer bit is copied per group of walker result selects, and the copies clear on the core reset | Run 15's worst placed path (-58.7 ps) and stage 7 paths after routing (-60.9 ps) |
+| 9 | `b186f2f` | The crossbar's coarse stage is a one-hot AND-OR instead of a priority chain | Run 15's worst group (-164.8 ps, 24 endpoints) |
+| 10 | `edbb332` | Each context reuse compare reads the capture buffer through a launch buffer select copy of its own | Run 15's second group (-105.7 ps, 6 endpoints) |
+| 11 | `d9f74f5` | The reuse compare ends in a flop of its own, `reuse_now`, which the context takes a cycle after its load | Run 19's worst path (-49.9 ps into `contexts[1][153]`) |
+| 12 | `e096b77` | The APB crossing refuses a request that stands across a core reset and answers it with the response word as it stands | Bench `core_reset`: a short `rst_n` pulse ran an access a second time with the staging registers cleared |
+| 13 | `fe2a9e1`, `80c64dc` | The unit sums of a beat load in the edge that takes it, and the walker waits for beat 4 when the outer walk ends at byte 128 | Bench `gaps`: a source gap let stage 0 and the walker read bytes of an earlier packet |
+| 14 | `3e985e3` | The builder reads the checksum delta at issue and carries it with the beat | Bench `backpressure`: a held packet took the delta of a later one |
+| 15 | `908ac1a`, `57dcaff`, `88abd80` | Inner passes go oldest packet first with inner records taken from any free one, errors seen only in their `tlast` beat start the admission hold, and admission waits for a free error context | Bench `error_pairs` (deadlock) and `icmp` (valid errors dropped, latency behind cut errors) |
+| 16 | `13ded57` | A later fragment is never an ICMP error in the walker, ingress and parser | Bench `fragments`: spacing, latency and code 13 |
+| 17 | `d4b48b6`, `016990d`, `d100a20`, `4b380cb`, `434274f`, `d35e048`, `b3d5563` | Drop checks count only on received bytes and per address, code 9 covers a domain without a usable entry, streams that end in beat 4 are measured, and ICMP error flags need a received type byte | Bench `errors`: codes depending on bytes past `tlast`, 10 for 9, 14 for 13, and late admission behind cut packets |
 
 ## Targets and measured results
 
@@ -194,6 +120,8 @@ These were found by reasoning or by probes outside the bench, and no test or ass
 | Stream end in beat 4 behind a long gap | `ingress_ctrl.sv`, `pkt_parser.sv` | The byte count of a stream that ends in beat 4 or later reaches the parser only when beat 4 comes within seven idle cycles after beat 3. A stream that ends in beat 4 before the last byte that the translator reads, and whose beat 4 comes 8 or more idle cycles after beat 3, is translated and flagged 14 where it should leave unchanged. |
 | Late admission hold of a short ICMPv6 error | `ingress_ctrl.sv`, `admission_ctrl.sv` | An ICMPv6 error of 3 or 4 beats whose ICMPv6 header follows an extension header that starts in its `tlast` beat starts the admission hold a cycle late, so packets behind it can exceed the 20-cycle latency (42 cycles seen in a probe). |
 | Core reset inside the APB setup phase | `apb_cdc.sv` | A core reset that lies wholly inside the setup phase of an access, before the slave takes it, is not seen by the APB side. The access then runs after the reset with TRIE_WDATA0/1 or PFX_DATA0..2 as the reset cleared them, so a TRIE_CMD write stores a zero word and a PFX_COMMIT can make a valid entry with an all-zero prefix, without `apb_pslverr`. |
+| Admission wait for an error context | `pkt_parser.sv`, `admission_ctrl.sv` | `context_free` never went low in a bench run or in the probe streams of mutant 26, so the wait of interface 2.4 is not exercised. An inner pass in stage 6 frees its context in exactly the cycle of the earliest launch, so a slip of one cycle would not be seen. |
+| Fragmented ICMPv6 error behind a long outer chain | `model/xlat_model.py` | For an ICMPv6 error that is a real fragment behind more than 40 bytes of outer extension headers, the RTL gives code 12 and the model 13. Both checks fail, so the lowest code, 12, is the interface's answer. No bench case has such a packet. |
 | Also-accepted codes per packet | `tb/xlat_slice_tb.sv`, `model/gen_cases.py` | The bench flags the other codes that a cut packet allows once per packet, as the union over its output variants, so a code allowed for one variant is accepted for every variant. |
 | Open codes of cut packets | `model/xlat_model.py`, `tests/cases/` | Cut-packet cases accept every code that the interface leaves open for checks on bytes not received, which loosens some cases that accepted a single code before. |
 | Tree splits load the net above | `flow/cts.tcl` | Each macro or fanout split buffer is fed from the input of the buffer it splits, so a branch with splits arrives later than one without, and nothing balances the tree after them. Run 17's worst setup path has 72.7 ps of clock skew from this. |
