@@ -691,7 +691,7 @@ longer side, the half away from its driver getting a buffer of the same
 cell at its centre: on run 15 the level 5 nets drove up to 17 leaf
 buffers over up to 116 um, and 64 of the 247 pins over the data slew
 limit at SS were tree buffer inputs on such nets. The built structure of
-run 20 is listed below.
+run 21 is listed below.
 
 The crossbar's coarse stage is clocked late on purpose. Its 280 flops take
 bytes from all four header window and all four payload FIFO macros along
@@ -772,8 +772,8 @@ placement estimate does not see. On run 19 the chain behind
 sign-off. The reuse compare ends in the flop ``reuse_now`` from run 20 on
 (eleventh change since freeze), and its late chain, which may grow in
 the same way, replaces that of ``contexts[*][153]``, which run 19 clocked at 325.7 to 343.3 ps while
-bit 153 still missed by 49.9 ps. On run 20's tree the rules left 24
-chains of three buffers and 8 of two.
+bit 153 still missed by 49.9 ps. On run 21's tree the rules left 23
+chains of three buffers, 14 of two and one of one.
 
 Three SRAMs take their clock one tree level higher than the others from
 run 19 on. On run 18's final database at SS the clock pins of
@@ -805,35 +805,35 @@ and the worst port register skew (81.3 ps at SS). From run 17 on that
 buffer is moved 30.0 um east, and the port register skew at SS fell to
 57.9 ps.
 
-.. table:: Clock trees as built (run 20)
+.. table:: Clock trees as built (run 21)
 
    ==================================  ==========================================
    Item                                Value
    ==================================  ==========================================
-   Clock gates, synthesized            118
-   Clones added before the tree        943, with 108 sink groups split at
-                                       a macro and 71 for their span
-   ``clk`` register tree sinks         4,660 (clones and ungated registers)
-   ``clk`` gate tree sinks             1,061 (gates and their clones), up
+   Clock gates, synthesized            112
+   Clones added before the tree        973, with 115 sink groups split at
+                                       a macro and 86 for their span
+   ``clk`` register tree sinks         4,579 (clones and ungated registers)
+   ``clk`` gate tree sinks             1,085 (gates and their clones), up
                                        to 4 to a leaf buffer
-   ``pclk`` tree sinks                 96
+   ``pclk`` tree sinks                 97
    Sinks per leaf buffer               at most 20, within 40 um
-   Tree nets split at a macro          34 last-level and 37 upper-level
+   Tree nets split at a macro          33 last-level and 32 upper-level
                                        nets, one added buffer each
-   Tree nets cut for their loads       11, one added buffer each
-   Leaf buffers moved to their sinks   8
+   Tree nets cut for their loads       13, one added buffer each
+   Leaf buffers moved to their sinks   6
    Tree buffers moved across a macro   0
    Late clocks                         314 flops (coarse stage, walk
                                        position copies, ``reuse_now``,
-                                       context bit 436) on 32 chains of
-                                       two or three buffers
+                                       context bit 436) on 38 chains of
+                                       one to three buffers
    Early clock                         6 reuse compare copies, one buffer
                                        fed three levels above their leaf
    Tree buffers                        ``BUFx4``, ``BUFx8``, ``BUFx12f``,
                                        ``BUFx16f`` (SLVT), root ``BUFx16f``
    Trunk rule                          ``CLOCK_TRUNK``, double width and
-                                       spacing on M5 to M7, on every trunk
-                                       net
+                                       spacing on M5 to M7, on the 523
+                                       trunk nets
    SRAM clock pins                     one ``BUFx12f`` leaf buffer for each
                                        macro, beside its pins, fed from the
                                        net above the nearest register leaf

@@ -97,6 +97,10 @@ on extracted parasitics, with hold at FF.
    20   d9f74f5             detail route  --        --        --         --         0    as global route       20_reuse_flop.rst
    20   d9f74f5             ECO, finish   +0.7      0.0       +2.8       --         --   869 cells Vt swapped  20_reuse_flop.rst
    20   d9f74f5             sign-off      -0.1      -0.0001   +2.8       --         3    routed, fill          20_reuse_flop.rst
+   21   b3d5563             placement     -94.5     -7.15     --         --         --   125,365, 58.2% util.  21_fault_mends.rst
+   21   b3d5563             clock tree    -233.5    -2.14     --         --         --   trunk rule, 523 nets  21_fault_mends.rst
+   21   b3d5563             global route  -103.5    -1.30     +9.6       0          --   2 hold buffers        21_fault_mends.rst
+   21   b3d5563             detail route  --        --        --         --         --   stopped, 5,746 left   21_fault_mends.rst
    ===  ==================  ============  ========  ========  =========  =========  ===  ====================  =======================
 
 Global-route rows of runs 9 to 12 give the flow mode, and those of runs 13 to 17 the func mode, as sign-off times it. Cell area of run 1 includes the 7,203 um2 of macros. The placed cell count

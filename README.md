@@ -11,7 +11,15 @@ is built for ASAP7 at 1.1 GHz (909 ps) with 14 SRAM macros, to be signed off at 
 
 ## Status
 
-The design is **not signed off**. RUN21_STATUS
+The design is **not signed off**. Run 21 (`runs/21_fault_mends.rst`) takes the
+twelfth to seventeenth changes below, which mend functional faults, through the flow of `127965f`, with the trunk
+rule on every trunk net and the repairs after global routing run with the test inputs free. It reached detailed
+routing, which had not finished when the run was stopped, so these changes have no sign-off yet. After global
+routing setup missed by 103.5 ps at SS (run 20: 33.6 ps), on paths that the mends lengthened (walk position copies,
+gate enables behind the beat index, `pace_low`), with no overflow and hold met. The sign-off figures in this README
+are from run 20 (RTL `d9f74f5`, before the mends): SIGNOFF FAIL, with setup -0.14 ps on one endpoint, 179 data pins
+over the slew limit at SS, three V1.S.2 markers, the project's clock slew and trunk layer checks, the 280 ps
+insertion target and placement at -90.3 ps open. Every open item is listed in `signoff/pending`.
 
 RTL freeze is declared at commit `ab6dc47`. From there an RTL change needs a reason from a report, a review or a
 failing test. The changes since freeze are listed below with their reasons, and run 21's layout holds all of them.
@@ -41,17 +49,18 @@ count of interface 2.4, 3.00 cycles per packet, coverage 98.1% of lines and 97.4
 ## Targets and measured results
 
 The table gives each target of the specification with its measured figure and the run that made it. Runs are
-recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 20's routed layout.
+recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 20's routed layout, whose RTL
+(`d9f74f5`) is before the twelfth to seventeenth changes; run 21, with those changes, has not reached sign-off.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Clock | 909 ps at SS with aging | WNS -0.14 ps, TNS -0.00014 ns, 1 of 40,008 endpoints (`s_axis_tkeep[12]` into `u_admission.pace[0]`, func, SS, extracted); TT and FF meet (run 19: -49.9 ps, -0.20 ns, 12) | run 20, `signoff run`, `d9f74f5`, `47a901b` | open |
-| Placed timing before routing | within 5% of the period (-45 ps) | -90.3 ps (func; runs 16 and 17 -89.7 ps, run 15 -58.7 ps) | run 20 placement, `d9f74f5` | open |
+| Placed timing before routing | within 5% of the period (-45 ps) | -94.5 ps (func; run 20 -90.3 ps) | run 21 placement, `b3d5563` | open |
 | Hold | no violation at any corner | +33.8 ps at SS, +18.1 ps at TT, +2.8 ps at FF | run 20, `signoff run`, `47a901b` | met |
-| Throughput, minimum-size packets | at most 3.0 cycles per packet | 3.00 | bench workload, 37b2370 | met |
-| Header latency | at most 20 cycles | at most 19 | bench, 37b2370 | met |
-| ICMP error stream | half rate (stated) | 7.04 cycles per packet | bench icmp, 37b2370 | as stated |
-| Size | about 50,000 placed cells | 95,478 synthesized, 124,832 placed (header bytes held in flip-flops) | run 20, `d9f74f5` | open |
+| Throughput, minimum-size packets | at most 3.0 cycles per packet | 3.00 | bench workload, `b3d5563` | met |
+| Header latency | at most 20 cycles | at most 19, counted as interface 2.4 defines | bench, `b3d5563` | met |
+| ICMP error stream | half rate (stated) | 7.04 cycles per packet | bench icmp, `b3d5563` | as stated |
+| Size | about 50,000 placed cells | 96,366 synthesized, 125,365 placed (header bytes held in flip-flops; run 20: 95,478 and 124,832) | run 21, `b3d5563` | open |
 | Sign-off size ceiling | at most 100,050 synthesized cells | 95,478 by sign-off's count | run 20, `signoff run` | met |
 | Starting utilization | 52% | 51.53% on the fixed outline (run 17: 51.56%) | run 20, `scripts/check_layout.py` | met |
 | Outline | aspect 1.5 to 1.8, long side east-west | die 253.58 x 169.02 um (aspect 1.50), core 247.54 x 166.86 um | run 9 floorplan | met; proposed for the limits |
@@ -67,8 +76,8 @@ recorded in `runs/`. Sign-off figures are from the full `signoff run` on run 20'
 | Power | specified macro power, no double count | 74.5 mW at the sign-off corner, check passes | run 20, `signoff run` | met |
 | Scan shift through every chain | pattern returned on all 8 chains | 8 of 8 chains, 0 mismatches (final netlist) | run 20 | met |
 | Four-state reset simulation | no control output unknown after reset | none unknown (final netlist) | run 20 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (2 more proved equivalent), 18 of 20 | run 20, `signoff run` | met; 5 survivors in the current draw that no test of the ports can catch (below) |
-| Coverage | 90% of lines and branches | 98.4% of lines, 97.7% of branches | run 20, `signoff run` | met |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (2 more proved equivalent), 18 of 20 | `b3d5563`, `signoff run --only mutants` | met; 6 survivors in the current draw, with their arguments below |
+| Coverage | 90% of lines and branches | 98.1% of lines, 97.4% of branches | `b3d5563`, `signoff run --only coverage` | met |
 | Port budgets, derates, slew limits, uncertainty | limits file | sdc, constrained and exceptions pass | run 20, `signoff run` | met |
 | Derates in the timing reports | shown at SS and FF | 1.113 / 0.95 cells, 1.05 / 0.95 nets, 1.166 / 0.90 macros at both corners | run 20, `scripts/report_derate.tcl` | met |
 
@@ -127,8 +136,8 @@ These were found by reasoning or by probes outside the bench, and no test or ass
 | Tree splits load the net above | `flow/cts.tcl` | Each macro or fanout split buffer is fed from the input of the buffer it splits, so a branch with splits arrives later than one without, and nothing balances the tree after them. Run 17's worst setup path has 72.7 ps of clock skew from this. |
 | Macro split at one macro a net | `flow/cts.tcl` | A leaf net whose sinks span two macros keeps one crossing (run 17: `clknet_leaf_231_clk_regs` across `g_window[1]`, 132.6 ps of clock slew at TT). Repeating the split raised the insertion on the placement estimate, so it is not done. |
 | Late chains timed on the placement estimate | `flow/cts.tcl` | The tree stage sets each late chain's length from the placement estimate, which does not see the detours of the nets that cross a macro to a split buffer. On run 19 the chain behind `clkbuf_macro_27` read 341.9 ps there and 365.0 ps extracted, over the 350 ps limit. From run 20 such chains stop 20 ps lower, a margin taken from that one chain. |
-| Port budgets in the flow | `constraints/xlat_slice.sdc`, `flow/eco.tcl` | On run 20 sign-off read -0.14 ps on `s_axis_tkeep[12]` into `u_admission.pace[0]`, while the ECO stage read that path with more than 5 ps of slack, since a trial that also swapped the end flops of every path under 5 ps did not pick `pace[0]`. The cause of the difference was not found. |
-| Scan enable nets across the south macros | `flow/global_route.tcl`, `flow/eco.tcl` | Slew repair places scan enable buffers on global-route estimates, and detailed routing takes some of those nets round the macros (run 17: 140.2 um of wire for loads 41 um away, 226.0 ps at the SE pins). No repair after detailed routing adds buffers. |
+| Port budgets in the flow | `constraints/xlat_slice.sdc`, `flow/eco.tcl` | On run 20 sign-off read -0.14 ps on `s_axis_tkeep[12]` into `u_admission.pace[0]`, while the ECO stage read that path with more than 5 ps of slack, since a trial that also swapped the end flops of every path under 5 ps did not pick `pace[0]`. The ECO stage chose the port budget reference without wire parasitics, and from `f688385` it reads the SDC again after extraction, as sign-off does. Whether that was the whole difference is not known yet, since run 21 has not reached the ECO stage. |
+| Scan enable nets across the south macros | `flow/global_route.tcl`, `flow/eco.tcl` | Slew repair places scan enable buffers on global-route estimates, and detailed routing takes some of those nets round the macros (run 17: 140.2 um of wire for loads 41 um away, 226.0 ps at the SE pins). Until run 20 the repair meant for them ran with the case analysis of the func mode still in force; from run 21 it runs with the test inputs free (151 to 30 pins on run 21's global route). No repair after detailed routing adds buffers. |
 
 ## Building and testing
 
@@ -169,8 +178,8 @@ The project's own checks:
 `make handoff` builds the hand-off views from the final database into `build/handoff/`, and `make signoff` runs it
 as one of the project's checks. `scripts/check_views.py` then compares the views with each other (ports and
 directions in LEF, Liberty and netlist, pins on their specified edges and layers). The views of run 20 are built from
-its final database, which is not signed off, and pass that comparison (39 of 39 items). The integration notes
-(`doc/integration.rst`) still give run 19's figures.
+its final database, which is not signed off, and pass that comparison (39 of 39 items). Run 21 has no views yet.
+The integration notes (`doc/integration.rst`) still give run 19's layout figures.
 
 | View | Files |
 |---|---|
